@@ -1,0 +1,391 @@
+Interface of tpf_top
+====================
+
+The fuser has three functional interfaces and a scan interface. All
+functional ports except the register port are synchronous to ``clk``. The
+register port is synchronous to ``csr_clk``, which is asynchronous to
+``clk``. A transfer on a valid/ready interface takes place in a cycle in
+which both valid and ready are high at the rising edge of ``clk``. A sender
+keeps valid and its data unchanged until the transfer takes place.
+
+Ports
+-----
+
+============================ ===== ===== =======================================================
+port                         dir   width meaning
+============================ ===== ===== =======================================================
+``clk``                      in    1     core clock, 909 ps
+``rst_n``                    in    1     core reset, active low, asserted asynchronously
+``csr_clk``                  in    1     register clock, 10 ns
+``csr_rst_n``                in    1     register port reset, active low, asserted asynchronously
+``scan_en``                  in    1     scan shift enable
+``scan_in``                  in    21    scan chain inputs
+``scan_out``                 out   21    scan chain outputs
+``prj_alloc_valid``          in    1     allocation request valid
+``prj_alloc_ready``          out   1     allocation request ready
+``prj_alloc_data``           in    48    allocation request (see below)
+``prj_resp_valid``           out   1     response valid
+``prj_resp_ready``           in    1     response ready
+``prj_resp_data``            out   16    response (see below)
+``prj_upd_valid``            in    4     update valid, one per lane
+``prj_upd_ready``            out   4     update ready, one per lane
+``prj_upd_data``             in    256   updates, lane ``i`` in bits ``64*i+63 : 64*i``
+``fab_in_valid``             in    1     fabric to fuser beat valid
+``fab_in_ready``             out   1     fabric to fuser beat ready
+``fab_in_head``              in    1     the beat is a header
+``fab_in_data``              in    128   beat
+``fab_out_valid``            out   1     fuser to fabric beat valid
+``fab_out_ready``            in    1     fuser to fabric beat ready
+``fab_out_head``             out   1     the beat is a header
+``fab_out_data``             out   128   beat
+``csr_req``                  in    1     register request
+``csr_ack``                  out   1     register acknowledge
+``csr_write``                in    1     1 for a write, 0 for a read
+``csr_addr``                 in    12    byte address, bits 1:0 ignored
+``csr_wdata``                in    32    write data
+``csr_rdata``                out   32    read data, valid while ``csr_ack`` is high
+============================ ===== ===== =======================================================
+
+Scan chains 0 to 15 run through the slices (slice ``k`` holds chains
+``4k`` to ``4k+3``), chains 16 to 19 through the top's ``clk`` registers and
+chain 20 through the top's ``csr_clk`` registers. In the ``func`` mode
+``scan_en`` is 0 and ``scan_out`` carries no defined value.
+
+Data formats
+------------
+
+Bricks and voxels
+~~~~~~~~~~~~~~~~~
+
+A brick holds 8x8x8 voxels. A voxel is 16 bits: bits 9:0 hold the TSDF as a
+signed two's complement number (-512 to 511) and bits 15:10 the weight
+(0 to 63). A half-row is four voxels along x, 64 bits, with voxel ``x[1:0]``
+in bits ``16*x[1:0]+15 : 16*x[1:0]``. The half-rows of a brick are numbered
+``hr = {z[2:0], y[2:0], x[2]}``. A cleared voxel is all zeros.
+
+A brick is named by its key and its level. The key of a level-0 brick is its
+coordinate ``(bx, by, bz)``, each 12 bits unsigned. The level-``L`` brick that
+holds it has the key ``(bx >> L, by >> L, bz >> L)``. Level 0 is the finest
+and level 2 the coarsest. A brick at level ``L+1`` has eight children at
+level ``L``, with keys ``(2*bx + cx, 2*by + cy, 2*bz + cz)`` for
+``cx, cy, cz`` in 0 and 1. Child voxel ``(x, y, z)`` of child ``(cx, cy, cz)``
+lies in parent voxel ``(4*cx + x/2, 4*cy + y/2, 4*cz + z/2)``.
+
+Allocation request
+~~~~~~~~~~~~~~~~~~
+
+======== ===========================================
+bits     field
+======== ===========================================
+11:0     ``bx`` of the level-0 key
+23:12    ``by``
+35:24    ``bz``
+47:36    camera distance, unsigned
+======== ===========================================
+
+Response
+~~~~~~~~
+
+======== ===========================================
+bits     field
+======== ===========================================
+8:0      handle: slice (8:7), slot (6:3), generation (2:0)
+10:9     level granted
+11       1 if the brick was made resident for this request
+13:12    0
+15:14    status: 0 granted, 1 retry
+======== ===========================================
+
+A retry response has all other bits 0.
+
+Update
+~~~~~~
+
+======== ===========================================
+bits     field
+======== ===========================================
+8:0      handle, as in the response
+15:9     half-row ``hr``
+55:16    four samples, voxel ``i`` in bits ``16+10*i+9 : 16+10*i``, signed
+63:56    four weights, voxel ``i`` in bits ``56+2*i+1 : 56+2*i``
+======== ===========================================
+
+Fabric beats
+~~~~~~~~~~~~
+
+A transfer on either fabric link is a header beat (``*_head`` high)
+followed by the data beats that its header calls for (``*_head`` low). A
+brick moves as 64 data beats, beat ``k`` carrying half-row ``2k`` in bits
+63:0 and half-row ``2k+1`` in bits 127:64.
+
+======== ===========================================
+bits     header field
+======== ===========================================
+3:0      opcode
+7:4      status (answers only)
+15:8     tag
+27:16    key ``bx`` at the brick's level
+39:28    key ``by``
+51:40    key ``bz``
+53:52    level
+55:54    level named by the status (answers only)
+127:56   0
+======== ===========================================
+
+Headers on ``fab_out``:
+
+======= ========= ============= ===============================================
+opcode  name      data beats    meaning
+======= ========= ============= ===============================================
+1       FILL      0             send brick (key, level)
+2       EVICT     64            store brick (key, level)
+3       REFINE    0             region (key, level) is now held by its eight children at level-1
+4       COARSEN   0             region (key, level) is now held by one brick at level
+5       BARRIER   0             first header after a core reset, tag 0
+======= ========= ============= ===============================================
+
+Headers on ``fab_in``:
+
+======= ========= ======================================================
+opcode  name      meaning
+======= ========= ======================================================
+1       FILL      answer to the FILL with the same tag, status below
+5       BARRIER   answer to BARRIER
+======= ========= ======================================================
+
+========= ====== ============ ===============================================
+status    value  data beats   meaning
+========= ====== ============ ===============================================
+PRESENT   0      64           the fabric holds the brick at this level
+EMPTY     1      0            the region has never been stored at any level
+COARSER   2      0            a coarser brick holds the region; its level in 55:54
+REFINED   3      0            finer bricks hold the region; the finest level in 55:54
+========= ====== ============ ===============================================
+
+The fabric keeps, beside the bricks, the record of the level that holds
+each region, and changes it on EVICT, REFINE and COARSEN headers and on a
+FILL that it answers EMPTY (the region is then held at the level asked for).
+The fuser keeps no level record of its own for bricks that are not resident,
+so a table entry can be replaced at any time without losing where a region
+is held.
+
+Fill tags count FILL headers from 1 after each core reset, modulo 256, and
+skip 0, which is reserved for the barrier. The fabric answers FILLs in the
+order that it received them. Only one FILL is outstanding at a time.
+
+Level selection and allocation
+------------------------------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The projection unit sends an allocation request for each brick that it is
+about to fuse into. The level asked for is 0 if the distance is below
+``THRESH0``, 1 if it is below ``THRESH1``, and 2 otherwise. Requests are
+answered one at a time, in order. The response grants a brick at the level
+asked for or one level finer, and gives a handle that the projection unit
+uses for its updates to that brick.
+
+The fuser looks the brick up in two indirection tables, each of 2048
+entries. A brick at level ``L`` has one possible set, a hash of its key at
+``L`` and ``L``, and may be in either way. The answer depends on what holds
+the region, in this order:
+
+1. The brick at ``L`` is resident: granted, bit 11 is 0.
+2. A brick at ``L+1`` or ``L+2`` that covers the key is resident (the finer
+   of the two is taken): it is upsampled into its eight children one level
+   finer, and the child that holds the key is granted. This is level ``L``
+   when the coarse brick was at ``L+1`` and ``L+1`` otherwise.
+3. Otherwise the fabric is asked with a FILL for (key, ``L``):
+
+   * PRESENT: the brick is filled into a slot and granted.
+   * EMPTY: a slot is cleared and granted.
+   * COARSER at ``Lc``: the coarse brick is filled into a slot, then
+     handled as in step 2.
+   * REFINED with finest level ``Lf``: when ``Lf`` is ``L-1`` and the
+     distance is at least ``THRESH(L-1) + (HYST << (L-1))``, the eight
+     children at ``L-1`` are made resident (by fill or clear where they are
+     not) and downsampled into one brick at ``L``, which is granted.
+     Otherwise the request is handled again from step 1 at level ``L-1``.
+
+So a region moves by at most one level for each request, and a region just
+above a threshold keeps its finer bricks until the distance passes the
+threshold by the hysteresis margin. ``HYST`` is set to the diagonal of a
+level-1 brick in distance units. After an upsample the fuser sends REFINE for
+the coarse brick, and after a downsample COARSEN for the new brick. The
+source slots of a resample are freed.
+
+After a level change, each face of each brick that the change created is
+restitched against the resident brick one level coarser that holds the
+neighbouring region across that face, if there is one. Each voxel in the
+face layer is merged, by the update rule below, with the nearest voxel of
+the neighbour's adjacent layer as the sample and that voxel's weight as the
+weight. Faces between siblings of one upsample are not restitched, nor are
+faces against finer neighbours.
+
+Slots, handles and windows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the four slices holds 16 slots, 64 in all. A new brick goes into a
+free slot of the next slice in round-robin order that has one, the lowest
+slot number first. When no slot is free, the fuser evicts a resident brick
+that is eligible (below), writing it to the fabric with EVICT. A slot is
+eligible when:
+
+* its handle window has closed,
+* no update that names it is presented on a ``prj_upd`` lane (valid high),
+  held in the crossbar or held in its slice,
+* and no resample or fill holds it.
+
+The handle window of a slot is ``WINDOW`` cycles long and starts again in the
+cycle of each granted response that names the slot. Updates do not extend
+it. An update is within its window when its ``prj_upd_valid`` first rises
+while the window runs. An update within its window is always fused into its
+brick. An update presented after its window is fused if its slot has not
+been reused, and dropped and counted in ``DROP_COUNT`` if it has. A slot's
+generation advances by one each time it is reused, so a handle held across
+exactly a multiple of eight reuses matches again and its updates are fused
+into the new brick. That case is the projection unit's to avoid.
+
+A resample waits until each of its source slots is eligible. When a request
+needs a resample whose source is not yet eligible, or needs slots and not
+enough are eligible, the response is retry and nothing is granted. Bricks
+made resident before the retry stay resident.
+
+A response is sent only once its brick is complete, including the fill,
+clear, resample and restitch that it needed, so an update can never reach a
+brick ahead of its contents.
+
+Updates
+~~~~~~~
+
+Each of the four lanes accepts one update per cycle. The update names a
+brick by its handle and a half-row, and carries four samples with 2-bit
+weights. Voxel ``i`` of the half-row, with TSDF ``t``, weight ``w`` and sample
+``s`` with weight ``v`` (the 2-bit weight taken as a number 0 to 3, or a 6-bit
+weight in a restitch), becomes:
+
+* unchanged, if ``w + v`` is 0,
+* otherwise TSDF ``sat((n * R[w+v] + 2^14) >>> 15)`` and weight
+  ``min(w + v, 63)``, where ``n = t*w + s*v`` and ``R[k] = round(2^15 / k)``
+  with halves rounded up, for ``k`` from 1 to 126. ``>>>`` is an arithmetic
+  shift and ``sat`` limits to -512 to 511.
+
+A downsampled voxel has TSDF ``(sum of the eight TSDFs + 4) >>> 3`` and
+weight ``(sum of the eight weights + 4) >> 3``. An upsampled voxel copies its
+parent voxel.
+
+Updates from one lane to one slice are fused in the order that they were
+accepted. The order among lanes for updates accepted in the same cycle, and
+among lanes in general, is free, so two lanes that update one half-row
+without waiting for each other get one of the orders. Every accepted update
+within its window is fused exactly once.
+
+An update is written back into its slice within 14 cycles of the cycle in
+which it was accepted (cycle 0) when, from cycle 0 on, no other update ahead
+of it or at the same time goes to the same slice, no operation runs in that
+slice, and the update before it to the same half-row was not accepted in
+cycle -1 on the same lane. The RTL asserts the bound on each stage of the
+path.
+
+Fabric link
+~~~~~~~~~~~
+
+FILLs, EVICTs, REFINEs and COARSENs leave on ``fab_out`` in the order that the
+fuser decides them. A fill answer's data beats go straight into the slot.
+Bricks written back by ``CTRL.flush`` are EVICTs like any other, but the
+bricks stay resident.
+
+After a core reset the first header on ``fab_out`` is BARRIER, and no FILL
+leaves until the BARRIER answer has arrived. Until then every ``fab_in`` beat
+is taken and dropped. Later BARRIER answers are dropped too. A core reset in
+the middle of an EVICT leaves it cut short, and the fabric discards it when
+the next header arrives.
+
+Registers
+---------
+
+Registers are 32 bits wide. Reads of addresses not listed return 0, and
+writes to them or to read-only registers do nothing. Counters wrap and are
+cleared by a core reset.
+
+======= =============== ==== ============= ==============================================
+address name            kind reset         meaning
+======= =============== ==== ============= ==============================================
+0x000   ID              RO   0x54504601    identification
+0x004   CTRL            RW   0             bit 0 flush: writing 1 writes every resident brick back; reads 1 until done
+0x008   STATUS          RO   0             bit 0 table sweep done, bit 1 barrier answered, bit 2 request in progress
+0x010   THRESH0         RW   0x100         bits 11:0, distance from which level 1 is asked for
+0x014   THRESH1         RW   0x400         bits 11:0, distance from which level 2 is asked for
+0x018   HYST            RW   0x020         bits 11:0, coarsening margin at level 1
+0x01C   WINDOW          RW   0x400         bits 15:0, handle window in cycles
+0x020   DROP_COUNT      RO   0             updates dropped for a stale generation
+0x024   UPDATE_COUNT    RO   0             updates written back
+0x028   GRANT_COUNT     RO   0             granted responses
+0x02C   RETRY_COUNT     RO   0             retry responses
+0x030   RESAMPLE_COUNT  RO   0             upsamples and downsamples
+0x034   FILL_COUNT      RO   0             FILL headers sent
+0x038   EVICT_COUNT     RO   0             EVICT headers sent
+======= =============== ==== ============= ==============================================
+
+A write to THRESH0, THRESH1, HYST or WINDOW takes effect from the next
+allocation request that starts after its acknowledge. A flush runs between
+allocation requests and writes back the bricks in slot order.
+
+Register transfers
+~~~~~~~~~~~~~~~~~~
+
+A transfer is four-phase. The requester raises ``csr_req`` with
+``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, the fuser performs the
+access and raises ``csr_ack`` with ``csr_rdata`` valid, the requester lowers
+``csr_req``, and the fuser lowers ``csr_ack``. The inputs stay stable from the
+rise of ``csr_req`` to the rise of ``csr_ack``. ``csr_rdata`` holds its value
+until the next rise of ``csr_ack``. The core takes a new request only after it
+has seen ``csr_req`` low. From ``csr_req`` rising, ``csr_ack`` rises within 8
+``csr_clk`` cycles.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously by
+two-stage synchronizers in their own domains. Every ready and valid output
+and ``csr_ack`` is low while its domain's reset is asserted, from the moment
+of assertion, so no port accepts or offers a transfer while the logic behind
+it is in reset.
+
+======================= ==================================================================
+reset                   minimum length
+======================= ==================================================================
+``rst_n``               4 ``csr_clk`` periods (40 ns) and 4 ``clk`` cycles
+``csr_rst_n``           4 ``csr_clk`` periods
+======================= ==================================================================
+
+A core reset alone (``rst_n``):
+
+* ends every transfer in progress on ``prj_*`` and ``fab_*``, clears the
+  crossbar, the slices' pipelines and all slot state, and returns every
+  register to its reset value. Resident bricks are lost without write-back.
+* keeps ``prj_alloc_ready`` and ``prj_upd_ready`` low for 2048 cycles after
+  the release while both tables are invalidated.
+* sends BARRIER first and drops ``fab_in`` beats as described above.
+* ends a register transfer that is open at the register port: ``csr_ack``
+  rises with ``csr_rdata`` 0 and no write is made. The core then takes no
+  request until it has seen ``csr_req`` low.
+
+A register port reset alone (``csr_rst_n``) clears ``csr_ack`` and the
+register side of the crossing. A write whose request the core had already
+taken is made exactly once, and the core waits for ``csr_req`` low before it
+takes another request. The core, the tables and the bricks are untouched.
+
+Both resets together act as both alone.
+
+Scan
+----
+
+In the ``shift`` mode ``scan_en`` is 1, both clocks run at 100 MHz and both
+resets are held high. Each chain shifts one bit per rising edge of its
+clock, from ``scan_in`` through every register of the chain to
+``scan_out``. Chains of the ``clk`` domain hold only registers clocked by
+``clk`` and chain 20 only registers clocked by ``csr_clk``. The reset
+synchronizers are not on any chain. The flip-flops of ASAP7's scan cells
+have an inverted output, so a chain may invert the data that it carries.
