@@ -1,0 +1,187 @@
+Benitoite-TPF implementation plan
+=================================
+
+Benitoite-TPF is the multi-resolution TSDF pyramid fuser of the headset
+reconstruction processor. It keeps a working set of 64 voxel bricks at three
+levels of detail, fuses depth samples from the projection unit into them,
+moves bricks between levels as the camera distance changes, and fills and
+evicts bricks over the memory fabric. It is built on ASAP7 at 1.1 GHz as two
+levels: the top ``tpf_top`` and four copies of the hardened partition
+``tpf_slice``. The ports, formats and registers are specified in
+"Interface of tpf_top", and the slice's own ports and ops in "Interface of tpf_slice".
+
+Data organization
+-----------------
+
+A brick holds 8x8x8 voxels of 16 bits (a signed 10-bit TSDF and a 6-bit
+weight). A half-row of four voxels is one 64-bit word of a
+``fakeram_256x64`` bank. Each slice holds 16 brick slots in eight banks. The
+half-row ``hr = {z[2:0], y[2:0], x[2]}`` of slot ``s`` lies in bank
+``{z[0], y[0], x[2]}`` at address ``{s, z[2:1], y[2:1]}``, so the eight
+half-rows of an aligned 2x2x2 voxel block lie in eight different banks at
+one address. A downsample therefore reads one coarse half-row's worth of
+voxels in one cycle, and an upsample writes it in one cycle.
+
+Units
+-----
+
+=========================== ======= =====================================================================
+unit                        level   function
+=========================== ======= =====================================================================
+lookup and allocation       top     level selection, two 2048x39 indirection ways, slot state, victims
+dispatch crossbar           top     four lanes to four slices, skid buffers, round-robin, credits
+sequencer                   top     fill, evict, clear, upsample, downsample and seam op streams, staging buffer
+link and register port      top     fabric framing and tags, barrier, register file and its crossing
+slice                       slice   input FIFO, hazard compare, four fusion lanes, eight banks, op engine
+=========================== ======= =====================================================================
+
+Update pipeline
+---------------
+
+Cycle 0 is the cycle in which ``prj_upd_valid`` and ``prj_upd_ready`` are
+both high.
+
+===== ============ ==================================================================
+cycle stage        work
+===== ============ ==================================================================
+0     accept       the lane's skid buffer takes the update
+1     arbitrate    round-robin among lanes for each slice
+2     dispatch     crossbar output register next to the slice pins
+3     slice input  input FIFO (bypassed when empty), generation check
+4     hazard       compare with half-rows in flight and in the write queues, bank address
+5     read         bank data, forwarding select
+6     products     ``t*w + s*v``, weight sum, reciprocal from the table
+7     scale        multiply by the reciprocal, round, saturate, clamp at 63
+8     write        to the bank, or to the bank's write queue
+===== ============ ==================================================================
+
+The write lands at the end of cycle 8, so five of the fourteen cycles that
+the projection unit allows are spare. Division by the weight sum is replaced
+by a 126-entry table of reciprocals, one per possible sum, in the way that
+"Area-Efficient Linear Regression Architecture for Real-Time Signal
+Processing on FPGAs" (section III, Proposed Scheme) replaces its division by
+constants precomputed for each allowed sequence length and stored in a ROM.
+The accumulators are sized by bit growth, as in its section IV.B
+(Accumulators Bit-width): a product of a 10-bit TSDF and a 6-bit weight is at most 32,193 in
+magnitude and needs 16 bits, the sum of two such products 17 bits, and the
+product with a 16-bit reciprocal 33 bits, of which bits 24:15 give the
+result before saturation.
+
+``LANES`` is 4, so a slice retires one half-row update (four voxels) per
+cycle and the fuser sixteen voxels per cycle. The lane count was chosen by
+trial synthesis (runs/trial_synthesis.rst).
+
+Clocks, resets and modes
+------------------------
+
+================ ================== ==========================================
+clock            period             use
+================ ================== ==========================================
+``clk``          909 ps, 10 ns      everything but the register port
+``csr_clk``      10 ns              register port, asynchronous to ``clk``
+================ ================== ==========================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz, ``scan_en`` is 1 and both resets are held inactive. Each scan chain
+holds registers of one clock domain only. Flip-flops use synchronous resets,
+because no ASAP7 scan flip-flop has an asynchronous one. Both resets are
+asserted asynchronously and released through two-stage synchronizers, which
+are the only registers left off the chains. The register port crosses into
+the core by a four-phase handshake with two-stage synchronizers, and the
+address and data are held stable by the protocol, so they cross without
+synchronizers of their own.
+
+Clock gates are ASAP7 ICG cells behind the ``tpf_clock_gate`` wrapper, with
+the test enable tied to ``scan_en``. The bank and lookup macros are clocked
+30 to 50 ps before the registers that drive them. Their 50 ps hold time is
+then met by the clock tree and not by buffers, because the paths into them
+are short register-to-pin paths that can give up that much setup, and the
+paths out of them gain it.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+=============================== ============ ==========================================
+quantity                        value        derivation
+=============================== ============ ==========================================
+standard cells                  22,000       planned, about 0.11 um2 each, 2,420 um2
+banks                           8            16.72 x 42 um each, 5,618 um2
+core area at 56%                14,350 um2   (2,420 + 5,618) / 0.56
+core outline                    120 x 120 um square, rounded to rows and sites
+=============================== ============ ==========================================
+
+Taps count in the 56% but placement padding does not. The project's
+utilization script reports the padded density beside it. The banks stand in
+two rows of four along the north and south edges, each row made of two facing
+pairs so that every bank's pin edge opens onto a channel of at least 10 um.
+The lanes and write queues fill the band between the rows, and the front end
+and the op engine sit along the pin edge. The pins lie on the edge that
+faces the central spine (east, as drawn at R0), in the half of that edge
+nearest the die centre.
+
+Top
+~~~
+
+=============================== ============ ==========================================
+quantity                        value        derivation
+=============================== ============ ==========================================
+die width                       336 um       2 x 120 (slices) + 86 (spine) + 2 x 5 (margins)
+die height                      260 um       2 x 120 (slices) + 10 (channel) + 2 x 5 (margins)
+spine width                     86 um        2 x 20.33 (ways) + 15 (selector) + 2 x 15 (strips)
+lookup ways                     2            20.33 x 166.6 um, from the north margin down
+spine below the ways            88 um        260 - 5 - 166.6
+=============================== ============ ==========================================
+
+Slice 0 (``u_slice_nw``) is placed R0 with its pins on its east edge, slice 1
+(``u_slice_ne``) MY, slice 2 (``u_slice_sw``) MX and slice 3
+(``u_slice_se``) R180, so every slice's pins face the spine and meet the
+crossbar near the die centre. The two lookup ways are mirrored so that their
+pins face the 15 um column between them, which holds the selector. Between
+each way's back and the slice pin edges runs a 15 um strip of rows with the
+skid buffers, the crossbar output registers and credit counters of the two
+slices on that side, and the op and read registers of each slice. The
+sequencer, the link and the register port fill the spine below the ways. The
+projection pins are on the west edge around the west channel, the fabric
+pins on the east edge around the east channel, and the register port,
+clocks, resets and scan at the south end of the spine.
+
+Metal and rules
+---------------
+
+Slices route on M1 to M6 with their supply pins on M6. The top routes on M1
+to M7 with its main grid on M8 and M9, and has M5 and M7 straps because M8
+runs in the same direction as the rails and the macros' M4 supply stripes.
+Clock nets above leaf level run on M5 and M6 in a slice and on M6 and M7 at
+the top. Every fourth M6 track over a slice and every fourth M7 track over
+the top are kept free of signal and supply wires, and supply straps on those
+layers are at most 0.16 um wide and placed between reserved tracks. Every
+cell with five or more signal pins gets one site of padding on each side.
+These rules are generated by script from the kit's LEF files, and a rules
+report on each routed database counts their violations.
+
+Clock, power and budgets
+------------------------
+
+=============================== =================== ============================
+quantity                        slice               top or through the hierarchy
+=============================== =================== ============================
+insertion delay                 350 ps at most      595 ps at most
+skew                            80 ps at most       100 ps at most
+static IR drop                  1.5% of the supply  1.5% to the slice pins, 3% in all
+macro power assumed             3 mW each           5 mW each
+=============================== =================== ============================
+
+The slice's clock pin sits in the middle of its pin edge. The top's trunk
+reaches the four slice clock pins, the two lookup ways and the top's own
+registers, and the top's registers are balanced to the slices' registers
+through the latency in the slice's timing view. The IR-drop limit of 3% per
+rail is shared equally between the levels because their drops add.
+
+Other targets are measured by the project's own scripts: SLVT at most 35% of
+cells, hold buffers under 10% of cell area, slice utilization 56%, channel
+widths at most 10 um, skew and insertion delay through the hierarchy, and
+flat timing across both levels. Figures that rest on the fakeram views,
+which have one timing view for all corners, are estimates.
