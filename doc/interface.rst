@@ -141,7 +141,7 @@ opcode  name      data beats    meaning
 2       EVICT     64            store brick (key, level)
 3       REFINE    0             region (key, level) is now held by its eight children at level-1
 4       COARSEN   0             region (key, level) is now held by one brick at level
-5       BARRIER   0             first header after a core reset, tag 0
+5       BARRIER   0             first header after a core reset, tag is the barrier number
 ======= ========= ============= ===============================================
 
 Headers on ``fab_in``:
@@ -170,8 +170,11 @@ so a table entry can be replaced at any time without losing where a region
 is held.
 
 Fill tags count FILL headers from 1 after each core reset, modulo 256, and
-skip 0, which is reserved for the barrier. The fabric answers FILLs in the
-order that it received them. Only one FILL is outstanding at a time.
+skip 0. The fabric answers FILLs and BARRIERs in the order that it received
+them, and a BARRIER answer carries the tag of its BARRIER. Only one FILL is
+outstanding at a time. A FILL at the level that the record gives, for a
+brick that the fabric does not hold (a brick lost in a core reset before its
+EVICT), is answered EMPTY.
 
 Level selection and allocation
 ------------------------------
@@ -247,6 +250,13 @@ generation advances by one each time it is reused, so a handle held across
 exactly a multiple of eight reuses matches again and its updates are fused
 into the new brick. That case is the projection unit's to avoid.
 
+A core reset voids every handle. A victim or a resample source is retired
+(its generation advanced and its slot no longer live) before it is read, so
+an update that reaches the slice after the eligibility check is dropped and
+counted, never lost silently. The generation is checked when an update leaves
+the slice's input FIFO. The window belongs to a grant: a handle of an older
+generation is late even while the slot's new window runs.
+
 A resample waits until each of its source slots is eligible. When a request
 needs a resample whose source is not yet eligible, or needs slots and not
 enough are eligible, the response is retry and nothing is granted. Bricks
@@ -297,8 +307,11 @@ Bricks written back by ``CTRL.flush`` are EVICTs like any other, but the
 bricks stay resident.
 
 After a core reset the first header on ``fab_out`` is BARRIER, and no FILL
-leaves until the BARRIER answer has arrived. Until then every ``fab_in`` beat
-is taken and dropped. Later BARRIER answers are dropped too. A core reset in
+leaves until the answer to that BARRIER has arrived. Until then every
+``fab_in`` beat is taken and dropped. The barrier number advances by one at
+each core reset and is not itself cleared by the reset, so the answer to a
+BARRIER sent before an earlier reset has another tag and is dropped like any
+other beat. BARRIER answers that arrive later are dropped too. A core reset in
 the middle of an EVICT leaves it cut short, and the fabric discards it when
 the next header arrives.
 

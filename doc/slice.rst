@@ -75,8 +75,9 @@ cycle stage     work
 8     write     result to the bank if its write queue is empty and the bank is not read, else into the queue
 ===== ========= ===========================================================
 
-The result of stage 7 is forwarded into stage 6 of the next update to the
-same half-row. An update that follows the previous update of its half-row in
+Stage 6 takes the old half-row from the newest of these that holds it: the
+result in stage 7, the result in stage 8, the newest entry of the bank's
+write queue, and the bank word read in stage 5. An update that follows the previous update of its half-row in
 the very next cycle waits one cycle at stage 4. A half-row that is in a write
 queue is read from the queue's newest entry for it. Reads have priority at a
 bank. Each bank's write queue holds four half-rows and writes them in order,
@@ -86,9 +87,12 @@ empty. A full write queue holds stage 4.
 Ops
 ---
 
-An op beat waits (``op_ready`` low) until the FIFO's head and every stage
-from 4 to 8 and every write queue are empty, and holds the FIFO while
-``op_valid`` is high, so ops take all eight banks. Op beats are taken one per
+An op beat waits (``op_ready`` low) until every stage from 4 to 8 and every
+write queue are empty. While ``op_valid`` is high the FIFO is held and no
+update enters stage 4, so ops take all eight banks and ``op_ready`` stays high
+for as long as ``op_valid`` is held. A READ1 is accepted for any slot at any
+time. The top issues an op on a slot only after ``st_pending`` shows no update
+to it in the slice. Op beats are taken one per
 cycle. Read data appears on ``rd_data`` with ``rd_valid`` exactly three cycles
 after the beat is taken.
 
