@@ -84,13 +84,21 @@ bank. Each bank's write queue holds four half-rows and writes them in order,
 and a stage-8 result goes straight to the bank only when that queue is
 empty. A full write queue holds stage 4.
 
+``st_retire`` pulses when stage 8 sends an update's result to the bank or to
+its write queue. SEAM beats count in neither ``st_retire`` nor
+``st_pending``. With two update ports the one ``st_drop`` bit carries the
+second port's drop a cycle later when both drop in one cycle, and the order
+between the ports is the order in which they reach stage 4.
+
 Ops
 ---
 
 An op beat waits (``op_ready`` low) until every stage from 4 to 8 and every
 write queue are empty. While ``op_valid`` is high the FIFO is held and no
-update enters stage 4, so ops take all eight banks and ``op_ready`` stays high
-for as long as ``op_valid`` is held. A READ1 is accepted for any slot at any
+update enters stage 4, so ops take all eight banks. A SEAM beat passes the
+lanes like an update, so ``op_ready`` stays low after it until its result has
+been written (about eight cycles). Otherwise ``op_ready`` stays high for as
+long as ``op_valid`` is held. A READ1 is accepted for any slot at any
 time. The top issues an op on a slot only after ``st_pending`` shows no update
 to it in the slice. Op beats are taken one per
 cycle. Read data appears on ``rd_data`` with ``rd_valid`` exactly three cycles
