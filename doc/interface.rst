@@ -170,7 +170,7 @@ so a table entry can be replaced at any time without losing where a region
 is held.
 
 Fill tags count FILL headers from 1 after each core reset, modulo 256, and
-skip 0. The fabric answers FILLs and BARRIERs in the order that it received
+skip 0. EVICT, REFINE and COARSEN headers carry tag 0. The fabric answers FILLs and BARRIERs in the order that it received
 them, and a BARRIER answer carries the tag of its BARRIER. Only one FILL is
 outstanding at a time. A FILL at the level that the record gives, for a
 brick that the fabric does not hold (a brick lost in a core reset before its
@@ -224,7 +224,8 @@ neighbouring region across that face, if there is one. Each voxel in the
 face layer is merged, by the update rule below, with the nearest voxel of
 the neighbour's adjacent layer as the sample and that voxel's weight as the
 weight. Faces between siblings of one upsample are not restitched, nor are
-faces against finer neighbours.
+faces against finer neighbours, nor faces whose neighbouring key lies outside
+the 12-bit key range.
 
 Slots, handles and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,7 +246,8 @@ cycle of each granted response that names the slot. Updates do not extend
 it. An update is within its window when its ``prj_upd_valid`` first rises
 while the window runs. An update within its window is always fused into its
 brick. An update presented after its window is fused if its slot has not
-been reused, and dropped and counted in ``DROP_COUNT`` if it has. A slot's
+been chosen for reuse or as a resample source, and dropped and counted in
+``DROP_COUNT`` if it has. A slot's
 generation advances by one each time it is reused, so a handle held across
 exactly a multiple of eight reuses matches again and its updates are fused
 into the new brick. That case is the projection unit's to avoid.
@@ -353,7 +355,7 @@ A transfer is four-phase. The requester raises ``csr_req`` with
 access and raises ``csr_ack`` with ``csr_rdata`` valid, the requester lowers
 ``csr_req``, and the fuser lowers ``csr_ack``. The inputs stay stable from the
 rise of ``csr_req`` to the rise of ``csr_ack``. ``csr_rdata`` holds its value
-until the next rise of ``csr_ack``. The core takes a new request only after it
+until the next rise of ``csr_ack``, and is 0 after a write. The core takes a new request only after it
 has seen ``csr_req`` low. From ``csr_req`` rising, ``csr_ack`` rises within 8
 ``csr_clk`` cycles.
 
@@ -383,7 +385,12 @@ A core reset alone (``rst_n``):
 * sends BARRIER first and drops ``fab_in`` beats as described above.
 * ends a register transfer that is open at the register port: ``csr_ack``
   rises with ``csr_rdata`` 0 and no write is made. The core then takes no
-  request until it has seen ``csr_req`` low.
+  request until it has seen ``csr_req`` low. Because the core's reset state
+  reaches the register side through a synchronizer, a request that rises
+  within three ``csr_clk`` cycles after ``rst_n`` is released can be ended the
+  same way.
+* starts every slot's generation again, so that a slot's first grant after
+  the reset carries generation 0.
 
 A register port reset alone (``csr_rst_n``) clears ``csr_ack`` and the
 register side of the crossing. A write whose request the core had already

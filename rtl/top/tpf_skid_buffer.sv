@@ -1,0 +1,79 @@
+module tpf_skid_buffer #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             enable,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data,
+  output logic             tail_valid,
+  output logic [WIDTH-1:0] tail
+);
+
+  logic             head_valid;
+  logic             ready_reg;
+  logic [WIDTH-1:0] head;
+  logic             push;
+  logic             pop;
+  logic             head_valid_next;
+  logic             tail_valid_next;
+  logic             head_load;
+  logic             tail_load;
+  logic             head_clk;
+  logic             tail_clk;
+
+  // both handshakes are cut by the reset synchronizer output
+  assign in_ready = ready_reg & rst_n;
+  assign out_valid = head_valid & rst_n;
+  assign out_data = head;
+
+  assign push = in_valid & in_ready;
+  assign pop = out_valid & out_ready;
+
+  assign head_valid_next = head_valid ? (!pop || tail_valid || push) : push;
+  assign tail_valid_next = tail_valid ? (!pop || push) : (push && head_valid && !pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      ready_reg <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      tail_valid <= tail_valid_next;
+      ready_reg <= enable && !(head_valid_next && tail_valid_next);
+    end
+  end
+
+  // data registers
+  assign head_load = (pop && tail_valid) || (push && (pop || !head_valid));
+  assign tail_load = push && head_valid && !pop;
+
+  tpf_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  tpf_clock_gate u_tail_gate (
+    .clk(clk),
+    .enable(tail_load),
+    .scan_en(scan_en),
+    .gated_clk(tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= (pop && tail_valid) ? tail : in_data;
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail <= in_data;
+  end
+
+endmodule
