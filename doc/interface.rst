@@ -172,7 +172,9 @@ is held.
 Fill tags count FILL headers from 1 after each core reset, modulo 256, and
 skip 0. EVICT, REFINE and COARSEN headers carry tag 0. The fabric answers FILLs and BARRIERs in the order that it received
 them, and a BARRIER answer carries the tag of its BARRIER. Only one FILL is
-outstanding at a time. A FILL at the level that the record gives, for a
+outstanding at a time: a FILL is outstanding from its header until the
+header of its answer arrives, and the next FILL can leave while the answer's
+data beats are still arriving. A FILL at the level that the record gives, for a
 brick that the fabric does not hold (a brick lost in a core reset before its
 EVICT), is answered EMPTY.
 
@@ -260,8 +262,10 @@ the slice's input FIFO. The window belongs to a grant: a handle of an older
 generation is late even while the slot's new window runs.
 
 A resample waits until each of its source slots is eligible. When a request
-needs a resample whose source is not yet eligible, or needs slots and not
-enough are eligible, the response is retry and nothing is granted. Bricks
+needs a resample whose source is not yet eligible, needs slots and not
+enough are eligible, or needs a table entry in a set whose two ways both hold
+resident bricks that are not eligible, the response is retry and nothing is
+granted. Bricks
 made resident before the retry stay resident.
 
 A response is sent only once its brick is complete, including the fill,
@@ -384,7 +388,9 @@ A core reset alone (``rst_n``):
   the release while both tables are invalidated.
 * sends BARRIER first and drops ``fab_in`` beats as described above.
 * ends a register transfer that is open at the register port: ``csr_ack``
-  rises with ``csr_rdata`` 0 and no write is made. The core then takes no
+  rises with ``csr_rdata`` 0 and no write is made. A read that the core had
+  already made before the reset may instead be acknowledged with the value
+  that it read. Either way every register holds its reset value afterwards. The core then takes no
   request until it has seen ``csr_req`` low. Because the core's reset state
   reaches the register side through a synchronizer, a request that rises
   within three ``csr_clk`` cycles after ``rst_n`` is released can be ended the

@@ -1,0 +1,139 @@
+Verification
+============
+
+The top-level testbench ``tpf_tb`` (``tb/tpf_tb.sv``) drives one ``tpf_top``
+through its ports only. It plays the projection unit, the memory fabric and
+the register requester, and it checks every transfer against the reference
+model in ``tb/tpf_ref_pkg.sv``, which is written from "Interface of
+tpf_top". The model keeps the expected contents of every resident brick and
+of every brick that the fabric holds, the fabric's level record, the handle
+of each slot, and the counters. At the end of each run the bench writes
+``CTRL.flush``, waits until it reads 0, and compares every brick that the
+fabric holds with the model, bit for bit.
+
+Running the bench
+-----------------
+
+The bench is built with Verilator (``--binary --timing``) from the RTL, the
+two files above and models of ``fakeram_256x64``, ``fakeram7_2048x39`` and
+``ICGx1_ASAP7_75t_R``, which sign-off supplies. Each run takes its plusargs
+from the list below, and sign-off adds ``+period_ns=`` last. ``csr_clk`` runs
+at 10 ns with a random phase. A run prints ``BENCH PASS`` as its last line
+when no check failed, and every failure is a line that starts with
+``BENCH FAIL``. A watchdog ends a run that passes its cycle limit.
+
+=================== ============================================================
+plusarg             meaning
+=================== ============================================================
+``+test=NAME``      the run, from the table of runs
+``+seed=N``         seed of the bench's own random numbers (default 1)
+``+period_ns=P``    ``clk`` period in ns (default 0.909)
+=================== ============================================================
+
+Reference model
+---------------
+
+The lane arithmetic, downsample and upsample follow "Interface of tpf_top",
+section Updates, with the reciprocal table computed as
+``(2^16 + k) / (2k)`` in integers. A restitch merges each face layer of a
+created brick with the adjacent layer of a resident brick one level coarser,
+taking the neighbour voxel that holds the fine voxel's position. The order of
+the faces is not specified, so a voxel that lies on two restitched faces is
+marked open and takes the value of the next write-back of its brick. The
+summary line of each run counts such voxels.
+
+The fabric model answers a FILL from its level record as the specification
+says, in order and after a random latency of 2 to 20 cycles unless a case
+holds the answer longer, with random gaps on ``fab_in_valid`` and random
+``fab_out_ready``. A brick that the record holds but that the fabric never
+received is answered EMPTY. BARRIER is answered with its own tag after every
+older answer, and answers that were queued before a core reset are still
+sent after it. The BARRIER tag is checked to advance by one for each core
+reset since the previous BARRIER.
+
+Each allocation request is followed step by step through the level
+selection of "Interface of tpf_top", section Level selection and allocation.
+The model expects every FILL, REFINE and COARSEN header in order (children
+of a downsample in any order), and the response's status, level and bit 11.
+EVICT headers may come at any point of a request.
+
+Rules that the bench applies
+----------------------------
+
+Where the specification leaves a number or an order to the bench, these
+rules hold:
+
+* A handle window is counted from the first cycle in which the granted
+  response is valid, and it keeps the ``WINDOW`` value of the request that
+  granted it. The bench presents an update only while at least 8 cycles of
+  its window remain, except in the cases that send late or stale handles.
+* Each half-row of a brick is updated from one lane only until the bench has
+  seen ``UPDATE_COUNT`` reach its own count, so the order among lanes never
+  matters.
+* An EVICT, REFINE or COARSEN of a brick fails if its header arrives more
+  than 2 cycles before the brick's window ends, or while a lane presents an
+  update to it that it has presented since before the request was taken.
+* A FILL is outstanding until the last beat of its answer has been taken.
+* A retry fails when the request names a resident brick, when it comes
+  before any FILL with more than 8 slots free, or when every window had
+  closed and no update had been accepted for 200 cycles.
+* ``prj_alloc_ready`` and ``prj_upd_ready`` stay low for 2048 cycles after
+  ``rst_n`` is released, and ``prj_alloc_ready`` must rise within 2064.
+* ``csr_ack`` must be seen within 9 ``csr_clk`` edges of ``csr_req``. A
+  transfer that is open at the port when ``rst_n`` is asserted must end with
+  ``csr_rdata`` 0. A request raised while the core is in reset may wait for
+  it.
+* No ready or valid output may be high at any ``clk`` edge in core reset, or
+  1 ps after ``rst_n`` falls. ``csr_ack`` is held to the same at
+  ``csr_clk`` edges and at ``csr_rst_n``. Outputs are judged only after
+  their reset has been asserted once.
+
+Runs
+----
+
+The findings are those of the tables in "Design review".
+
+=========================== ======================================================================== ==================
+run                         what it checks                                                           findings
+=========================== ======================================================================== ==================
+``+test=workload``          16 level-0 bricks, four lanes sending every cycle, each lane to another   R15
+                            slice, over 3,000 cycles. Prints ``FIGURE voxels_per_cycle``.
+``+test=lanes``             A row of bricks along x. Zero weight sums, +511 and -512 samples         R3, R5, R10
+                            back to back on one half-row, the weight clamp, a write queued behind
+                            four reads of its bank and then its half-row again, four lanes into one
+                            bank of one slice, then random traffic with gaps.
+``+test=levels``            Fuse at level 1 and level 2, request a level-0 child (two upsamples),    R2, R4, R10,
+                            children in the parent's slice, a level-2 request over level-0 bricks,   S1, S2, S3,
+                            both hysteresis margins, a restitch at weight sums of 126 and 71, a fill S4, S6
+                            held 300 cycles with updates sent on the response, retries while a
+                            source's window runs, an update held at the port past its window, then a
+                            core reset and a downsample from the fabric's record and a COARSER fill.
+``+test=seam``              Eight stream bricks at level 0 under full load while three level-1      R10
+                            bricks are upsampled against resident neighbours and downsampled, twice.
+                            Prints ``FIGURE seam_voxels_per_cycle``.
+``+test=churn``             60 slots held by long windows, six keys that differ only in high bits   R1, R9
+                            evicted and filled again through the last four, one slot reused eight
+                            times with its first handle sent after each reuse, and a retry when
+                            every slot is held.
+``+test=resets +seed=1``    ``rst_n`` alone in mid-traffic, an EVICT cut at its header and a fill    R6, R7
+                            answer cut after 5 beats, each followed by a fill and an eviction,
+                            ``csr_rst_n`` alone in mid-traffic. Resets alone at minimum length.
+``+test=resets +seed=2``    As seed 1 with an old fill answer whose beats look like the answer to    R6, R7, S5
+                            the first fill after the reset, an EVICT cut after 63 beats and fill
+                            answers cut after 0 and 63 beats. Both resets together at start.
+``+test=csr``               Register map, masks and read-only registers. ``rst_n`` at minimum        R8
+                            length in each ``clk`` cycle of the first ``csr_clk`` period of a write
+                            and of a read and in later cycles of the transfer, the same with
+                            ``csr_rst_n``, and both resets together in mid-transfer.
+=========================== ======================================================================== ==================
+
+Every run also checks the handshake rules of both resets, the counters at
+its end, and an access in the first cycle after each reset ends.
+
+What is not checked
+-------------------
+
+The fill tag is not taken past 255, so its wrap to 1 is not seen. The slot
+order of a flush, the placement of new bricks in round-robin order and the
+14-cycle write-back bound are not observable at the ports and are not
+checked. The scan mode is not run by this bench.
