@@ -1,0 +1,84 @@
+if {![info exists clk_period]} {
+  set clk_period 909
+}
+
+# clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name csr_clk -period 10000 [get_ports csr_clk]
+set_clock_uncertainty -setup 27 [get_clocks {clk csr_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk csr_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the lookup ways have only a typical view, so their own delays take 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_2048x39]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# projection unit, west edge
+set core [at_mean_arrival clk]
+set projection_inputs [get_ports {prj_alloc_valid prj_alloc_data* prj_resp_ready prj_upd_valid* prj_upd_data*}]
+set projection_outputs [get_ports {prj_alloc_ready prj_resp_valid prj_resp_data* prj_upd_ready*}]
+set_input_delay {*}$core -max 365 $projection_inputs
+set_input_delay {*}$core -min 0 $projection_inputs
+set_output_delay {*}$core -max 365 $projection_outputs
+set_output_delay {*}$core -min 0 $projection_outputs
+
+# memory fabric, east edge
+set fabric_inputs [get_ports {fab_in_valid fab_in_head fab_in_data* fab_out_ready}]
+set fabric_outputs [get_ports {fab_in_ready fab_out_valid fab_out_head fab_out_data*}]
+set_input_delay {*}$core -max 500 $fabric_inputs
+set_input_delay {*}$core -min 0 $fabric_inputs
+set_output_delay {*}$core -max 500 $fabric_outputs
+set_output_delay {*}$core -min 0 $fabric_outputs
+
+# scan chains 0 to 19 on clk
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_inputs [get_ports scan_in[$chain]]
+  lappend core_scan_outputs [get_ports scan_out[$chain]]
+}
+set scan_budget [expr {0.3 * $clk_period}]
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# register port and scan chain 20 on csr_clk, south edge
+set port [at_mean_arrival csr_clk]
+set register_inputs [get_ports {csr_req csr_write csr_addr* csr_wdata*}]
+set register_outputs [get_ports {csr_ack csr_rdata*}]
+set_input_delay {*}$port -max 5000 $register_inputs
+set_input_delay {*}$port -min 0 $register_inputs
+set_output_delay {*}$port -max 5000 $register_outputs
+set_output_delay {*}$port -min 0 $register_outputs
+set_input_delay {*}$port -max 3000 [get_ports {scan_in[20]}]
+set_input_delay {*}$port -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$port -max 3000 [get_ports {scan_out[20]}]
+set_output_delay {*}$port -min 0 [get_ports {scan_out[20]}]
+
+# resets
+# both resets are asserted asynchronously and reach only the two-stage reset
+# synchronizers, so they are bounded rather than timed against a clock.
+set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_n csr_rst_n}]
+# release is retimed by the synchronizers, so removal is not checked.
+set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
+
+# register port crossing
+# the request, acknowledge and core reset state cross in two-stage
+# synchronizers, and the held request fields and read data are stable while
+# they are sampled. Each crossing is bounded to one core period.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks csr_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks csr_clk]
+# the clocks are asynchronous, so hold between them has no meaning.
+set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]

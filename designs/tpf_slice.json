@@ -1,0 +1,24 @@
+{
+  "top": "tpf_slice",
+  "files": ["rtl/common/*.sv", "rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tpf_tb",
+    "files": ["rtl/top/*.sv", "tb/tpf_ref_pkg.sv", "tb/tpf_tb.sv"],
+    "inc": [],
+    "instance": "dut.u_slice_nw",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/slice.rst",
+  "model": "tb/tpf_ref_pkg.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tpf_slice/config.mk",
+    "sdc": ["constraints/tpf_slice_func.sdc"]
+  },
+  "goal": {"figure": "core_area_um2", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

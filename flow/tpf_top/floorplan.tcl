@@ -1,0 +1,66 @@
+source $::env(TPF_ROOT)/flow/common/procs.tcl
+
+# tracks
+# M6 starts at 0.012 um, as in the slice, and every fourth M7 track is kept
+# for the chip's routing across the fuser.
+tpf_move_tracks M6 0.012
+tpf_reserve_tracks M7 4
+
+# slices
+# a 2x2 array around the spine with about 5 um margins to the die edge. The
+# west copies are R0 and MX and the east copies mirror them about y, so every
+# slice has its pins on the spine side, in the half of its edge nearest the
+# die centre. The M4 pins and the reserved M6 tracks of a slice fall on the
+# top's tracks when an upright copy starts on a multiple of 0.192 um (both
+# pitches) and a copy mirrored about x ends 0.024 um above one (twice the
+# common track offset).
+lassign [tpf_die] die_x0 die_y0 die_x1 die_y1
+set slices [tpf_macros tpf_slice]
+set master [[lindex $slices 0] getMaster]
+set slice_width [$master getWidth]
+set slice_height [$master getHeight]
+set grid [tpf_dbu 0.192]
+set margin [tpf_dbu 5.0]
+set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+set west [expr {(($die_x0 + $margin) / $site) * $site}]
+set east [expr {$die_x1 - ($west - $die_x0) - $slice_width}]
+set north [expr {(($die_y1 - $margin - $slice_height) / $grid) * $grid}]
+set south_end [expr {(($die_y0 + $margin + $slice_height) / $grid) * $grid + [tpf_dbu 0.024]}]
+if {$south_end - $slice_height < $die_y0 + $margin} {
+  incr south_end $grid
+}
+set south [expr {$south_end - $slice_height}]
+foreach {name x y orient} [list \
+  u_slice_nw $west $north R0 \
+  u_slice_ne $east $north MY \
+  u_slice_sw $west $south MX \
+  u_slice_se $east $south R180] {
+  set slice [[ord::get_db_block] findInst $name]
+  $slice setOrient $orient
+  $slice setLocation $x $y
+  $slice setPlacementStatus FIRM
+}
+utl::info FLW 912 "slices at x [tpf_um $west] and [tpf_um $east], y [tpf_um $south] and [tpf_um $north]; channel [tpf_um [expr {$north - $south_end}]] um"
+
+# pins
+# projection pins face the west channel, fabric pins the east channel, and
+# the register port, clocks, resets and scan sit at the south end of the
+# spine.
+set channel_middle [tpf_um [expr {($south_end + $north) / 2}]]
+set west [tpf_um $west]
+set east [tpf_um $east]
+set slice_width [tpf_um $slice_width]
+set projection [tpf_ports {prj_upd_valid* prj_upd_ready* prj_upd_data* prj_alloc_* prj_resp_*}]
+set fabric [tpf_ports {fab_in_* fab_out_*}]
+set south_pins [tpf_ports {scan_out* scan_in* scan_en rst_n clk csr_clk csr_rst_n csr_req csr_ack csr_write csr_addr* csr_wdata* csr_rdata*}]
+set placed [concat $projection $fabric $south_pins]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+    utl::error FLW 911 "port [$bterm getName] has no place in the pin order"
+  }
+}
+tpf_place_edge_pins $projection left M4 [expr {$channel_middle + 30}] [expr {$channel_middle - 30}]
+tpf_place_edge_pins $fabric right M4 [expr {$channel_middle + 30}] [expr {$channel_middle - 30}]
+set spine_west [expr {$west + $slice_width + 2.0}]
+set spine_east [expr {$east - 2.0}]
+tpf_place_edge_pins $south_pins bottom M5 $spine_west $spine_east

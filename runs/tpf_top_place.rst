@@ -1,0 +1,67 @@
+tpf_top through placement
+=========================
+
+All runs used the RTL of commit 5a77f48, with the slices as the abstract and
+slow-corner Liberty written from the placed slice (``runs/tpf_slice_place.rst``).
+Those views have ideal clocks and placement parasitics, so every figure here
+is an estimate until the slice is routed. Timing is at SS with the derates
+and uncertainty of the sign-off SDC and ideal clocks.
+
+Power grid
+----------
+
+The first run stopped in the grid::
+
+    [WARNING PDN-0178] Remaining channel (1.0800, 1.0710) - (374.1660, 298.0890) on M5 for nets: VDD, VSS
+    [ERROR PDN-0179] Unable to repair all channels.
+
+With no M6 straps, pdngen could not join the M5 straps to the M7 straps
+anywhere. The top now has M6 straps of 0.288 um as well, which pdngen cuts at
+the slices. A later run showed one VSS strap on M7 at 371.20 to 371.36 um,
+across the reserved track at 371.216 um: pdngen had pushed the last strap
+clear of the 1 um halo of the slices' macro grid. The halo was removed, and
+``scripts/check_floorplan.tcl`` now finds no supply shape near a reserved
+track.
+
+Scan
+----
+
+The second run stopped in the stitching script, which matched the port names
+``scan_in[16]`` and so on as patterns, where the brackets are a character
+class. The top's chain ports are now taken by their exact names.
+
+Constraints
+-----------
+
+The third run stopped on the flow's own check after detailed placement::
+
+    Warning: There are 7581 unconstrained endpoints.
+      _48826_/SE
+    [ERROR FLW-0974] 7581 unconstrained endpoints
+
+The flow's SDC leaves ``scan_en`` free, and had given it no input delay, so
+every SE pin was unconstrained. ``scan_en`` is now timed as a core input at
+30% of the period, as the other scan ports are.
+
+Result
+------
+
+``scripts/check_floorplan.tcl`` passed 22 items, among them the alignment of
+each slice's M4 pins and reserved M6 tracks with the top's tracks, and
+``signoff run --early`` passed on the synthesized netlist.
+
+=================== ========== ========== ======== =========== =========
+step                WNS ps     TNS ps     hold ps  overflow    area um2
+=================== ========== ========== ======== =========== =========
+global placement    -136.3     -22,501    12.7     31.2%       90,150
+detailed placement  -163.4     -27,013    12.8     31.2%       90,162
+=================== ========== ========== ======== =========== =========
+
+The overflow is the placer's estimate. The slice abstracts still cover all
+of M1 to M6, so every wire between the west and east edges and the spine
+must pass the 9.2 um channels and the 5 um margins, where the design means
+it to cross the slices on their reserved M6 tracks. An abstract that leaves
+those tracks open has to come from the routed slice.
+
+Not checked: timing inside the slices, the clock tree, routing, and the
+drop and via rules of the grid.
