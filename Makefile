@@ -29,6 +29,8 @@ COMMON_TCL := $(wildcard flow/common/*.tcl)
 SLICE_RTL := $(sort $(wildcard $(RTL)/common/*.sv)) $(sort $(wildcard $(RTL)/slice/*.sv))
 TOP_RTL := $(sort $(wildcard $(RTL)/common/*.sv)) $(sort $(wildcard $(RTL)/top/*.sv))
 
+.DEFAULT_GOAL := ci
+
 include model/model.mk
 
 .PHONY: ci function slice slice-synth slice-floorplan slice-place slice-check slice-views slice-early \
