@@ -104,13 +104,19 @@ Floorplan
 Slice
 ~~~~~
 
+The planned 22,000 cells of about 0.11 um2 and the 5,618 um2 of banks gave a
+first estimate of a 120 um square core. Trial synthesis replaced it
+(runs/trial_synthesis.rst):
+
 =============================== ============ ==========================================
 quantity                        value        derivation
 =============================== ============ ==========================================
-standard cells                  22,000       planned, about 0.11 um2 each, 2,420 um2
+standard cells at synthesis     33,808       LANES 4, 4,121 um2
+scan, taps and repair           about 810    0.073 um2 more per scan flop, taps, a tenth for repair
 banks                           8            16.72 x 42 um each, 5,618 um2
-core area at 56%                14,350 um2   (2,420 + 5,618) / 0.56
-core outline                    120 x 120 um square, rounded to rows and sites
+core area at 56%                18,850 um2   about 10,550 um2 / 0.56
+core outline                    137.5 x 137.4 um, 2,546 sites by 509 rows
+die outline                     139.6 x 139.8 um, four rows of margin on each side
 =============================== ============ ==========================================
 
 Taps count in the 56% but placement padding does not. The project's
@@ -128,11 +134,10 @@ Top
 =============================== ============ ==========================================
 quantity                        value        derivation
 =============================== ============ ==========================================
-die width                       336 um       2 x 120 (slices) + 86 (spine) + 2 x 5 (margins)
-die height                      260 um       2 x 120 (slices) + 10 (channel) + 2 x 5 (margins)
+die width                       375.2 um     2 x 139.6 (slices) + 86 (spine) + margins
+die height                      299.2 um     2 x 139.8 (slices) + 9.2 (channel) + margins
 spine width                     86 um        2 x 20.33 (ways) + 15 (selector) + 2 x 15 (strips)
 lookup ways                     2            20.33 x 166.6 um, from the north margin down
-spine below the ways            88 um        260 - 5 - 166.6
 =============================== ============ ==========================================
 
 Slice 0 (``u_slice_nw``) is placed R0 with its pins on its east edge, slice 1

@@ -52,3 +52,6 @@ rest needs repair or a register after the bank read in the op engine.
 
 Not checked: clock tree, hold repair, routing, and the top's use of the
 reserved M6 tracks.
+
+``runs/tpf_slice_place.png`` is the placed slice, drawn by ``make
+slice-picture`` (``scripts/picture``).

@@ -65,3 +65,6 @@ those tracks open has to come from the routed slice.
 
 Not checked: timing inside the slices, the clock tree, routing, and the
 drop and via rules of the grid.
+
+``runs/tpf_top_place.png`` is the placed top, drawn by ``make top-picture``
+(``scripts/picture``).
