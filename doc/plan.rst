@@ -108,16 +108,16 @@ The planned 22,000 cells of about 0.11 um2 and the 5,618 um2 of banks gave a
 first estimate of a 120 um square core. Trial synthesis replaced it
 (runs/trial_synthesis.rst):
 
-=============================== ============ ==========================================
-quantity                        value        derivation
-=============================== ============ ==========================================
-standard cells at synthesis     33,808       LANES 4, 4,121 um2 (outlines in um)
-scan, taps and repair           about 810    0.073 um2 more per scan flop, taps, a tenth for repair
-banks                           8            16.72 x 42 um each, 5,618 um2
-core area at 56%                18,850 um2   about 10,550 um2 / 0.56
-core outline                    137.5 x 137.4 2,546 sites by 509 rows
-die outline                     139.6 x 139.8 four rows of margin on each side
-=============================== ============ ==========================================
+=============================== ================== ========================================================
+quantity                        value              derivation
+=============================== ================== ========================================================
+standard cells at synthesis     33,808             LANES 4, 4,121 um2
+scan, taps and repair           about 810 um2      0.073 um2 more per scan flop, taps, a tenth for repair
+banks                           8                  16.72 x 42 um each, 5,618 um2
+core area at 56%                18,850 um2         about 10,550 um2 / 0.56
+core outline                    137.5 x 137.4 um   2,546 sites by 509 rows
+die outline                     139.6 x 139.8 um   four rows of margin on each side
+=============================== ================== ========================================================
 
 Taps count in the 56% but placement padding does not. The project's
 utilization script reports the padded density beside it. The banks stand in
