@@ -1,0 +1,62 @@
+# Benitoite-TPF
+
+Benitoite-TPF is the multi-resolution TSDF pyramid fuser of a headset
+reconstruction processor. It keeps 64 bricks of 8x8x8 voxels at three levels
+of detail, fuses depth samples from the projection unit into them through
+four update lanes, moves bricks between levels as the camera distance
+changes, and fills and evicts bricks over the memory fabric. It is built on
+ASAP7 at 1.1 GHz as the top `tpf_top` with four hardened `tpf_slice`
+partitions, 32 `fakeram_256x64` banks in the slices and two
+`fakeram7_2048x39` lookup ways at the top.
+
+![tpf_top after placement](runs/tpf_top_place.png)
+
+The design is **not signed off**. It is placed at both levels, not yet
+routed, and every check that needs a routed database stands open in
+`signoff/pending`.
+
+## Targets and measured results
+
+| target | limit | measured | run and commit |
+|---|---|---|---|
+| testbench on the RTL | every run passes | RUNS_BENCH | RUN_BENCH |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | FIG_VPC | RUN_BENCH |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | FIG_SEAM | RUN_BENCH |
+| update write-back latency | at most 14 cycles | 9 cycles by design, asserted in the RTL | RUN_BENCH |
+| line and branch coverage | at least 90% | FIG_COV | RUN_COV |
+| mutants caught | 26 of 30, 14 of 20 in control | FIG_MUT | RUN_COV |
+| cells per slice | about 22,000 | 33,808 at synthesis (LANES 4) | runs/trial_synthesis.rst |
+| top's own cells | about 15,000 | FIG_TOPCELLS | runs/tpf_top_place.rst |
+| slice setup at placement, SS | WNS no worse than -45 ps | FIG_SLICE_WNS | runs/tpf_slice_place.rst |
+| top setup at placement, SS | WNS no worse than -45 ps | FIG_TOP_WNS | runs/tpf_top_place.rst |
+| slice utilization | 56% | 55.5% (padded density 38.9%) | runs/tpf_slice_place.rst |
+| hold, skew, insertion delay, SLVT share, hold buffers | see doc/plan.rst | not measured: no clock tree yet | |
+| static IR drop | 1.5% per level | not measured: no routed database yet | |
+| DRC, LVS, antennas | clean | not run: no GDS yet | |
+
+## Using the repository
+
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
+--only lock,design,bench,mutants` on the top, synthesizes and places
+`tpf_slice` and checks the placed design against the floorplan and scan
+targets, runs `signoff run --early` on both levels, and fails on any
+unconstrained endpoint, unmatched constraint, illegal macro or unconnected
+supply. `make model` runs the two Murphi protocol models (outside CI).
+
+Tools needed, all on the machine: the sign-off command `signoff` (the
+project's sign-off: only `SIGNOFF PASS` counts), OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout, and Rumur (Debian package `rumur`) for
+the models.
+
+## Documents
+
+- `doc/plan.rst`: the implementation plan, floorplan and clocking, with the
+  main sizes derived
+- `doc/interface.rst`: ports, formats, registers and behaviour of `tpf_top`
+- `doc/slice.rst`: ports and ops of `tpf_slice`
+- `doc/design_review.rst`: review findings and the tests that cover them
+- `doc/models.rst`: the protocol models
+- `doc/verification.rst`: the testbench and its runs
+- `doc/integration.rst`: hand-off views and chip-level rules
+- `runs/`: the table of runs and a record of each run that decided something
