@@ -245,7 +245,14 @@ module tpf_alloc (
     limit = 12'hfff >> key_level;
     in_range = face[0] ? coordinate != limit : coordinate != 12'd0;
     moved = key;
-    moved[12*face[2:1] +: 12] = face[0] ? coordinate + 12'd1 : coordinate - 12'd1;
+
+    // constant slices only, because Yosys writes a variable slice write as a part-select
+    // with a negative base, which Verilator misreads when it simulates that netlist
+    for (int axis = 0; axis < 3; axis++) begin
+      if (face[2:1] == 2'(axis)) begin
+        moved[12*axis +: 12] = face[0] ? coordinate + 12'd1 : coordinate - 12'd1;
+      end
+    end
     neighbour_key = {in_range, moved};
   endfunction
 
