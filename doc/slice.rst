@@ -101,7 +101,7 @@ been written (about eight cycles). Otherwise ``op_ready`` stays high for as
 long as ``op_valid`` is held. A READ1 is accepted for any slot at any
 time. The top issues an op on a slot only after ``st_pending`` shows no update
 to it in the slice. Op beats are taken one per
-cycle. Read data appears on ``rd_data`` with ``rd_valid`` exactly three cycles
+cycle. Read data appears on ``rd_data`` with ``rd_valid`` exactly four cycles
 after the beat is taken.
 
 ==== ========= =========================================================================

@@ -80,8 +80,8 @@ rules hold:
 * ``prj_alloc_ready`` and ``prj_upd_ready`` stay low for 2048 cycles after
   ``rst_n`` is released, and ``prj_alloc_ready`` must rise within 2064.
 * ``csr_ack`` must be seen within 9 ``csr_clk`` edges of ``csr_req``. A
-  transfer that is open at the port when ``rst_n`` is asserted must end with
-  ``csr_rdata`` 0. A request raised while the core is in reset may wait for
+  write that is open at the port when ``rst_n`` is asserted must end with
+  ``csr_rdata`` 0. A read may end with 0 or with the value that it read. A request raised while the core is in reset may wait for
   it.
 * No ready or valid output may be high at any ``clk`` edge in core reset, or
   1 ps after ``rst_n`` falls. ``csr_ack`` is held to the same at
@@ -104,8 +104,8 @@ run                         what it checks                                      
                             bank of one slice, then random traffic with gaps.
 ``+test=levels``            Fuse at level 1 and level 2, request a level-0 child (two upsamples),    R2, R4, R10,
                             children in the parent's slice, a level-2 request over level-0 bricks,   S1, S2, S3,
-                            both hysteresis margins, a restitch at weight sums of 126 and 71, a fill S4, S6
-                            held 300 cycles with updates sent on the response, retries while a
+                            both hysteresis margins, a restitch at weight sums of 126 and 71,        S4, S6
+                            a fill held 300 cycles with updates sent on the response, retries while a
                             source's window runs, an update held at the port past its window, then a
                             core reset and a downsample from the fabric's record and a COARSER fill.
 ``+test=seam``              Eight stream bricks at level 0 under full load while three level-1      R10
