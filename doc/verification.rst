@@ -105,14 +105,14 @@ run                         what it checks                                      
 ``+test=levels``            Fuse at level 1 and level 2, request a level-0 child (two upsamples),    R2, R4, R10, S1,
                             children in the parent's slice, a level-2 request over level-0 bricks,   S2, S3, S4, S6
                             both hysteresis margins, a restitch at weight sums of 126 and 71, a
-                            fill held 300 cycles with updates sent on the response, retries while
+                            fill held 300 cycles with updates sent on the response, retries while a
                             source's window runs, an update held at the port past its window, then
                             a core reset and a downsample from the fabric's record and a COARSER
                             fill.
-``+test=seam``              Eight stream bricks at level 0 under full load while three level-1       10
+``+test=seam``              Eight stream bricks at level 0 under full load while three level-1       R10
                             bricks are upsampled against resident neighbours and downsampled,
                             twice. Prints ``FIGURE seam_voxels_per_cycle``.
-``+test=churn``             60 slots held by long windows, six keys that differ only in high bits    1, R9
+``+test=churn``             60 slots held by long windows, six keys that differ only in high bits    R1, R9
                             evicted and filled again through the last four, one slot reused eight
                             times with its first handle sent after each reuse, and a retry when
                             every slot is held.
