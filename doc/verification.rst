@@ -81,7 +81,8 @@ rules hold:
   ``rst_n`` is released, and ``prj_alloc_ready`` must rise within 2064.
 * ``csr_ack`` must be seen within 9 ``csr_clk`` edges of ``csr_req``. A
   write that is open at the port when ``rst_n`` is asserted must end with
-  ``csr_rdata`` 0. A read may end with 0 or with the value that it read. A request raised while the core is in reset may wait for
+  ``csr_rdata`` 0. A read may end with 0 or with the value that it read.
+  A request raised while the core is in reset may wait for
   it.
 * No ready or valid output may be high at any ``clk`` edge in core reset, or
   1 ps after ``rst_n`` falls. ``csr_ack`` is held to the same at
