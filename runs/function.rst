@@ -21,7 +21,7 @@ part-select with a negative base, which Verilator misreads. The function now
 writes constant slices only (commit 2ee8b2e), which Yosys's equivalence
 check proved equal to the old code, and every run passes on both readings.
 
-The CI script on commit d315616 in a fresh clone with an empty HOME took 14 min
+The CI script on commit 2ee8b2e in a fresh clone with an empty HOME took 14 min
 48 s::
 
     PASS  bench        12 of 12 items passed, 140 s
