@@ -19,17 +19,17 @@ routed, and every check that needs a routed database stands open in
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| testbench on the RTL | every run passes | RUNS_BENCH | RUN_BENCH |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | FIG_VPC | RUN_BENCH |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | FIG_SEAM | RUN_BENCH |
-| update write-back latency | at most 14 cycles | 9 cycles by design, asserted in the RTL | RUN_BENCH |
-| line and branch coverage | at least 90% | FIG_COV | RUN_COV |
-| mutants caught | 26 of 30, 14 of 20 in control | FIG_MUT | RUN_COV |
-| cells per slice | about 22,000 | 33,808 at synthesis (LANES 4) | runs/trial_synthesis.rst |
-| top's own cells | about 15,000 | FIG_TOPCELLS | runs/tpf_top_place.rst |
-| slice setup at placement, SS | WNS no worse than -45 ps | FIG_SLICE_WNS | runs/tpf_slice_place.rst |
-| top setup at placement, SS | WNS no worse than -45 ps | FIG_TOP_WNS | runs/tpf_top_place.rst |
-| slice utilization | 56% | 55.5% (padded density 38.9%) | runs/tpf_slice_place.rst |
+| testbench on the RTL | every run passes | 8 of 8 runs pass | runs/function.rst, 2ee8b2e |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | runs/function.rst, 2ee8b2e |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.2 | runs/function.rst, 2ee8b2e |
+| update write-back latency | at most 14 cycles | 9 cycles by design, asserted in the RTL, not measured at the ports | |
+| line and branch coverage | at least 90% | 98.3% of lines, 96.5% of branches | runs/function.rst, 518042c |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | runs/function.rst, 2ee8b2e |
+| cells per slice | about 22,000 | 33,808 at synthesis (LANES 4) | runs/trial_synthesis.rst, a436e93 |
+| top's own cells | about 15,000 | about 24,800 (Yosys generic map with the ASAP7 RVT SS library, slices and macros as black boxes) | 5a77f48, not recorded in runs/ |
+| slice setup at placement, SS | WNS no worse than -45 ps | -127.9 ps, before the RTL fixes of the DOWN average and the lanes | runs/tpf_slice_place.rst, a436e93 |
+| top setup at placement, SS | WNS no worse than -45 ps | -163.4 ps on estimated slice views, 31% placer overflow | runs/tpf_top_place.rst, 5a77f48 |
+| slice utilization | 56% | 55.5% (padded density 38.9%) | runs/tpf_slice_place.rst, a436e93 |
 | hold, skew, insertion delay, SLVT share, hold buffers | see doc/plan.rst | not measured: no clock tree yet | |
 | static IR drop | 1.5% per level | not measured: no routed database yet | |
 | DRC, LVS, antennas | clean | not run: no GDS yet | |
