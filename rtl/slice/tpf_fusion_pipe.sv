@@ -15,27 +15,20 @@ module tpf_fusion_pipe #(
   input  logic                  old_result_port,
   input  logic [7:0]            old_bank_select,
   input  logic [63:0]           forward_data,
-  input  logic                  s6_forward,
-  input  logic                  s6_result_port,
+  input  logic                  s5_forward,
+  input  logic                  s5_forward_port,
   input  logic [511:0]          bank_data,
   input  logic [PORTS*64-1:0]   results,
+  input  logic [PORTS*64-1:0]   next_results,
+  output logic [63:0]           next_result,
   output logic [63:0]           result
 );
 
   localparam logic [1:0] SOURCE_FORWARD = 2'd1;
   localparam logic [1:0] SOURCE_RESULT = 2'd2;
 
-  // sample products, kept out of the stage 6 recurrence
-  logic [67:0] products;
-
-  always_comb begin
-    for (int v = 0; v < 4; v++) begin
-      products[17*v +: 17] = $signed(samples[10*v +: 10]) * $signed({1'b0, weights[6*v +: 6]});
-    end
-  end
-
   // stage 5
-  logic [67:0] s5_products;
+  logic [39:0] s5_samples;
   logic [23:0] s5_weights;
   logic [3:0]  s5_mask;
   logic [63:0] s5_bank_data;
@@ -43,9 +36,37 @@ module tpf_fusion_pipe #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s5_products <= products;
+      s5_samples <= samples;
       s5_weights <= weights;
       s5_mask <= mask;
+    end
+  end
+
+  // s*v from six shifted rows in carry-save form, kept out of the stage 6 recurrence
+  function automatic logic [16:0] weigh(input logic [9:0] sample, input logic [5:0] weight);
+    logic [16:0] rows [6];
+    logic [16:0] sum [4];
+    logic [16:0] carry [4];
+
+    for (int j = 0; j < 6; j++) begin
+      rows[j] = weight[j] ? 17'($signed(sample)) << j : '0;
+    end
+    sum[0] = rows[0] ^ rows[1] ^ rows[2];
+    carry[0] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    sum[1] = rows[3] ^ rows[4] ^ rows[5];
+    carry[1] = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    sum[2] = sum[0] ^ carry[0] ^ sum[1];
+    carry[2] = ((sum[0] & carry[0]) | (sum[0] & sum[1]) | (carry[0] & sum[1])) << 1;
+    sum[3] = sum[2] ^ carry[2] ^ carry[1];
+    carry[3] = ((sum[2] & carry[2]) | (sum[2] & carry[1]) | (carry[2] & carry[1])) << 1;
+    return sum[3] + carry[3];
+  endfunction
+
+  logic [67:0] s5_products;
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      s5_products[17*v +: 17] = weigh(s5_samples[10*v +: 10], s5_weights[6*v +: 6]);
     end
   end
 
@@ -75,15 +96,15 @@ module tpf_fusion_pipe #(
       s6_products <= s5_products;
       s6_weights <= s5_weights;
       s6_mask <= s5_mask;
-      s6_old <= s5_old;
     end
   end
 
   // a two-cycle update is at ages 2 and 3 in stage 6 and at ages 3 and 4 in stage 7
-  logic s6_active;
-  logic s6_beat;
-  logic s7_active;
-  logic s7_beat;
+  logic       s6_active;
+  logic       s6_beat;
+  logic       s7_active;
+  logic       s7_beat;
+  logic [3:0] result_load;
 
   if (BEATS == 2) begin : g_two_beats
     assign s6_active = stage_valid[2] || stage_valid[3];
@@ -97,11 +118,54 @@ module tpf_fusion_pipe #(
     assign s7_beat = 1'b0;
   end
 
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      result_load[v] = s7_active && (int'(s7_beat) == v / PORT_LANES);
+    end
+  end
+
+  // An update that follows the previous update of its half-row by two cycles
+  // takes that update's stage 7 output straight into s6_old, which keeps the
+  // forwarding select out of stage 6. With two beats, voxels 2 and 3 of that
+  // output arrive one cycle later, during the first stage 6 beat.
+  logic [63:0] forward_voxels;
+  logic [63:0] stage5_voxels;
+
+  // flat and-or selects, because the stage 7 output is the late input here
+  always_comb begin
+    forward_voxels = '0;
+    for (int q = 0; q < PORTS; q++) begin
+      forward_voxels = forward_voxels | (next_results[64*q +: 64] & {64{s5_forward && (int'(s5_forward_port) == q)}});
+    end
+    stage5_voxels = s5_old & {64{!s5_forward}};
+  end
+
+  if (BEATS == 2) begin : g_two_beat_old
+    logic s6_forward;
+
+    always_ff @(posedge clk) begin
+      if (stage_valid[1]) begin
+        s6_forward <= s5_forward;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int v = 0; v < 4; v++) begin
+        if (stage_valid[1]) begin
+          s6_old[16*v +: 16] <= (s5_forward && result_load[v]) ? forward_voxels[16*v +: 16] : s5_old[16*v +: 16];
+        end else if (stage_valid[2] && s6_forward && result_load[v]) begin
+          s6_old[16*v +: 16] <= forward_voxels[16*v +: 16];
+        end
+      end
+    end
+  end else begin : g_one_beat_old
+    // stage 6 lasts one cycle, so s6_old loads every cycle
+    always_ff @(posedge clk) begin
+      s6_old <= forward_voxels | stage5_voxels;
+    end
+  end
+
   // lanes
-  logic [63:0] forward_result;
-
-  assign forward_result = results[64*s6_result_port +: 64];
-
   logic [15:0] new_voxel [PORT_LANES];
 
   for (genvar l = 0; l < PORT_LANES; l++) begin : g_lane
@@ -109,7 +173,7 @@ module tpf_fusion_pipe #(
     logic [15:0] old_voxel;
 
     assign voxel = 2'(l + PORT_LANES * int'(s6_beat));
-    assign old_voxel = s6_forward ? forward_result[16*voxel +: 16] : s6_old[16*voxel +: 16];
+    assign old_voxel = s6_old[16*voxel +: 16];
 
     tpf_fusion_lane u_lane (
       .clk(clk),
@@ -122,11 +186,17 @@ module tpf_fusion_pipe #(
     );
   end
 
-  // stage 8 result
+  // stage 8 result, read only in the cycle after stage 7 when an update takes one beat
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      next_result[16*v +: 16] = new_voxel[v % PORT_LANES];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int v = 0; v < 4; v++) begin
-      if (s7_active && (int'(s7_beat) == v / PORT_LANES)) begin
-        result[16*v +: 16] <= new_voxel[v % PORT_LANES];
+      if (BEATS == 1 || result_load[v]) begin
+        result[16*v +: 16] <= next_result[16*v +: 16];
       end
     end
   end

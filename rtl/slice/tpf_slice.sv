@@ -116,8 +116,7 @@ module tpf_slice #(
   logic [7:0]               queue_empty;
   logic [8*PORTS-1:0]       lookup_hit;
   logic [8*PORTS*64-1:0]    lookup_data;
-  logic [PORTS-1:0]         read_valid;
-  logic [PORTS*3-1:0]       read_bank;
+  logic [PORTS*8-1:0]       read_request;
   logic [PORTS*8-1:0]       read_address;
   logic [PORTS-1:0]         advance;
   logic [PORTS*40-1:0]      s4_samples;
@@ -128,9 +127,10 @@ module tpf_slice #(
   logic [PORTS-1:0]         old_result_port;
   logic [PORTS*8-1:0]       old_bank_select;
   logic [PORTS*64-1:0]      forward_data;
-  logic [PORTS-1:0]         s6_forward;
-  logic [PORTS-1:0]         s6_result_port;
+  logic [PORTS-1:0]         s5_forward;
+  logic [PORTS-1:0]         s5_forward_port;
   logic [PORTS*64-1:0]      results;
+  logic [PORTS*64-1:0]      next_results;
   logic [PORTS-1:0]         s8_valid;
   logic [PORTS*11-1:0]      s8_key;
   logic                     drop;
@@ -161,8 +161,7 @@ module tpf_slice #(
     .queue_empty(queue_empty),
     .lookup_hit(lookup_hit),
     .lookup_data(lookup_data),
-    .read_valid(read_valid),
-    .read_bank(read_bank),
+    .read_request(read_request),
     .read_address(read_address),
     .advance(advance),
     .s4_samples(s4_samples),
@@ -173,8 +172,8 @@ module tpf_slice #(
     .old_result_port(old_result_port),
     .old_bank_select(old_bank_select),
     .forward_data(forward_data),
-    .s6_forward(s6_forward),
-    .s6_result_port(s6_result_port),
+    .s5_forward(s5_forward),
+    .s5_forward_port(s5_forward_port),
     .results(results),
     .s8_valid(s8_valid),
     .s8_key(s8_key),
@@ -200,10 +199,12 @@ module tpf_slice #(
       .old_result_port(old_result_port[p]),
       .old_bank_select(old_bank_select[8*p +: 8]),
       .forward_data(forward_data[64*p +: 64]),
-      .s6_forward(s6_forward[p]),
-      .s6_result_port(s6_result_port[p]),
+      .s5_forward(s5_forward[p]),
+      .s5_forward_port(s5_forward_port[p]),
       .bank_data(bank_read_data),
       .results(results),
+      .next_results(next_results),
+      .next_result(next_results[64*p +: 64]),
       .result(results[64*p +: 64])
     );
   end
@@ -237,7 +238,7 @@ module tpf_slice #(
       result_address = '0;
       result_data = results[63:0];
       for (int p = 0; p < PORTS; p++) begin
-        if (read_valid[p] && (read_bank[3*p +: 3] == 3'(b))) begin
+        if (read_request[8*p + b]) begin
           bank_read[b] = 1'b1;
           read_at = read_address[8*p +: 8];
         end

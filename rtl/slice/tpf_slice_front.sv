@@ -30,8 +30,7 @@ module tpf_slice_front #(
   input  logic [8*PORTS-1:0]        lookup_hit,
   input  logic [8*PORTS*64-1:0]     lookup_data,
 
-  output logic [PORTS-1:0]          read_valid,
-  output logic [PORTS*3-1:0]        read_bank,
+  output logic [PORTS*8-1:0]        read_request,
   output logic [PORTS*8-1:0]        read_address,
 
   output logic [PORTS-1:0]          advance,
@@ -43,8 +42,8 @@ module tpf_slice_front #(
   output logic [PORTS-1:0]          old_result_port,
   output logic [PORTS*8-1:0]        old_bank_select,
   output logic [PORTS*64-1:0]       forward_data,
-  output logic [PORTS-1:0]          s6_forward,
-  output logic [PORTS-1:0]          s6_result_port,
+  output logic [PORTS-1:0]          s5_forward,
+  output logic [PORTS-1:0]          s5_forward_port,
   input  logic [PORTS*64-1:0]       results,
 
   output logic [PORTS-1:0]          s8_valid,
@@ -108,17 +107,11 @@ module tpf_slice_front #(
   logic [PORTS-1:0] s4_wait;
   logic [PORTS-1:0] s4_seam;
   logic [10:0]      s4_key [PORTS];
-  logic [2:0]       s4_bank [PORTS];
+  logic [7:0]       s4_bank_select [PORTS];
 
   logic [AGE_S8:1]  track_valid [PORTS];
   logic [AGE_S8:1]  track_seam [PORTS];
   logic [10:0]      track_key [PORTS][AGE_S8:1];
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      s4_bank[p] = bank_of(s4_key[p]);
-    end
-  end
 
   // issue from the fifo heads
   logic [PORTS-1:0] ready;
@@ -133,9 +126,13 @@ module tpf_slice_front #(
     assign age1_busy = 1'b0;
   end
 
+  // s4_bank_select is one-hot, so each bank's request needs only its own queue_full
+  logic [7:0] bank_ready [PORTS];
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      ready[p] = s4_valid[p] && !s4_wait[p] && !queue_full[s4_bank[p]] && !age1_busy;
+      bank_ready[p] = s4_bank_select[p] & ~queue_full & {8{s4_valid[p] && !s4_wait[p] && !age1_busy}};
+      ready[p] = |bank_ready[p];
     end
   end
 
@@ -144,9 +141,11 @@ module tpf_slice_front #(
     logic priority_one;
     logic bank_conflict;
 
-    assign bank_conflict = ready[0] && ready[1] && (s4_bank[0] == s4_bank[1]);
+    assign bank_conflict = |(bank_ready[0] & bank_ready[1]);
     assign advance[0] = ready[0] && !(bank_conflict && priority_one);
     assign advance[1] = ready[1] && !(bank_conflict && !priority_one);
+    assign read_request[7:0] = bank_ready[0] & {8{!(bank_conflict && priority_one)}};
+    assign read_request[15:8] = bank_ready[1] & {8{!(bank_conflict && !priority_one)}};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -157,6 +156,7 @@ module tpf_slice_front #(
     end
   end else begin : g_single_port
     assign advance = ready;
+    assign read_request = bank_ready[0];
   end
 
   always_comb begin
@@ -230,12 +230,14 @@ module tpf_slice_front #(
       if (load[p]) begin
         if (p == 0 && seam_valid) begin
           s4_key[p] <= seam_key;
+          s4_bank_select[p] <= 8'(1) << bank_of(seam_key);
           s4_seam[p] <= 1'b1;
           s4_samples_q[p] <= seam_samples;
           s4_weights_q[p] <= seam_weights;
           s4_mask_q[p] <= seam_mask;
         end else begin
           s4_key[p] <= head_key[p];
+          s4_bank_select[p] <= 8'(1) << bank_of(head_key[p]);
           s4_seam[p] <= 1'b0;
           s4_samples_q[p] <= head_samples[p];
           s4_weights_q[p] <= head_weights[p];
@@ -250,8 +252,6 @@ module tpf_slice_front #(
       s4_samples[40*p +: 40] = s4_samples_q[p];
       s4_weights[24*p +: 24] = s4_weights_q[p];
       s4_mask[4*p +: 4] = s4_mask_q[p];
-      read_valid[p] = advance[p];
-      read_bank[3*p +: 3] = s4_bank[p];
       read_address[8*p +: 8] = address_of(s4_key[p]);
     end
   end
@@ -312,24 +312,26 @@ module tpf_slice_front #(
           forward_s8_port[p] = (q == 1);
         end
       end
-      queue_hit[p] = lookup_hit[PORTS*s4_bank[p] + p];
-      queue_data[p] = lookup_data[64*(PORTS*s4_bank[p] + p) +: 64];
+      queue_hit[p] = 1'b0;
+      queue_data[p] = '0;
+      for (int b = 0; b < 8; b++) begin
+        queue_hit[p] = queue_hit[p] || (s4_bank_select[p][b] && lookup_hit[PORTS*b + p]);
+        queue_data[p] = queue_data[p] | (lookup_data[64*(PORTS*b + p) +: 64] & {64{s4_bank_select[p][b]}});
+      end
     end
   end
 
-  // stage 5 and 6 forwarding state
+  // stage 5 forwarding state
   logic [1:0]       s5_source [PORTS];
   logic [PORTS-1:0] s5_result_port;
   logic [PORTS-1:0] s5_forward_s6;
   logic [PORTS-1:0] s5_forward_s6_port;
   logic [7:0]       s5_bank_select [PORTS];
-  logic [PORTS-1:0] s6_forward_q;
-  logic [PORTS-1:0] s6_result_port_q;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (advance[p]) begin
-        s5_bank_select[p] <= 8'(1) << s4_bank[p];
+        s5_bank_select[p] <= s4_bank_select[p];
         s5_forward_s6[p] <= forward_s6[p];
         s5_forward_s6_port[p] <= forward_s6_port[p];
         s5_result_port[p] <= forward_s5_port[p];
@@ -343,10 +345,6 @@ module tpf_slice_front #(
           s5_source[p] <= SOURCE_BANK;
         end
       end
-      if (track_valid[p][1]) begin
-        s6_forward_q[p] <= s5_forward_s6[p];
-        s6_result_port_q[p] <= s5_forward_s6_port[p];
-      end
     end
   end
 
@@ -354,7 +352,9 @@ module tpf_slice_front #(
     logic forward_clk;
     logic capture;
 
-    assign capture = advance[p] && (forward_s8[p] || queue_hit[p]);
+    // The capture does not wait for advance, to keep the arbitration off the
+    // gate enable. A stalled update rewrites only data that no update in stage 5 reads.
+    assign capture = s4_valid[p] && (forward_s8[p] || queue_hit[p]);
 
     tpf_clock_gate u_gate (
       .clk(clk),
@@ -382,8 +382,8 @@ module tpf_slice_front #(
       old_source[2*p +: 2] = s5_source[p];
       old_result_port[p] = s5_result_port[p];
       old_bank_select[8*p +: 8] = s5_bank_select[p];
-      s6_forward[p] = s6_forward_q[p];
-      s6_result_port[p] = s6_result_port_q[p];
+      s5_forward[p] = s5_forward_s6[p];
+      s5_forward_port[p] = s5_forward_s6_port[p];
       s8_valid[p] = track_valid[p][AGE_S8];
       s8_key[11*p +: 11] = track_key[p][AGE_S8];
       retire[p] = track_valid[p][AGE_S8] && !track_seam[p][AGE_S8];

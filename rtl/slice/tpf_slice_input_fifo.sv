@@ -61,9 +61,32 @@ module tpf_slice_input_fifo (
     end
   end
 
-  assign head_valid = entry_valid[read_pointer];
-  assign head_data = entry_data[read_pointer];
   assign empty = ~|entry_valid;
+
+  // The head is kept in its own register, a copy of entry read_pointer, to
+  // take the pointer decode off the path through the generation check into
+  // stage 4. An empty head takes the arriving update.
+  logic [1:0]  next_pointer;
+  logic [61:0] next_data;
+  logic        next_valid;
+
+  assign next_pointer = read_pointer + 2'd1;
+  assign next_data = entry_valid[next_pointer] ? entry_data[next_pointer] : in_data;
+  assign next_valid = entry_valid[next_pointer] || in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= pop ? next_valid : (head_valid || in_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop || !head_valid) begin
+      head_data <= pop ? next_data : in_data;
+    end
+  end
 
   // slots held here
   always_comb begin
@@ -81,5 +104,8 @@ module tpf_slice_input_fifo (
 
   a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n)
     !pop || head_valid);
+
+  a_head_copy: assert property (@(posedge clk) disable iff (!rst_n)
+    (head_valid == entry_valid[read_pointer]) && (!head_valid || (head_data == entry_data[read_pointer])));
 
 endmodule

@@ -173,17 +173,21 @@ module tpf_slice_ops (
 
   // read return, with one-hot bank selects because they fan out to every data bit
   logic       read_valid_q;
+  logic       read_stage_valid;
   logic       read_down;
+  logic       read_stage_down;
   logic [7:0] read_low_select;
   logic [7:0] read_high_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
+      read_stage_valid <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
       read_valid_q <= beat_valid && ((beat_code == OP_READ2) || (beat_code == OP_READ1) || (beat_code == OP_DOWN));
-      rd_valid <= read_valid_q;
+      read_stage_valid <= read_valid_q;
+      rd_valid <= read_stage_valid;
     end
   end
 
@@ -199,56 +203,111 @@ module tpf_slice_ops (
         read_low_select[half_bank] <= 1'b1;
       end
     end
-  end
-
-  // block average, summed as a balanced tree because it follows the macro output
-  logic [63:0] average;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic signed [9:0]  tsdf [8];
-      logic [5:0]         weight [8];
-      logic signed [10:0] tsdf_pair [4];
-      logic [6:0]         weight_pair [4];
-      logic signed [11:0] tsdf_quad [2];
-      logic [7:0]         weight_quad [2];
-      logic [9:0]         tsdf_average;
-      logic [5:0]         weight_average;
-
-      for (int row = 0; row < 4; row++) begin
-        for (int j = 0; j < 2; j++) begin
-          tsdf[2*row + j] = bank_read_data[64*(2*row + i/2) + 16*(2*(i%2) + j) +: 10];
-          weight[2*row + j] = bank_read_data[64*(2*row + i/2) + 16*(2*(i%2) + j) + 10 +: 6];
-        end
-      end
-      for (int k = 0; k < 4; k++) begin
-        tsdf_pair[k] = 11'(tsdf[2*k]) + 11'(tsdf[2*k+1]);
-        weight_pair[k] = 7'(weight[2*k]) + 7'(weight[2*k+1]);
-      end
-      for (int k = 0; k < 2; k++) begin
-        tsdf_quad[k] = 12'(tsdf_pair[2*k]) + 12'(tsdf_pair[2*k+1]);
-        weight_quad[k] = 8'(weight_pair[2*k]) + 8'(weight_pair[2*k+1]);
-      end
-      tsdf_average = 10'((13'(tsdf_quad[0]) + 13'(tsdf_quad[1]) + 13'sd4) >>> 3);
-      weight_average = 6'((9'(weight_quad[0]) + 9'(weight_quad[1]) + 9'd4) >> 3);
-      average[16*i +: 16] = {weight_average, tsdf_average};
+    if (read_valid_q) begin
+      read_stage_down <= read_down;
     end
   end
 
+  // The bank outputs arrive late in their cycle, so a read is registered once
+  // before rd_data and a block average is only reduced to carry-save form
+  // there. This makes the read latency four cycles.
+  typedef struct packed {
+    logic [12:0] sum;
+    logic [12:0] carry;
+  } redundant_t;
+
+  function automatic redundant_t compress(input logic [12:0] a, input logic [12:0] b, input logic [12:0] c);
+    redundant_t out;
+    out.sum = a ^ b ^ c;
+    out.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return out;
+  endfunction
+
+  // eight voxel fields plus the rounding constant 4
+  function automatic redundant_t reduce(input logic [12:0] rows [9]);
+    redundant_t level [7];
+    level[0] = compress(rows[0], rows[1], rows[2]);
+    level[1] = compress(rows[3], rows[4], rows[5]);
+    level[2] = compress(rows[6], rows[7], rows[8]);
+    level[3] = compress(level[0].sum, level[0].carry, level[1].sum);
+    level[4] = compress(level[1].carry, level[2].sum, level[2].carry);
+    level[5] = compress(level[3].sum, level[3].carry, level[4].sum);
+    level[6] = compress(level[5].sum, level[5].carry, level[4].carry);
+    return level[6];
+  endfunction
+
+  logic [127:0] read_word;
+  redundant_t   tsdf_total [4];
+  redundant_t   weight_total [4];
+
+  always_comb begin
+    read_word = '0;
+    for (int b = 0; b < 8; b++) begin
+      read_word[63:0] = read_word[63:0] | (bank_read_data[64*b +: 64] & {64{read_low_select[b]}});
+      read_word[127:64] = read_word[127:64] | (bank_read_data[64*b +: 64] & {64{read_high_select[b]}});
+    end
+  end
+
+  // coarse voxel i takes fine voxels 2i and 2i+1 of the block's four rows
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [12:0] tsdf_rows [9];
+      logic [12:0] weight_rows [9];
+
+      for (int row = 0; row < 4; row++) begin
+        for (int j = 0; j < 2; j++) begin
+          logic [15:0] voxel;
+
+          voxel = bank_read_data[64*(2*row + i/2) + 16*(2*(i%2) + j) +: 16];
+          tsdf_rows[2*row + j] = 13'($signed(voxel[9:0]));
+          weight_rows[2*row + j] = 13'(voxel[15:10]);
+        end
+      end
+      tsdf_rows[8] = 13'd4;
+      weight_rows[8] = 13'd4;
+      tsdf_total[i] = reduce(tsdf_rows);
+      weight_total[i] = reduce(weight_rows);
+    end
+  end
+
+  logic         read_stage_clk;
+  logic [127:0] read_word_q;
+  redundant_t   tsdf_total_q [4];
+  redundant_t   weight_total_q [4];
+
+  tpf_clock_gate u_read_stage_gate (
+    .clk(clk),
+    .enable(read_valid_q),
+    .scan_en(scan_en),
+    .gated_clk(read_stage_clk)
+  );
+
+  always_ff @(posedge read_stage_clk) begin
+    read_word_q <= read_word;
+    tsdf_total_q <= tsdf_total;
+    weight_total_q <= weight_total;
+  end
+
+  // block average
+  logic [63:0]  average;
   logic [127:0] read_result;
   logic         rd_clk;
 
   always_comb begin
-    read_result = read_down ? {64'd0, average} : '0;
-    for (int b = 0; b < 8; b++) begin
-      read_result[63:0] = read_result[63:0] | (bank_read_data[64*b +: 64] & {64{read_low_select[b]}});
-      read_result[127:64] = read_result[127:64] | (bank_read_data[64*b +: 64] & {64{read_high_select[b]}});
+    for (int i = 0; i < 4; i++) begin
+      logic [12:0] tsdf_sum;
+      logic [12:0] weight_sum;
+
+      tsdf_sum = tsdf_total_q[i].sum + tsdf_total_q[i].carry;
+      weight_sum = weight_total_q[i].sum + weight_total_q[i].carry;
+      average[16*i +: 16] = {weight_sum[8:3], tsdf_sum[12:3]};
     end
+    read_result = read_stage_down ? {64'd0, average} : read_word_q;
   end
 
   tpf_clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_valid_q),
+    .enable(read_stage_valid),
     .scan_en(scan_en),
     .gated_clk(rd_clk)
   );
@@ -257,6 +316,6 @@ module tpf_slice_ops (
     rd_data <= read_result;
   end
 
-  assign busy = beat_valid || read_valid_q || rd_valid;
+  assign busy = beat_valid || read_valid_q || read_stage_valid || rd_valid;
 
 endmodule

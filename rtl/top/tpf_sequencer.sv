@@ -290,20 +290,21 @@ module tpf_sequencer (
 
   // read data tags
   // a read shown in cycle t is known taken in cycle t+1, and its data reaches
-  // rd_data_reg in cycle t+4.
+  // rd_data_reg in cycle t+5.
   tag_t       read_tag1;
   tag_t       read_tag2;
   tag_t       read_tag3;
-  logic [2:0] tag_valid;
+  tag_t       read_tag4;
+  logic [3:0] tag_valid;
   logic       previous_read;
 
   assign previous_read = previous.code == OP_READ1 || previous.code == OP_READ2 || previous.code == OP_DOWN;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_valid <= 3'b000;
+      tag_valid <= 4'b0000;
     end else begin
-      tag_valid <= {tag_valid[1:0], accepted && previous_read};
+      tag_valid <= {tag_valid[2:0], accepted && previous_read};
     end
   end
 
@@ -313,6 +314,7 @@ module tpf_sequencer (
     read_tag1.id <= previous.id;
     read_tag2 <= read_tag1;
     read_tag3 <= read_tag2;
+    read_tag4 <= read_tag3;
   end
 
   // staging writes
@@ -324,9 +326,9 @@ module tpf_sequencer (
   logic [15:0]  write_row;
   logic [127:0] write_data;
 
-  assign capture = tag_valid[2];
-  assign capture_seen = rd_valid_reg[read_tag3.slice];
-  assign capture_data = rd_data_reg[read_tag3.slice];
+  assign capture = tag_valid[3];
+  assign capture_seen = rd_valid_reg[read_tag4.slice];
+  assign capture_data = rd_data_reg[read_tag4.slice];
   assign fill_take = fill_valid && fill_ready;
   assign evict_take = evict_valid && evict_ready;
 
@@ -337,12 +339,12 @@ module tpf_sequencer (
       write_row[{filled[2:0], 1'b0}] = 1'b1;
       write_row[{filled[2:0], 1'b1}] = 1'b1;
       write_data = fill_data;
-    end else if (capture && read_tag3.pair) begin
-      write_row[{read_tag3.id[2:0], 1'b0}] = 1'b1;
-      write_row[{read_tag3.id[2:0], 1'b1}] = 1'b1;
+    end else if (capture && read_tag4.pair) begin
+      write_row[{read_tag4.id[2:0], 1'b0}] = 1'b1;
+      write_row[{read_tag4.id[2:0], 1'b1}] = 1'b1;
       write_data = capture_data;
     end else if (capture) begin
-      write_row[read_tag3.id[3:0]] = 1'b1;
+      write_row[read_tag4.id[3:0]] = 1'b1;
     end
   end
 
@@ -380,8 +382,8 @@ module tpf_sequencer (
       if (accepted && command == CMD_FILL) begin
         ring_full[previous.id[2:0]] <= 1'b0;
       end
-      if (capture && read_tag3.pair) begin
-        ring_full[read_tag3.id[2:0]] <= 1'b1;
+      if (capture && read_tag4.pair) begin
+        ring_full[read_tag4.id[2:0]] <= 1'b1;
       end
       if (evict_take) begin
         ring_full[sent[2:0]] <= 1'b0;
