@@ -22,6 +22,11 @@ LANES cells   flops buffers area um2  SLVT
 
 Cells and area are ASAP7 standard cells alone. The eight banks add 5,618 um2
 at every lane count. All three exceed the planned 22,000 cells, and LANES 2
-comes nearest. The RTL keeps LANES 4, which is what the floorplan and the
-placement runs use. The choice is the architecture's to make, and the
-locked throughput goal follows it.
+comes nearest. The RTL keeps LANES 4 all the same. The requirements state as
+a function that a slice sustains one four-voxel half-row update per cycle,
+which LANES 2 cannot, and the locked throughput goal of 15.5 voxels per cycle
+assumes four lanes in each of the four slices. The lane count also moves the
+size less than the plan expected: LANES 2 saves 5,400 cells (16%), because
+most of the slice (the write queues with 2,304 of its 3,793 flops, the front
+end and the op engine) does not depend on it. The slice is therefore 54% above
+the planned 22,000 cells, which stays an open item in the pending list.
