@@ -111,12 +111,11 @@ first estimate of a 120 um square core. Trial synthesis replaced it
 =============================== ================== ========================================================
 quantity                        value              derivation
 =============================== ================== ========================================================
-standard cells at synthesis     33,808             LANES 4, 4,121 um2
-scan, taps and repair           about 810 um2      0.073 um2 more per scan flop, taps, a tenth for repair
+standard cells at synthesis     30,777             LANES 4, commit 9aeb47f
 banks                           8                  16.72 x 42 um each, 5,618 um2
-core area at 56%                18,850 um2         about 10,550 um2 / 0.56
-core outline                    137.5 x 137.4 um   2,546 sites by 509 rows
-die outline                     139.6 x 139.8 um   four rows of margin on each side
+core area at 56%                17,990 um2         10,072 um2 placed / 0.56
+core outline                    134.0 x 134.2 um   2,482 sites by 497 rows
+die outline                     136.2 x 136.4 um   four rows of margin on each side
 =============================== ================== ========================================================
 
 Taps count in the 56% but placement padding does not. The project's
@@ -134,8 +133,8 @@ Top
 =============================== ============ ==========================================
 quantity                        value        derivation
 =============================== ============ ==========================================
-die width                       375.2 um     2 x 139.6 (slices) + 86 (spine) + margins
-die height                      299.2 um     2 x 139.8 (slices) + 9.2 (channel) + margins
+die width                       368.3 um     2 x 136.2 (slices) + 86 (spine) + margins
+die height                      292.2 um     2 x 136.4 (slices) + 9.2 (channel) + margins
 spine width                     86 um        2 x 20.33 (ways) + 15 (selector) + 2 x 15 (strips)
 lookup ways                     2            20.33 x 166.6 um, from the north margin down
 =============================== ============ ==========================================

@@ -8,3 +8,7 @@ top_place_3,tpf_top,stopped in detailed placement (FLW-0974),,,,,,5a77f48
 top_place_4,tpf_top,global placement,-136.3,-22500.6,12.7,31.17,90150.3,5a77f48
 top_place_4,tpf_top,detailed placement,-163.4,-27012.9,12.8,31.17,90161.5,5a77f48
 top_place_5,tpf_top,detailed placement,-163.4,-27012.9,12.8,31.17,90161.5,5a77f48
+slice_place_3,tpf_slice,global placement,0.0,0.0,,3.46,,9aeb47f
+slice_place_3,tpf_slice,detailed placement,-12.8,-120.1,11.5,3.46,10072,9aeb47f
+top_place_6,tpf_top,global placement,-133.5,-105636.1,,38.52,,9aeb47f
+top_place_6,tpf_top,detailed placement,-212.9,-110073.3,,38.52,90161,9aeb47f

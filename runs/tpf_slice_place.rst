@@ -55,3 +55,31 @@ reserved M6 tracks.
 
 ``runs/tpf_slice_place.png`` is the placed slice, drawn by ``make
 slice-picture`` (``scripts/picture``).
+
+Third run
+---------
+
+The RTL of commit 9aeb47f registers the bank data before the DOWN sum and
+builds the lane products in carry-save form with a Booth-coded multiply by
+the reciprocal. The cells shrank to 30,777 (9,540 um2 with the banks), so the
+core of the second run measured 53.4% and the floorplan check failed::
+
+    FAIL  utilization  53.4% of the core (cells, taps and macros), padded cell density 35.9% of the free core, target 56.0 +- 2
+
+The die was taken down by 3.456 um in each direction (64 sites, and 18
+steps of the 0.192 um track alignment), to 136.188 x 136.352 um, and the
+top's die by twice that. The run then passed all 25 floorplan items::
+
+    pass  utilization  56.0% of the core (cells, taps and macros), padded cell density 38.5% of the free core, target 56.0 +- 2
+    [INFO GPL-0042] Number of overflowed tiles: 1967 (3.46%)
+
+=================== ========== ========== ======== =========== =========
+step                WNS ps     TNS ps     hold ps  overflow    area um2
+=================== ========== ========== ======== =========== =========
+second run, placed  -127.9     -6,529     11.7     2.97%       10,491
+global placement    0.0        0          n/a      3.46%       n/a
+detailed placement  -12.8      -120       11.5     3.46%       10,072
+=================== ========== ========== ======== =========== =========
+
+Still without timing repair or a clock tree, so the last 13 ps are left to
+the repair after the clock tree.

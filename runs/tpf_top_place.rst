@@ -68,3 +68,36 @@ drop and via rules of the grid.
 
 ``runs/tpf_top_place.png`` is the placed top, drawn by ``make top-picture``
 (``scripts/picture``).
+
+Run on the smaller slice
+------------------------
+
+With the slice of commit 9aeb47f (136.188 x 136.352 um) the die is 368.334 x
+292.248 um. The floorplan check passed all 23 items and every one of the 7,413
+scan flops is on exactly one chain, but timing got worse::
+
+    [INFO GPL-0042] Number of overflowed tiles: 127409 (38.52%)
+    Design area 90161 um^2 81% utilization.
+
+=================== ========== ========== ======== =========== =========
+step                WNS ps     TNS ps     hold ps  overflow    area um2
+=================== ========== ========== ======== =========== =========
+global placement    -133.5     -105,636   n/a      38.5%       n/a
+detailed placement  -212.9     -110,073   n/a      38.5%       90,161
+=================== ========== ========== ======== =========== =========
+
+The worst path runs inside the link's input buffer, from the buffered beat's
+opcode bits through the header decode to the load enable of all 129 bits of
+the buffer, with placement buffers on slews of up to 228 ps::
+
+    u_link.u_in_buffer.out_data[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   144.16
+    ... decode, pop and load enable, 19 cells ...
+    u_link.u_in_buffer.out_data[39]$_DFF_P_/D                        1049.07
+    slack (VIOLATED)                                                 -212.89
+
+Two causes stand out. The top's own logic is about 24,800 cells against the
+planned 15,000, so the spine's rows are far fuller than the 60% that the
+plan allows, and the slice abstracts still block M1 to M6 so that the wires
+to the side edges crowd the channels and margins. The next runs need a
+registered pop decision in the link, a lighter slot table, and a slice
+abstract from the routed slice that opens its reserved M6 tracks.

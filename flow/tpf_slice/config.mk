@@ -21,8 +21,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # floorplan
 # the core holds cells, taps and banks at 56% (flow/README.rst).
-export DIE_AREA = 0 0 139.644 139.808
-export CORE_AREA = 1.08 1.08 138.564 138.728
+export DIE_AREA = 0 0 136.188 136.352
+export CORE_AREA = 1.08 1.08 135.108 135.272
 export FOOTPRINT_TCL = $(TPF_ROOT)/flow/tpf_slice/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TPF_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TPF_ROOT)/flow/tpf_slice/macros.tcl

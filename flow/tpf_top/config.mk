@@ -28,8 +28,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFOR
 # floorplan
 # four slices around an 86 um spine with 5 um margins and a channel under
 # 10 um (flow/README.rst).
-export DIE_AREA = 0 0 375.246 299.16
-export CORE_AREA = 1.08 1.08 374.166 298.08
+export DIE_AREA = 0 0 368.334 292.248
+export CORE_AREA = 1.08 1.08 367.254 291.168
 export FOOTPRINT_TCL = $(TPF_ROOT)/flow/tpf_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TPF_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TPF_ROOT)/flow/tpf_top/macros.tcl

@@ -25,11 +25,11 @@ routed, and every check that needs a routed database stands open in
 | update write-back latency | at most 14 cycles | 9 cycles by design, asserted in the RTL, not measured at the ports | |
 | line and branch coverage | at least 90% | 98.3% of lines, 96.5% of branches | runs/function.rst, 518042c |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | runs/function.rst, 2ee8b2e |
-| cells per slice | about 22,000 | 33,808 at synthesis (LANES 4) | runs/trial_synthesis.rst, a436e93 |
+| cells per slice | about 22,000 | 30,777 at synthesis (LANES 4); 33,808 before the timing fixes | runs/tpf_slice_place.rst, 9aeb47f; runs/trial_synthesis.rst, a436e93 |
 | top's own cells | about 15,000 | about 24,800 (Yosys generic map with the ASAP7 RVT SS library, slices and macros as black boxes) | 5a77f48, not recorded in runs/ |
-| slice setup at placement, SS | WNS no worse than -45 ps | -127.9 ps, before the RTL fixes of the DOWN average and the lanes | runs/tpf_slice_place.rst, a436e93 |
-| top setup at placement, SS | WNS no worse than -45 ps | -163.4 ps on estimated slice views, 31% placer overflow | runs/tpf_top_place.rst, 5a77f48 |
-| slice utilization | 56% | 55.5% (padded density 38.9%) | runs/tpf_slice_place.rst, a436e93 |
+| slice setup at placement, SS | WNS no worse than -45 ps | -12.8 ps (0 ps at global placement), no repair yet | runs/tpf_slice_place.rst, 9aeb47f |
+| top setup at placement, SS | WNS no worse than -45 ps | -212.9 ps on estimated slice views, 38.5% placer overflow | runs/tpf_top_place.rst, 9aeb47f |
+| slice utilization | 56% | 56.0% (padded density 38.5%) | runs/tpf_slice_place.rst, 9aeb47f |
 | hold, skew, insertion delay, SLVT share, hold buffers | see doc/plan.rst | not measured: no clock tree yet | |
 | static IR drop | 1.5% per level | not measured: no routed database yet | |
 | DRC, LVS, antennas | clean | not run: no GDS yet | |
