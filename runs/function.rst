@@ -52,3 +52,23 @@ Surviving mutants, each still to be answered by a better test:
 * ``tpf_slots.sv:74``, the grant match of slot 27 inverted
 
 Not run: gate-level simulation, which needs netlists, and the scan mode.
+
+After the slice timing fixes
+----------------------------
+
+The CI script on commit 62d6cad (fresh clone, empty HOME) passed in 12 min
+50 s. The reads of ops now take four cycles, which slows resample and
+restitch traffic a little::
+
+    PASS  mutants      2 of 2 items passed, 321 s
+            86.667 % (at least 85), 26 of 30 caught
+            85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    figures: bench_voxels_per_cycle=16 bench_seam_voxels_per_cycle=7.996
+
+The draw moved with the new lane code. Besides the survivors above
+(``tpf_slot_pick.sv:30``, ``tpf_lookup.sv:224``, ``tpf_slots.sv:131`` and
+``tpf_slots.sv:74``, and the FIFO's ``pending`` bit), two lane mutants
+survived, each still to be answered by a better test:
+
+* ``tpf_fusion_lane.sv:81``, a Booth digit's sign stuck at 0 for the digit 11
+* ``tpf_fusion_lane.sv:94``, the load of the forwarded old voxel stuck at 1

@@ -19,12 +19,12 @@ routed, and every check that needs a routed database stands open in
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| testbench on the RTL | every run passes | 8 of 8 runs pass | runs/function.rst, 2ee8b2e |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | runs/function.rst, 2ee8b2e |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.2 | runs/function.rst, 2ee8b2e |
+| testbench on the RTL | every run passes | 8 of 8 runs pass | runs/function.rst, 62d6cad |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | runs/function.rst, 62d6cad |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.0 | runs/function.rst, 62d6cad |
 | update write-back latency | at most 14 cycles | 9 cycles by design, asserted in the RTL, not measured at the ports | |
 | line and branch coverage | at least 90% | 98.3% of lines, 96.5% of branches | runs/function.rst, 518042c |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | runs/function.rst, 2ee8b2e |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | runs/function.rst, 62d6cad |
 | cells per slice | about 22,000 | 30,777 at synthesis (LANES 4); 33,808 before the timing fixes | runs/tpf_slice_place.rst, 9aeb47f; runs/trial_synthesis.rst, a436e93 |
 | top's own cells | about 15,000 | about 24,800 (Yosys generic map with the ASAP7 RVT SS library, slices and macros as black boxes) | 5a77f48, not recorded in runs/ |
 | slice setup at placement, SS | WNS no worse than -45 ps | -12.8 ps (0 ps at global placement), no repair yet | runs/tpf_slice_place.rst, 9aeb47f |
