@@ -21,7 +21,7 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 909
 # the banks' views are read too, since the common bank wrapper names them.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                         $(TPF_SLICE_VIEWS)/tpf_slice.lef
+                         $(TPF_SLICE_VIEWS)/tpf_slice_flow.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(TPF_SLICE_VIEWS)/tpf_slice_slow.lib
 
@@ -35,7 +35,7 @@ export POST_FLOORPLAN_TCL = $(TPF_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TPF_ROOT)/flow/tpf_top/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(TPF_ROOT)/flow/tpf_top/pdn.tcl
-export POST_PDN_TCL = $(TPF_ROOT)/flow/common/check_supply.tcl
+export POST_PDN_TCL = $(TPF_ROOT)/flow/tpf_top/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -47,4 +47,7 @@ export PRE_GLOBAL_PLACE_TCL = $(TPF_ROOT)/flow/common/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(TPF_ROOT)/flow/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TPF_ROOT)/flow/common/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TPF_ROOT)/flow/common/check_placed.tcl
+# the global placer leaves a few cells in the closed channels, up to 70 um
+# from the nearest row of the spine
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 150}
 export TPF_SCAN_DOMAINS = clk {scan_in[16] scan_in[17] scan_in[18] scan_in[19]} {scan_out[16] scan_out[17] scan_out[18] scan_out[19]} csr_clk {scan_in[20]} {scan_out[20]}

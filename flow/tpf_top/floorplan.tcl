@@ -42,6 +42,27 @@ foreach {name x y orient} [list \
 }
 utl::info FLW 912 "slices at x [tpf_um $west] and [tpf_um $east], y [tpf_um $south] and [tpf_um $north]; channel [tpf_um [expr {$north - $south_end}]] um"
 
+# channels
+# the channels between the north and south slices carry routing only, so
+# the rows that cross them keep only their part in the spine.
+set spine_x0 [expr {$west + $slice_width}]
+foreach row [[ord::get_db_block] getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set site [$row getSite]
+  set row_top [expr {$row_y + [$site getHeight]}]
+  if {$row_top <= $south_end || $row_y >= $north} {
+    continue
+  }
+  set site_width [$site getWidth]
+  set first [expr {($spine_x0 - $row_x + $site_width - 1) / $site_width}]
+  set last [expr {($east - $row_x) / $site_width}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create [ord::get_db_block] $name $site [expr {$row_x + $first * $site_width}] $row_y \
+    $orient HORIZONTAL [expr {$last - $first}] $site_width
+}
+
 # pins
 # projection pins face the west channel, fabric pins the east channel, and
 # the register port, clocks, resets and scan sit at the south end of the

@@ -6,6 +6,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# slice cover
+# the flow's slice abstract has no M6 obstruction, so each slice is covered
+# on M6 while the grid is built, to keep the core's M6 straps off it.
+# flow/tpf_top/pdn_post.tcl replaces the cover by the slice's own M6 shapes.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach slice [tpf_macros tpf_slice] {
+  set box [$slice getBBox]
+  odb::dbObstruction_create [ord::get_db_block] $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
 # M7 strap positions
 # as in the slice, straps sit midway between reserved tracks and are at most
 # 0.16 um wide.

@@ -36,6 +36,9 @@ export POST_CTS_TCL = $(TPF_ROOT)/flow/tpf_top/cts_post.tcl
 # incremental route after a repair took another 15 minutes of rounds, so
 # the detailed router takes the overflow over after ten.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# the incremental routes after each repair took longer than the whole global
+# route, so the repairs after routing are left to the ECO stage
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_pre.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -53,8 +53,11 @@ module tpf_skid_buffer #(
   end
 
   // data registers
-  assign head_load = (pop && tail_valid) || (push && (pop || !head_valid));
-  assign tail_load = push && head_valid && !pop;
+  // the loads take in_ready in place of push, so that in_valid, which may
+  // come straight from a port, never reaches a clock gate enable. A register
+  // whose valid bit stays low may then hold any data.
+  assign head_load = (pop && tail_valid) || (in_ready && (pop || !head_valid));
+  assign tail_load = in_ready && head_valid && !pop;
 
   tpf_clock_gate u_head_gate (
     .clk(clk),
