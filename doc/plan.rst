@@ -92,7 +92,11 @@ address and data are held stable by the protocol, so they cross without
 synchronizers of their own.
 
 Clock gates are ASAP7 ICG cells behind the ``tpf_clock_gate`` wrapper, with
-the test enable tied to ``scan_en``. The bank and lookup macros are clocked
+the test enable tied to ``scan_en``. The skid buffers' data registers are
+enable registers without a clock gate. Their loads come from the handshakes
+(a port's valid, or a downstream pop that decodes the buffer's own head), and
+a gate samples its enable at its own clock, which leads the registers below
+it by the latency of their tree, about 250 ps at the top. The bank and lookup macros are clocked
 30 to 50 ps before the registers that drive them. Their 50 ps hold time is
 then met by the clock tree and not by buffers, because the paths into them
 are short register-to-pin paths that can give up that much setup, and the

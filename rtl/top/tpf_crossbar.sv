@@ -55,7 +55,6 @@ module tpf_crossbar (
       .clk(clk),
       .rst_n(rst_n),
       .gate_rst_n(gate_rst_n),
-      .scan_en(scan_en),
       .enable(enable),
       .in_valid(prj_upd_valid[lane]),
       .in_ready(prj_upd_ready[lane]),

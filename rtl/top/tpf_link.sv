@@ -2,7 +2,6 @@ module tpf_link (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         async_rst_n,
-  input  logic         scan_en,
 
   input  logic         fab_in_valid,
   output logic         fab_in_ready,
@@ -81,7 +80,6 @@ module tpf_link (
     .clk(clk),
     .rst_n(rst_n),
     .gate_rst_n(in_gate_rst_n),
-    .scan_en(scan_en),
     .enable(1'b1),
     .in_valid(fab_in_valid),
     .in_ready(fab_in_ready),
@@ -269,7 +267,6 @@ module tpf_link (
     .clk(clk),
     .rst_n(rst_n),
     .gate_rst_n(out_gate_rst_n),
-    .scan_en(scan_en),
     .enable(1'b1),
     .in_valid(out_push),
     .in_ready(out_ready),

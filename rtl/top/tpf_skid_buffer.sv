@@ -4,7 +4,6 @@ module tpf_skid_buffer #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             gate_rst_n,
-  input  logic             scan_en,
   input  logic             enable,
   input  logic             in_valid,
   output logic             in_ready,
@@ -25,8 +24,6 @@ module tpf_skid_buffer #(
   logic             tail_valid_next;
   logic             head_load;
   logic             tail_load;
-  logic             head_clk;
-  logic             tail_clk;
 
   // both handshakes are cut by a reset synchronizer of their own, to keep the
   // core reset tree off the handshake paths
@@ -53,34 +50,23 @@ module tpf_skid_buffer #(
   end
 
   // data registers
-  // the loads take in_ready in place of push, so that in_valid, which may
-  // come straight from a port, never reaches a clock gate enable. A register
-  // whose valid bit stays low may then hold any data.
-  assign head_load = (pop && tail_valid) || (in_ready && (pop || !head_valid));
-  assign tail_load = in_ready && head_valid && !pop;
+  // plain enable registers rather than clock gates: the enables come from
+  // the handshakes, which a gate would have to sample at its own clock, some
+  // 250 ps ahead of the registers it drives.
+  assign head_load = (pop && tail_valid) || (push && (pop || !head_valid));
+  assign tail_load = push && head_valid && !pop;
 
-  tpf_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load),
-    .scan_en(scan_en),
-    .gated_clk(head_clk)
-  );
-
-  tpf_clock_gate u_tail_gate (
-    .clk(clk),
-    .enable(tail_load),
-    .scan_en(scan_en),
-    .gated_clk(tail_clk)
-  );
-
-  // a load with the tail full is always a pop, so the select needs no pop and
-  // the pop reaches only the clock gate
-  always_ff @(posedge head_clk) begin
-    head <= tail_valid ? tail : in_data;
+  // a load with the tail full is always a pop, so the select needs no pop
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= tail_valid ? tail : in_data;
+    end
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail <= in_data;
+  always_ff @(posedge clk) begin
+    if (tail_load) begin
+      tail <= in_data;
+    end
   end
 
 endmodule

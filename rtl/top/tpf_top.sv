@@ -388,7 +388,6 @@ module tpf_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .async_rst_n(rst_n),
-    .scan_en(scan_en),
     .fab_in_valid(fab_in_valid),
     .fab_in_ready(fab_in_ready),
     .fab_in_head(fab_in_head),
