@@ -92,7 +92,8 @@ if {[info exists ::env(TPF_SKIP_REPAIR)]} {
   return
 }
 repair_timing_helper -max_buffer_percent 40
-detailed_placement
+# repair buffers on the port nets may stand over a channel, far from a row
+detailed_placement -max_displacement {1500 150}
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min

@@ -52,9 +52,11 @@ module tpf_skid_buffer #(
   // data registers
   // plain enable registers rather than clock gates: the enables come from
   // the handshakes, which a gate would have to sample at its own clock, some
-  // 250 ps ahead of the registers it drives.
-  assign head_load = (pop && tail_valid) || (push && (pop || !head_valid));
-  assign tail_load = push && head_valid && !pop;
+  // 250 ps ahead of the registers it drives. The loads take in_ready in place
+  // of push, so that in_valid, which may come straight from a port, selects
+  // no data. A register whose valid bit stays low may then hold any data.
+  assign head_load = (pop && tail_valid) || (in_ready && (pop || !head_valid));
+  assign tail_load = in_ready && head_valid && !pop;
 
   // a load with the tail full is always a pop, so the select needs no pop
   always_ff @(posedge clk) begin
