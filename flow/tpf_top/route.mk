@@ -31,11 +31,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TPF_ROOT)/flow/tpf_top/cts_post.tcl
 
 # routing
-# about 600 global routing cells stayed over capacity after 90 rounds, at
-# the west and east channels and along the slices' pin edges, and each
-# incremental route after a repair took another 15 minutes of rounds, so
-# the detailed router takes the overflow over after ten.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# with the slices' M6 wires as blockages, ten rounds left 488 cells over
+# capacity, most of them in the side margins where the edge pins turn
+# towards the channels, and twenty left 79. The incremental route after
+# the grid's power recovery fails on any overflow, so the router gets sixty.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
 # the incremental routes after each repair took longer than the whole global
 # route, so the repairs after routing are left to the ECO stage
 export SKIP_INCREMENTAL_REPAIR = 1
