@@ -138,8 +138,9 @@ TOP_ROUTE_INPUTS := flow/tpf_top/config.mk flow/tpf_top/route.mk flow/tpf_top/fi
 top-cts: top-place
 	$(call orfs_route,tpf_top,cts,$(BUILD)/flow/tpf_top/stamps/place $(TOP_ROUTE_INPUTS),do-cts)
 
+# the top's global route allows the overflow that the stock step stops on
 top-grt: top-cts
-	$(call orfs_route,tpf_top,grt,$(BUILD)/flow/tpf_top/stamps/cts $(TOP_ROUTE_INPUTS),do-5_1_grt)
+	$(call orfs_run,tpf_top,grt,$(BUILD)/flow/tpf_top/stamps/cts $(TOP_ROUTE_INPUTS) flow/tpf_top/global_route.tcl,flow/tpf_top/global_route.tcl,5_1_grt)
 
 top-route: top-grt
 	$(call orfs_route,tpf_top,route,$(BUILD)/flow/tpf_top/stamps/grt $(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

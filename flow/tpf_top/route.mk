@@ -33,9 +33,10 @@ export POST_CTS_TCL = $(TPF_ROOT)/flow/tpf_top/cts_post.tcl
 # routing
 # with the slices' M6 wires as blockages, ten rounds left 488 cells over
 # capacity, most of them in the side margins where the edge pins turn
-# towards the channels, and twenty left 79. The incremental route after
-# the grid's power recovery fails on any overflow, so the router gets sixty.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose -allow_congestion
+# towards the channels, twenty left 79 and forty left 12. The rounds after
+# the fortieth took up to three minutes each, so the rest goes to the
+# detailed router (flow/tpf_top/global_route.tcl).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose -allow_congestion
 # the incremental routes after each repair took longer than the whole global
 # route, so the repairs after routing are left to the ECO stage
 export SKIP_INCREMENTAL_REPAIR = 1
