@@ -262,3 +262,21 @@ no port of ``tpf_top`` can show them. ``tpf_slice_front.sv:331`` sets
 ``s5_result_port``, which indexes the results of a second update port that
 a slice with four lanes does not have. It and ``tpf_slice_front.sv:80``
 (the reset of ``slot_gen``) were not analysed.
+
+Skid buffers without clock gates
+--------------------------------
+
+The skid buffers' data registers became enable registers that load on the
+registered ready (commits 02953c8 and c4c07c2, ``runs/tpf_top_layout.rst``).
+``signoff run signoff/tpf_top.toml --only lock,design,bench,mutants,coverage``
+on commit c4c07c2 passed all five checks:
+
+====================================== ===================
+figure                                 commit c4c07c2
+====================================== ===================
+bench runs                             12 of 12 pass
+``bench_voxels_per_cycle``             16.0
+``bench_seam_voxels_per_cycle``        8.474
+lines, branches                        99.7%, 99.4%
+top mutants, all and control           29 of 30, 19 of 20
+====================================== ===================

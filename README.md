@@ -25,7 +25,13 @@ routed database yet. Every miss stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
-The RTL of both levels is frozen at commit 849d054 (the slice RTL last changed at 9aeb47f). Later changes to the design go in
+The RTL of both levels was frozen at commit 849d054 (the slice RTL last
+changed at 9aeb47f). The top's clock tree on the second pass then showed the
+skid buffers' clock gate enables 260 to 410 ps late, so the top RTL changed
+once more: the skid buffers' data registers load by enable on the registered
+ready, without clock gates (commits 02953c8 and c4c07c2,
+`runs/tpf_top_layout.rst`). The RTL is frozen again at commit c4c07c2, and
+the slice RTL is unchanged since 9aeb47f. Later changes to the design go in
 as ECOs on the routed databases. The outlines that 56% slice utilization
 leads to on the routed slice are a slice core of 137.5 x 137.4 um (die 139.6
 x 139.6 um) and a top die of 375.2 x 298.7 um, derived in `doc/plan.rst`
@@ -41,8 +47,8 @@ smaller outlines of 136.2 x 136.4 um and 368.3 x 292.2 um.
 | sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | runs/function.rst, 113ebd3 |
 | throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | runs/function.rst, 113ebd3 |
 | update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | runs/function.rst, bd8f066 |
-| line and branch coverage, top | at least 90% | 99.7% of lines, 99.4% of branches | runs/function.rst, 113ebd3 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | runs/function.rst, 113ebd3 |
+| line and branch coverage, top | at least 90% | 99.7% of lines, 99.4% of branches | runs/function.rst, c4c07c2 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | runs/function.rst, c4c07c2 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | runs/function.rst, 113ebd3 |
 | cells per slice | about 22,000 | 30,769 at synthesis (LANES 4) | runs/tpf_slice_route.rst, 8282fcf |
 | top's own cells | about 15,000 | about 28,500 at synthesis | runs/tpf_top_place.rst, 849d054 |
