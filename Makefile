@@ -145,8 +145,10 @@ top-grt: top-cts
 top-route: top-grt
 	$(call orfs_route,tpf_top,route,$(BUILD)/flow/tpf_top/stamps/grt $(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# the slices' layout comes from their own GDS
 top-final: top-route
-	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/route $(TOP_ROUTE_INPUTS),do-finish do-gds)
+	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/route $(BUILD)/flow/tpf_slice/stamps/final $(TOP_ROUTE_INPUTS),do-finish do-gds,\
+	  ADDITIONAL_GDS=$(CURDIR)/$(call results,tpf_slice)/6_final.gds)
 
 # views for chip integration, in build/handoff
 handoff: slice-views top-final
