@@ -54,6 +54,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["prj_resp_data[12]", "prj_resp_data[13]", "prj_resp_data[15]"]
+reason = "response bits 13:12 are always 0, and status, bits 15:14, takes only 0 (granted) and 1 (retry) (doc/interface.rst, Response)"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "register addresses are word addresses with bits 1:0 ignored, and no writable register field lies above bit 15 (doc/interface.rst, Registers)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_port.request_forward"]
