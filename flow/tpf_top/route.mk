@@ -37,8 +37,9 @@ export POST_CTS_TCL = $(TPF_ROOT)/flow/tpf_top/cts_post.tcl
 # the fortieth took up to three minutes each, so the rest goes to the
 # detailed router (flow/tpf_top/global_route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose -allow_congestion
-# the incremental routes after each repair took longer than the whole global
-# route, so the repairs after routing are left to the ECO stage
+# the stock step's incremental routes after each repair took longer than the
+# whole global route; the top's own step repairs once and routes the changed
+# nets again in one incremental route
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_pre.tcl
 export SKIP_REPORT_METRICS = 1
