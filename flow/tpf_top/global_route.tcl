@@ -55,10 +55,17 @@ proc tpf_legalize_changed {block masters} {
   }
 }
 
-global_route -start_incremental
+# The order is the stock step's: the repairs route their changed nets as
+# they go, and the incremental route covers only the legalization. With the
+# incremental route opened before the repair, repair_timing stopped on an
+# edge usage of 65535 (GRT-0228).
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent 40 -verbose
+# setup stalled at about -270 ps inside the crossbar after 475 iterations,
+# so it is given 600
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_buffer_percent 40 \
+  -max_iterations 600 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+global_route -start_incremental
 tpf_legalize_changed $block $masters
 global_route -end_incremental -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
