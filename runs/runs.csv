@@ -26,3 +26,9 @@ top_route_3,tpf_top,clock tree and repair (gates moved near; 6948 hold buffers),
 top_route_3,tpf_top,global route after ten rounds (3573 cells over capacity allowed),,,,,,,333c7b6
 top_route_3,tpf_top,stopped by hand in the incremental route after repair,,,,,,,333c7b6
 slice_eco_2,tpf_slice,ECO in the built chain (sign-off; FF hold),5.6,0,5.8,,0,10495.3,231bda1
+top_layout_1,tpf_top,clock tree and repair (gates moved; 9396 hold buffers),-78.8,,-5.1,,,,4e65110
+top_layout_1,tpf_top,global route after forty rounds (12 cells over capacity; no repair after routing),-1180.5,-158323.5,-44.3,,,,4e65110
+top_layout_1,tpf_top,detailed route,,,,,0,,4e65110
+slice_signoff_2,tpf_slice,whole chain rebuilt; ECO (sign-off SS setup; FF hold),5.6,0,5.8,,0,10495.3,e4f8cf6
+top_layout_2,tpf_top,clock tree and repair (same as top_layout_1),-78.8,,-5.1,,,,9b1a35a
+top_layout_2,tpf_top,stopped in repair after global route (GRT-0228 with the incremental route opened),-1180.5,-158323.5,-44.3,,,,9b1a35a

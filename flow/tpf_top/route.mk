@@ -37,9 +37,9 @@ export POST_CTS_TCL = $(TPF_ROOT)/flow/tpf_top/cts_post.tcl
 # the fortieth took up to three minutes each, so the rest goes to the
 # detailed router (flow/tpf_top/global_route.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose -allow_congestion
-# the stock step's incremental routes after each repair took longer than the
-# whole global route; the top's own step repairs once and routes the changed
-# nets again in one incremental route
+# no repair after global routing: the stock step's incremental routes after
+# each repair took longer than the whole global route, and the repair in the
+# top's own step did not converge (flow/README.rst, Global route of the top)
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_pre.tcl
 export SKIP_REPORT_METRICS = 1
