@@ -171,6 +171,8 @@ signoff-top: top-final
 	$(SIGNOFF) run signoff/tpf_top.toml -j $(SIGNOFF_JOBS)
 
 # the project's own checks on the routed levels
+# both corners run even where the slow one fails, and the target fails if
+# either does
 SLICE_NETLIST = $(call results,tpf_slice)/6_final.v
 TOP_NETLIST = $(call results,tpf_top)/6_final.v
 OWN_CHECKS := own-scan-slice own-scan-top own-xstate-slice own-xstate-top own-rules-slice own-rules-top \
@@ -198,16 +200,16 @@ own-rules-top: top-final
 	TPF_LEVEL=tpf_top TPF_ODB=$(call results,tpf_top)/6_final.odb openroad -exit -no_splash scripts/check_routed.tcl
 
 own-clock-slice: slice-final
-	TPF_LEVEL=tpf_slice TPF_CORNER=slow sta -exit -no_splash scripts/clock_tree.tcl
-	TPF_LEVEL=tpf_slice TPF_CORNER=fast sta -exit -no_splash scripts/clock_tree.tcl
+	TPF_LEVEL=tpf_slice TPF_CORNER=slow sta -exit -no_splash scripts/clock_tree.tcl; slow=$$?; \
+	TPF_LEVEL=tpf_slice TPF_CORNER=fast sta -exit -no_splash scripts/clock_tree.tcl && exit $$slow
 
 own-clock-top: slice-final top-final
-	TPF_LEVEL=tpf_top TPF_CORNER=slow sta -exit -no_splash scripts/clock_tree.tcl
-	TPF_LEVEL=tpf_top TPF_CORNER=fast sta -exit -no_splash scripts/clock_tree.tcl
+	TPF_LEVEL=tpf_top TPF_CORNER=slow sta -exit -no_splash scripts/clock_tree.tcl; slow=$$?; \
+	TPF_LEVEL=tpf_top TPF_CORNER=fast sta -exit -no_splash scripts/clock_tree.tcl && exit $$slow
 
 own-flat: slice-final top-final
-	TPF_CORNER=slow sta -exit -no_splash scripts/flat_timing.tcl
-	TPF_CORNER=fast sta -exit -no_splash scripts/flat_timing.tcl
+	TPF_CORNER=slow sta -exit -no_splash scripts/flat_timing.tcl; slow=$$?; \
+	TPF_CORNER=fast sta -exit -no_splash scripts/flat_timing.tcl && exit $$slow
 
 # the drop shares come from the sign-off runs of both levels
 own-ir:

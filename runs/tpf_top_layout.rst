@@ -110,3 +110,46 @@ rounds         cells over capacity
 40             12
 50             7
 ============== ======================
+
+The router's last report after forty rounds (``5_1_grt.log``)::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total          5482877       1110418           20.25%             4 / 24 / 467
+    [INFO GRT-0018] Total wirelength: 728734 um
+
+Repair after global routing
+---------------------------
+
+The top goes to detailed routing without repair after global routing.
+Estimated from the global routes at SS, the worst setup slack was
+-1,180.5 ps, total -158,323.5 ps, and the worst hold slack -44.3 ps, with
+465 slew and 4 capacitance misses. Two repairs were tried on the same
+clock tree database (run top_layout_2, commits 9b1a35a and bdd1b90):
+
+============================================ ==============================================
+try                                          result
+============================================ ==============================================
+incremental route opened, then               ``repair_design`` in under two minutes;
+``repair_design`` and ``repair_timing``      ``repair_timing`` stopped after 475 iterations
+                                             at -268.7 ps on an edge usage of 65535
+                                             (GRT-0228)
+stock order: repairs, then the incremental   ``repair_design`` about 30 minutes, 900 buffers
+route around legalization only               on 465 nets; 967 endpoints then missed setup,
+                                             worst -1,248.9 ps; ``repair_timing`` at
+                                             -1,211.8 ps after 875 iterations, stopped
+============================================ ==============================================
+
+In the second try the worst endpoints were the crossbar's skid buffer
+outputs (``u_crossbar.g_lane[1].u_skid.out_data``), which the repair did
+not move. The slice's ECO stage, run on the routed top in the earlier pass,
+stopped in its first incremental route (GRT-0703). The routed top therefore
+carries every miss that routing added; they are listed under sign-off
+below.
+
+Detailed routing
+----------------
+
+Detailed routing ended with no violation after six passes (14,459, 1,968,
+1,492, 30, 7, 7, 0) in 19.2 minutes on eight threads: 637,263 um of wire and
+487,929 vias. The same database came out of the run of commit 4e65110 and
+of run top_layout_3 (commit 167df2f), whose figures are equal.
