@@ -76,8 +76,8 @@ reason = "the acknowledge and the core reset state cross into csr_clk through u_
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_port.hold_write", "u_csr_port.hold_address", "u_csr_port.hold_wdata"]
-reason = "the request fields are held from the request until the acknowledge, and the core reads them only once the synchronized request is seen"
+from = ["u_csr_port.access_write", "u_csr_port.access_address", "u_csr_port.access_wdata"]
+reason = "the request fields are held from the request until the acknowledge, and the core reads them only once the synchronized request is seen; the netlist names the hold registers after the access outputs that they drive"
 
 [[crossing]]
 scheme = "qualified"
@@ -89,9 +89,3 @@ scheme = "reset"
 from = ["rst_n", "csr_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through tpf_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "csr_rst_n"]
-modes = ["shift"]
-reason = "shift mode holds both resets released by case analysis"
