@@ -145,10 +145,14 @@ top-grt: top-cts
 top-route: top-grt
 	$(call orfs_route,tpf_top,route,$(BUILD)/flow/tpf_top/stamps/grt $(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# the slices' layout comes from their own GDS
+# the slices' layout comes from their own GDS. The top is streamed with the
+# slice left empty, and scripts/gds_merge fills it from the slice's GDS
+# (flow/README.rst, Global route of the top).
 top-final: top-route
-	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/route $(BUILD)/flow/tpf_slice/stamps/final $(TOP_ROUTE_INPUTS),do-finish do-gds,\
-	  ADDITIONAL_GDS=$(CURDIR)/$(call results,tpf_slice)/6_final.gds)
+	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/route $(TOP_ROUTE_INPUTS),do-finish do-gds,\
+	  GDS_ALLOW_EMPTY='fakeram.*|tpf_slice')
+	scripts/stage $(BUILD)/flow/tpf_top/stamps/gds $(BUILD)/flow/tpf_top/stamps/final $(BUILD)/flow/tpf_slice/stamps/final scripts/gds_merge -- \
+	  scripts/gds_merge $(call results,tpf_top)/6_1_merged.gds $(call results,tpf_slice)/6_final.gds tpf_slice $(call results,tpf_top)/6_final.gds
 
 # views for chip integration, in build/handoff
 handoff: slice-views top-final
