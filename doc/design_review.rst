@@ -44,7 +44,7 @@ R12  serious  Macros clocked after their drivers need about 108 ps of hold     M
 R13  minor    Padding counted as cell area makes the slice measure 54.8%,      The core is sized from unpadded area, and padded density is      runs/tpf_slice_route.rst: 58.8%
               not 56%.                                                         reported beside it.                                              routed, padded 42.6%, open
 R14  minor    Stock M6 straps cover reserved tracks, and an M8/M9 grid cannot  Straps at most 0.16 um wide between reserved tracks, M5 and M7   runs/tpf_slice_route.rst: no
-              reach rails and macro stripes that run the same way.             straps at the top.                                               wire on reserved tracks; top open
+              reach rails and macro stripes that run the same way.             straps at the top.                                               wire on reserved tracks; top: 0
 R15  minor    With two lanes a slice retires two voxels per cycle, not one     No change: the lane count follows trial synthesis and the        runs/trial_synthesis.rst
               half-row.                                                        throughput goal follows the lane count.
 ==== ======== ================================================================ ================================================================ ==================================

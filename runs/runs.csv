@@ -32,3 +32,9 @@ top_layout_1,tpf_top,detailed route,,,,,0,,4e65110
 slice_signoff_2,tpf_slice,whole chain rebuilt; ECO (sign-off SS setup; FF hold),5.6,0,5.8,,0,10495.3,e4f8cf6
 top_layout_2,tpf_top,clock tree and repair (same as top_layout_1),-78.8,,-5.1,,,,9b1a35a
 top_layout_2,tpf_top,stopped in repair after global route (GRT-0228 with the incremental route opened),-1180.5,-158323.5,-44.3,,,,9b1a35a
+top_layout_2,tpf_top,stopped by hand in repair after global route (stock order; -1211.8 ps after 875 iterations),-1211.8,,,,,,bdd1b90
+top_layout_3,tpf_top,global route after forty rounds (467 overflow; no repair after routing),-1180.5,-158323.5,-44.3,,,,167df2f
+top_layout_3,tpf_top,detailed route,,,,,0,,167df2f
+top_signoff_1,tpf_top,sign-off on the flow's GDS merge (SS setup; FF hold),-1098.5,-152600,-46.9,,,6186.6,167df2f
+top_gds_1,tpf_top,drc and lvs on the project's GDS merge (pass),,,,,0,,c091fe5
+top_signoff_3,tpf_top,sign-off OPEN: 23 passed (SS setup; FF hold),-1098.5,-152600,-46.9,,0,6186.6,c091fe5

@@ -9,19 +9,32 @@ ASAP7 at 1.1 GHz as the top `tpf_top` with four hardened `tpf_slice`
 partitions, 32 `fakeram_256x64` banks in the slices and two
 `fakeram7_2048x39` lookup ways at the top.
 
-![tpf_slice after routing](runs/tpf_slice_route.png)
+![tpf_top after routing](runs/tpf_top_route.png)
 
-(`tpf_slice` after routing; `runs/tpf_top_cts.png` is the top after its clock tree.)
+(`tpf_top` after routing, with the four routed slices; `runs/tpf_slice_route.png` is the slice.)
 
-The design is **not signed off**. The slice is routed to GDS, repaired by
-the ECO stage, and its whole sign-off run passes every check that it
-judges: `SIGNOFF PASS tpf_slice: 27 passed` (commit 35667d3, `runs/tpf_slice_eco.rst`). The project's own checks still find its
-utilization (58.8% against 56%), clock trunk segments off their layers and
-the banks' clock lead outside their targets. The top ends this
-pass after its clock tree. Its global routing left 3,573 cells over capacity
-on M6 and M7 and was stopped in the incremental route after repair, so the
-top has no GDS, no sign-off run, no flat timing and no own checks on a
-routed database yet. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels are routed to GDS and have
+had a whole sign-off run in `func` and `shift` at SS, TT and FF
+(`runs/tpf_slice_signoff.txt`, `runs/tpf_top_signoff.txt`):
+
+- `tpf_slice`: `SIGNOFF PASS tpf_slice: 28 passed` (run slice_signoff_2,
+  whole chain rebuilt from a clean build folder at commit e4f8cf6).
+- `tpf_top`: `SIGNOFF OPEN tpf_top (not signed off): 23 passed; open: rtl,
+  macros, ir, slack, clocks, electrical` (run top_signoff_3, commit
+  c091fe5). DRC and LVS pass. The top has no repair after global routing
+  (`flow/README.rst`), so it misses setup by 1,098.5 ps at SS (prj_upd_data
+  into the crossbar's skid buffers), hold by up to 46.9 ps (FF), and the
+  slew limit at 709 pins; its drop is 4.1% on VDD and 4.3% on VSS against
+  1.5%; the register next-state comparison with the RTL differs at 462
+  registers, not traced yet.
+
+The project's own checks (`runs/own_checks.txt`) pass scan shift (slice 4
+chains, 4,145 flops; top 21 chains, 24,003 flops), four-state, SLVT share,
+padding, reserved tracks and channel widths at both levels, and fail on
+the top's flat timing, flat skew (197.6 ps at SS against 100 ps), hold
+buffers (11.07% against 10%), clock trunk segments off their layers, the
+drop shares, and the slice's utilization (58.8% against 56%). Every miss
+stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -44,33 +57,33 @@ smaller outlines of 136.2 x 136.4 um and 368.3 x 292.2 um.
 | target | limit | measured | run and commit |
 |---|---|---|---|
 | testbench on the RTL | every run passes | 8 of 8 runs pass | runs/function.rst, 113ebd3 |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | runs/function.rst, 113ebd3 |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | runs/function.rst, 113ebd3 |
-| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | runs/function.rst, bd8f066 |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_3, c091fe5 |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_3, c091fe5 |
+| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_3, c091fe5 |
 | line and branch coverage, top | at least 90% | 99.7% of lines, 99.4% of branches | runs/function.rst, c4c07c2 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | runs/function.rst, c4c07c2 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | runs/function.rst, 113ebd3 |
-| cells per slice | about 22,000 | 30,769 at synthesis (LANES 4) | runs/tpf_slice_route.rst, 8282fcf |
-| top's own cells | about 15,000 | about 28,500 at synthesis | runs/tpf_top_place.rst, 849d054 |
-| slice setup, SS, routed | at least 0 | +5.6 ps after the ECO stage (-5.6 ps before it) | runs/tpf_slice_eco.rst, 231bda1 |
-| slice hold, routed | at least 0 | +20.4 ps SS, +9.6 ps TT, +5.8 ps FF | runs/tpf_slice_eco.rst, 231bda1 |
-| slice slew | 0.32 ns | no pin over after the ECO stage (10 at SS before it) | runs/tpf_slice_eco.rst, 231bda1 |
-| slice insertion delay | 350 ps | 342.5 ps at SS, 191.4 ps at FF (own script) | runs/tpf_slice_route.rst, 8282fcf |
-| slice skew | 80 ps | 70.4 ps at SS, 39.6 ps at FF over the registers | runs/tpf_slice_route.rst, 8282fcf |
-| banks clocked ahead of their registers | 30 to 50 ps | 26.3 to 78.5 ps at SS | runs/tpf_slice_route.rst, 8282fcf |
-| slice utilization | 56% | 58.8% routed (56.0% placed), padded 42.6% | runs/tpf_slice_route.rst, 8282fcf |
-| SLVT share, slice | at most 35% | 10.7% | runs/tpf_slice_route.rst, 8282fcf |
-| hold buffers, slice | under 10% of cell area | 5.73% | runs/tpf_slice_route.rst, 8282fcf |
-| slice IR drop | 1.5% | 0.61% | runs/tpf_slice_route.rst, 8282fcf |
-| slice DRC, LVS | clean | pass (no marker outside the stock blocks' 12 rules) | runs/tpf_slice_route.rst, 8282fcf |
-| rules report, slice | 0 each | reserved tracks 0, padding 0, clock trunk 69 segments (98.6 um) off M5-M6 | runs/tpf_slice_eco.rst, 231bda1 |
-| scan shift and four-state, slice | pass | 4 chains, 4,145 flops, pass; no unknown control output | runs/tpf_slice_route.rst, 8282fcf |
-| top setup after placement, SS, ideal clocks | at least 0 | 0.0 ps, placer overflow 20.5% | runs/tpf_top_route.rst, 8957bd7 |
-| top setup and hold after the clock tree and repair, SS | at least 0 | setup -205 ps (fabric inputs into clock gate enables), hold -13.2 ps | runs/tpf_top_route.rst, 333c7b6 |
-| top clock: registers' arrival after the tree | skew 100 ps, insertion 595 ps through the hierarchy | mean 581 ps, spread about 340 to 704 ps | runs/tpf_top_route.rst, 333c7b6 |
-| lookup ways clocked ahead of their registers | 30 to 50 ps | 35.5 and 77.7 ps (before routing) | runs/tpf_top_route.rst, 333c7b6 |
-| scan shift and four-state, top with its slices | pass | 21 chains, 24,003 flops, pass; no unknown control output (netlist after the clock tree) | runs/tpf_top_route.rst, 333c7b6 |
-| top routing, GDS, sign-off, flat timing, IR shares, channels | pass | not reached: global routing left 3,573 cells over capacity | runs/tpf_top_route.rst, 333c7b6 |
+| cells per slice | about 22,000 | 30,769 at synthesis (LANES 4) | slice_signoff_2, e4f8cf6 |
+| top's own cells | about 15,000 | 30,320 at synthesis | top_signoff_3, c091fe5 |
+| slice sign-off | SIGNOFF PASS | PASS, 28 checks | slice_signoff_2, e4f8cf6 |
+| slice setup, routed | at least 0 | +5.6 ps SS, +197.9 ps TT, +261.2 ps FF | slice_signoff_2, e4f8cf6 |
+| slice hold, routed | at least 0 | +20.4 ps SS, +9.6 ps TT, +5.8 ps FF | slice_signoff_2, e4f8cf6 |
+| slice insertion delay | 350 ps | 342.8 ps at SS from the first cell (372.5 ps with the port's 29.7 ps), 192.0 ps at FF | runs/own_checks.txt, e4f8cf6 |
+| slice skew | 80 ps | 70.6 ps at SS, 40.2 ps at FF over the registers | runs/own_checks.txt, e4f8cf6 |
+| banks clocked ahead of their registers | 30 to 50 ps | 26.5 to 78.7 ps at SS | runs/own_checks.txt, e4f8cf6 |
+| slice utilization | 56% | 58.8% routed, padded 42.6% | runs/own_checks.txt, e4f8cf6 |
+| SLVT share | at most 35% | slice 10.7%, top 6.7% | runs/own_checks.txt, c091fe5 |
+| hold buffers | under 10% of cell area | slice 5.73%, top 11.07% | runs/own_checks.txt, c091fe5 |
+| IR drop | 1.5% a level, 3.0% in all | slice 0.61%; top 4.09% VDD, 4.27% VSS; in all 4.70% and 4.83% | top_signoff_3, c091fe5 |
+| DRC, LVS | clean | pass at both levels | slice_signoff_2, e4f8cf6; top_signoff_3, c091fe5 |
+| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 69 (98.6 um), top 187 (260.8 um) | runs/own_checks.txt, c091fe5 |
+| channel widths | at most 10 um | 9.192 um | runs/own_checks.txt, c091fe5 |
+| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 24,003 flops) | runs/own_checks.txt, c091fe5 |
+| top setup, routed | at least 0 | -1,098.5 ps SS, -793.2 ps TT, -636.8 ps FF (func); shift passes | top_signoff_3, c091fe5 |
+| top hold, routed | at least 0 | -41.8 ps SS, -43.4 ps TT, -46.9 ps FF | top_signoff_3, c091fe5 |
+| top slew and capacitance | 0.32 ns, 46.08 fF | 709 pins over at SS (worst 1.448 ns), 3 pins over (66.6 fF) | top_signoff_3, c091fe5 |
+| flat timing through the hierarchy | at least 0 | setup -1,150.2 ps SS, -668.2 ps FF; hold -41.8 ps SS, -46.9 ps FF | runs/own_checks.txt, c091fe5 |
+| flat clock skew and insertion | 100 ps, 595 ps | skew 197.6 ps SS, 126.8 ps FF; insertion 524.3 ps SS | runs/own_checks.txt, c091fe5 |
 
 ## Using the repository
 
@@ -80,7 +93,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
 targets, runs `signoff run --early` on both levels, and fails on any
 unconstrained endpoint, unmatched constraint, illegal macro or unconnected
 supply. `make signoff` rebuilds both levels to GDS, runs the sign-off
-command on each and the project's own checks (hours; outside CI), and `make
+command on each and the project's own checks (about three hours on eight threads; outside CI), and `make
 handoff` writes the views for chip integration. `make model` runs the two
 Murphi protocol models.
 
