@@ -153,3 +153,22 @@ Detailed routing ended with no violation after six passes (14,459, 1,968,
 1,492, 30, 7, 7, 0) in 19.2 minutes on eight threads: 637,263 um of wire and
 487,929 vias. The same database came out of the run of commit 4e65110 and
 of run top_layout_3 (commit 167df2f), whose figures are equal.
+
+GDS merge
+---------
+
+Sign-off of the first GDS (run top_signoff_1) found the slice not drawn as
+in its library and traced no LVS: the flow's merge had drawn every standard
+cell twice and joined the two levels' ``VIA_VIA56_2_2_66_58``, whose M5 ends
+differ (0.32 and 0.36 um), and the joined via gave 1,589 M6.AUX.3 markers.
+``scripts/gds_merge`` (commit c091fe5) keeps the slice's cells as drawn; on
+its GDS, DRC and LVS pass (run top_gds_1, then top_signoff_3).
+
+Sign-off
+--------
+
+Run top_signoff_3 (commit c091fe5): ``SIGNOFF OPEN tpf_top (not signed off):
+23 passed; open: rtl, macros, ir, slack, clocks, electrical``. The items
+that fail are in ``runs/tpf_top_signoff.txt`` and, with their causes where
+known, in ``signoff/pending``. The project's own checks on the same
+databases are in ``runs/own_checks.txt``.
