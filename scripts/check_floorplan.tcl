@@ -237,7 +237,7 @@ foreach inst [$block getInsts] {
 }
 judge macros/halo [expr {$intruders == 0}] "$intruders cells inside a [tpf_um $halo] um macro halo"
 
-# channels between the north and south slices hold no cells
+# channels and side margins hold no cells
 if {$level eq "tpf_top"} {
   set slice_boxes {}
   foreach name {u_slice_nw u_slice_ne u_slice_sw u_slice_se} {
@@ -248,17 +248,25 @@ if {$level eq "tpf_top"} {
   set spine_x0 [[dict get $slice_boxes u_slice_nw] xMax]
   set spine_x1 [[dict get $slice_boxes u_slice_ne] xMin]
   set in_channel 0
+  set in_margin 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box yMax] > $channel_y0 && [$box yMin] < $channel_y1 && ([$box xMin] < $spine_x0 || [$box xMax] > $spine_x1)} {
+    if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1} {
+      continue
+    }
+    if {[$box yMax] > $channel_y0 && [$box yMin] < $channel_y1} {
       incr in_channel
+    } else {
+      incr in_margin
     }
   }
   judge channels/plain [expr {$in_channel == 0 && $channel_y1 > $channel_y0}] \
     "$in_channel cells in the channels between the north and south slices"
+  judge margins/plain [expr {$in_margin == 0}] \
+    "$in_margin cells beside the slices, outside the spine and the channels"
 }
 
 # utilization

@@ -24,9 +24,12 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram_256x64"
 
+# the top is placed and routed from the abstract without M6 obstructions,
+# whose M6 shapes stand in the top's database as routing blockages. The
+# slice's own wires are in the merged GDS, which drc and lvs read.
 [[macro]]
 name = "tpf_slice"
-lef = "$slice_views/tpf_slice.lef"
+lef = "$slice_views/tpf_slice_flow.lef"
 gds = "build/flow/tpf_slice/results/asap7/tpf_slice/base/6_final.gds"
 lib = { slow = "$slice_views/tpf_slice_slow.lib", fast = "$slice_views/tpf_slice_fast.lib", typical = "$slice_views/tpf_slice_typical.lib" }
 
@@ -63,6 +66,10 @@ reason = "response bits 13:12 are always 0, and status, bits 15:14, takes only 0
 what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "register addresses are word addresses with bits 1:0 ignored, and no writable register field lies above bit 15 (doc/interface.rst, Registers)"
+
+[[retimed]]
+registers = ["seq_cmd_live", "u_sequencer.live"]
+reason = "both are only ever loaded with 1 and have no reset, so synthesis replaces them by a constant 1; their only reader, bit 0 of the generation beat's slice mask, is issued only for a command that has been taken"
 
 [[crossing]]
 scheme = "synchroniser"

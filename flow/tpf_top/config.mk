@@ -17,7 +17,9 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# the allocator's state registers keep their encoding and names, so that
+# they can be compared register by register with the RTL.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 909
 # the banks' views are read too, since the common bank wrapper names them.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \

@@ -42,17 +42,16 @@ foreach {name x y orient} [list \
 }
 utl::info FLW 912 "slices at x [tpf_um $west] and [tpf_um $east], y [tpf_um $south] and [tpf_um $north]; channel [tpf_um [expr {$north - $south_end}]] um"
 
-# channels
-# the channels between the north and south slices carry routing only, so
-# the rows that cross them keep only their part in the spine.
+# rows
+# cells stand only in the spine. The side margins keep the pin access and
+# the channels carry routing only, so every row keeps only its part in the
+# spine. Port buffers and the first logic on a side edge then sit at the
+# spine's edge, and the port nets cross the channels and the slices' reserved
+# tracks as single wires.
 set spine_x0 [expr {$west + $slice_width}]
 foreach row [[ord::get_db_block] getRows] {
   lassign [$row getOrigin] row_x row_y
   set site [$row getSite]
-  set row_top [expr {$row_y + [$site getHeight]}]
-  if {$row_top <= $south_end || $row_y >= $north} {
-    continue
-  }
   set site_width [$site getWidth]
   set first [expr {($spine_x0 - $row_x + $site_width - 1) / $site_width}]
   set last [expr {($east - $row_x) / $site_width}]

@@ -18,12 +18,15 @@ foreach slice [tpf_macros tpf_slice] {
 
 # M7 strap positions
 # as in the slice, straps sit midway between reserved tracks and are at most
-# 0.16 um wide.
+# 0.16 um wide. Each slice draws about 77 mA through the V6 cuts where these
+# straps cross its M6 straps, and sign-off feeds a slice's current at the
+# middle of each of its supply pins, so a pair every eight reserved tracks
+# (4.1 um) shares that current among enough cuts.
 lassign [tpf_reserved M7] axis origin pitch step
 set strap_width 0.16
 set m7_offset [tpf_strap_offset M7 $strap_width]
-set m7_pitch [tpf_um [expr {20 * $pitch}]]
-set m7_spacing [expr {[tpf_um [expr {10 * $pitch}]] - $strap_width}]
+set m7_pitch [tpf_um [expr {8 * $pitch}]]
+set m7_spacing [expr {[tpf_um [expr {4 * $pitch}]] - $strap_width}]
 
 # core grid
 # M8 runs the same way as the rails and the way stripes and cannot reach
@@ -35,8 +38,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $strap_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
