@@ -22,6 +22,7 @@ export TPF_MACRO_LEAD = 40
 export TPF_GATE_WIRE_COST = 0.5
 export TPF_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export TPF_SLICE_PIN_DELAY = 60
+export TPF_PORT_SKEW = 25
 # the top's clock nets take no double-spacing rule: global routing spent
 # its last rounds taking the rule off clock nets one at a time
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
@@ -31,15 +32,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TPF_ROOT)/flow/tpf_top/cts_post.tcl
 
 # routing
-# with the slices' M6 wires as blockages, ten rounds left 488 cells over
-# capacity, most of them in the side margins where the edge pins turn
-# towards the channels, twenty left 79 and forty left 12. The rounds after
-# the fortieth took up to three minutes each, so the rest goes to the
-# detailed router (flow/tpf_top/global_route.tcl).
+# with every cell in the spine, global routing leaves no cell over capacity
+# and its repair converges, so the top's own step (global_route.tcl) repairs
+# on the global routes. Forty rounds stay as the limit, and the stock step's
+# repair is skipped in favour of that step.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose -allow_congestion
-# no repair after global routing: the stock step's incremental routes after
-# each repair took longer than the whole global route, and the repair in the
-# top's own step did not converge (flow/README.rst, Global route of the top)
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_pre.tcl
 export SKIP_REPORT_METRICS = 1
