@@ -38,3 +38,10 @@ top_layout_3,tpf_top,detailed route,,,,,0,,167df2f
 top_signoff_1,tpf_top,sign-off on the flow's GDS merge (SS setup; FF hold),-1098.5,-152600,-46.9,,,6186.6,167df2f
 top_gds_1,tpf_top,drc and lvs on the project's GDS merge (pass),,,,,0,,c091fe5
 top_signoff_3,tpf_top,sign-off OPEN: 23 passed (SS setup; FF hold),-1098.5,-152600,-46.9,,0,6186.6,c091fe5
+top_layout_4,tpf_top,placement with every row in the spine,-127.5,-17994.3,,,,,3e6f487
+top_layout_4,tpf_top,clock tree and repair,-76.6,,12.0,,,,703cf23
+top_layout_4,tpf_top,global route (0 overflow) and repair on the global routes,-67.6,-9835.4,11.3,0,,,703cf23
+top_layout_4,tpf_top,detailed route,,,,,0,,703cf23
+top_layout_4,tpf_top,ECO with the slice's eco.tcl on the routed top stopped in its incremental route (GRT-0703); the target was not kept,,,,,,,703cf23
+top_signoff_4,tpf_top,sign-off FAIL: 23 passed; rows of passing items still pending (SS setup; FF hold),-77.7,-7780,-17.4,,0,6084.5,703cf23
+top_signoff_5,tpf_top,sign-off OPEN: 26 passed; open slack, clocks, electrical (SS setup; FF hold),-77.7,-7780,-17.4,,0,6084.5,cd336f8

@@ -102,3 +102,50 @@ scan enables under the one-period bound between the clocks, since
 ``set_max_delay`` takes precedence over the multicycle path that the flow
 gives ``scan_en``. Those paths, about -60 ps at the flow's estimate, do not
 exist in sign-off's modes, but the flow's repair spends effort on them.
+
+ECO
+---
+
+The slice's ECO script (``flow/common/eco.tcl``), run as a ``top-eco``
+stage on the routed top, stopped again in the incremental route of its
+setup repair, after about 110 iterations at -57.1 ps::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The stage was not kept, so the top goes from detailed routing to
+finishing as before.
+
+Sign-off
+--------
+
+Run top_signoff_4 (commit 703cf23) judged the routed top, and run
+top_signoff_5 (commit cd336f8, recorded in ``runs/signoff.csv``) the same
+databases once the rows of the items that now pass had left
+``signoff/pending``: ``SIGNOFF OPEN tpf_top (not signed off): 26 passed;
+open: slack, clocks, electrical``.
+
+================================ ===================== =====================
+item                             top_signoff_3         top_signoff_5
+================================ ===================== =====================
+setup, func SS                   -1,098.5 ps (997)     -77.7 ps (327)
+setup, func TT and FF            -793.2, -636.8 ps     +21.6, +68.7 ps
+output setup, func SS            -261.3 ps             -62.5 ps (9)
+hold SS, TT, FF                  -41.8, -43.4, -46.9   +2.3, -10.3, -17.4 ps
+slew over the limit, SS          709 pins (1.448 ns)   244 pins (0.500 ns)
+capacitance over the limit       3 pins                0
+port register skew, SS           98.3 ps               44.7 ps (limit 45.5)
+clock slew, TT                   225.4 ps (102 pins)   185.2 ps (59 pins)
+drop, VDD and VSS                4.09%, 4.27%          1.21%, 1.20%
+rtl                              462 registers differ  pass
+routed wire                      637,263 um            514,714 um
+================================ ===================== =====================
+
+The remaining slew misses are at the first cell in the spine of side-edge
+port nets (``input255/A``, and the ``wire`` buffers that repair put on such
+nets), which cross a channel from the edge pins as single wires driven by
+the specification's BUFx4 driver. A buffer beside each pin, in rows of the
+margin kept for port buffers alone, is the fix that this points to, and it
+is not made yet. The setup misses are on the fabric interface
+(``fab_in_data`` into the link's input buffer, the link's output buffer to
+``fab_out_data``), whose 500 ps budgets leave about 380 ps for the same
+crossing and the skid logic.

@@ -19,22 +19,23 @@ had a whole sign-off run in `func` and `shift` at SS, TT and FF
 
 - `tpf_slice`: `SIGNOFF PASS tpf_slice: 28 passed` (run slice_signoff_2,
   whole chain rebuilt from a clean build folder at commit e4f8cf6).
-- `tpf_top`: `SIGNOFF OPEN tpf_top (not signed off): 23 passed; open: rtl,
-  macros, ir, slack, clocks, electrical` (run top_signoff_3, commit
-  c091fe5). DRC and LVS pass. The top has no repair after global routing
-  (`flow/README.rst`), so it misses setup by 1,098.5 ps at SS (prj_upd_data
-  into the crossbar's skid buffers), hold by up to 46.9 ps (FF), and the
-  slew limit at 709 pins; its drop is 4.1% on VDD and 4.3% on VSS against
-  1.5%; the register next-state comparison with the RTL differs at 462
-  registers, not traced yet.
+- `tpf_top`: `SIGNOFF OPEN tpf_top (not signed off): 26 passed; open:
+  slack, clocks, electrical` (run top_signoff_5, commit cd336f8). DRC, LVS,
+  IR drop (1.21% VDD, 1.20% VSS), port register skew and the register
+  comparison with the RTL pass. The top misses setup by 77.7 ps at SS on
+  the fabric interface (TT and FF pass), hold by up to 17.4 ps at FF on
+  one input (`fab_in_data[74]`), the clock slew limit at 59 pins, and the
+  slew limit at 244 pins at SS, on the side-edge port nets, which cross the
+  channels to the spine unbuffered (`runs/tpf_top_spine.rst`).
 
 The project's own checks (`runs/own_checks.txt`) pass scan shift (slice 4
-chains, 4,145 flops; top 21 chains, 24,003 flops), four-state, SLVT share,
-padding, reserved tracks and channel widths at both levels, and fail on
-the top's flat timing, flat skew (197.6 ps at SS against 100 ps), hold
-buffers (11.07% against 10%), clock trunk segments off their layers, the
-drop shares, and the slice's utilization (58.8% against 56%). Every miss
-stands in `signoff/pending` with its figure.
+chains, 4,145 flops; top 21 chains), four-state, SLVT share, padding,
+reserved tracks, channel widths, insertion delay and the drop shares at
+both levels, and fail on the top's flat timing (setup -103.6 ps at SS, hold
+-3.9 ps at FF), flat skew at SS (137.7 ps against 100 ps), hold buffers
+(10.22% against 10%), clock trunk segments off their layers, and the slice's
+utilization (58.8% against 56%). Every miss stands in `signoff/pending`
+with its figure.
 
 ## RTL freeze
 
@@ -57,14 +58,14 @@ smaller outlines of 136.2 x 136.4 um and 368.3 x 292.2 um.
 | target | limit | measured | run and commit |
 |---|---|---|---|
 | testbench on the RTL | every run passes | 8 of 8 runs pass | runs/function.rst, 113ebd3 |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_3, c091fe5 |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_3, c091fe5 |
-| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_3, c091fe5 |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_5, cd336f8 |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_5, cd336f8 |
+| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_5, cd336f8 |
 | line and branch coverage, top | at least 90% | 99.7% of lines, 99.4% of branches | runs/function.rst, c4c07c2 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | runs/function.rst, c4c07c2 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | runs/function.rst, 113ebd3 |
 | cells per slice | about 22,000 | 30,769 at synthesis (LANES 4) | slice_signoff_2, e4f8cf6 |
-| top's own cells | about 15,000 | 30,320 at synthesis | top_signoff_3, c091fe5 |
+| top's own cells | about 15,000 | 30,349 at synthesis | top_signoff_5, cd336f8 |
 | slice sign-off | SIGNOFF PASS | PASS, 28 checks | slice_signoff_2, e4f8cf6 |
 | slice setup, routed | at least 0 | +5.6 ps SS, +197.9 ps TT, +261.2 ps FF | slice_signoff_2, e4f8cf6 |
 | slice hold, routed | at least 0 | +20.4 ps SS, +9.6 ps TT, +5.8 ps FF | slice_signoff_2, e4f8cf6 |
@@ -72,18 +73,19 @@ smaller outlines of 136.2 x 136.4 um and 368.3 x 292.2 um.
 | slice skew | 80 ps | 70.6 ps at SS, 40.2 ps at FF over the registers | runs/own_checks.txt, e4f8cf6 |
 | banks clocked ahead of their registers | 30 to 50 ps | 26.5 to 78.7 ps at SS | runs/own_checks.txt, e4f8cf6 |
 | slice utilization | 56% | 58.8% routed, padded 42.6% | runs/own_checks.txt, e4f8cf6 |
-| SLVT share | at most 35% | slice 10.7%, top 6.7% | runs/own_checks.txt, c091fe5 |
-| hold buffers | under 10% of cell area | slice 5.73%, top 11.07% | runs/own_checks.txt, c091fe5 |
-| IR drop | 1.5% a level, 3.0% in all | slice 0.61%; top 4.09% VDD, 4.27% VSS; in all 4.70% and 4.83% | top_signoff_3, c091fe5 |
-| DRC, LVS | clean | pass at both levels | slice_signoff_2, e4f8cf6; top_signoff_3, c091fe5 |
-| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 69 (98.6 um), top 187 (260.8 um) | runs/own_checks.txt, c091fe5 |
-| channel widths | at most 10 um | 9.192 um | runs/own_checks.txt, c091fe5 |
-| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 24,003 flops) | runs/own_checks.txt, c091fe5 |
-| top setup, routed | at least 0 | -1,098.5 ps SS, -793.2 ps TT, -636.8 ps FF (func); shift passes | top_signoff_3, c091fe5 |
-| top hold, routed | at least 0 | -41.8 ps SS, -43.4 ps TT, -46.9 ps FF | top_signoff_3, c091fe5 |
-| top slew and capacitance | 0.32 ns, 46.08 fF | 709 pins over at SS (worst 1.448 ns), 3 pins over (66.6 fF) | top_signoff_3, c091fe5 |
-| flat timing through the hierarchy | at least 0 | setup -1,150.2 ps SS, -668.2 ps FF; hold -41.8 ps SS, -46.9 ps FF | runs/own_checks.txt, c091fe5 |
-| flat clock skew and insertion | 100 ps, 595 ps | skew 197.6 ps SS, 126.8 ps FF; insertion 524.3 ps SS | runs/own_checks.txt, c091fe5 |
+| SLVT share | at most 35% | slice 10.7%, top 7.5% | runs/own_checks.txt, cd336f8 |
+| hold buffers | under 10% of cell area | slice 5.73%, top 10.22% (8,526 buffers) | runs/own_checks.txt, cd336f8 |
+| IR drop | 1.5% a level, 3.0% in all | slice 0.61% VDD, 0.56% VSS; top 1.21% VDD, 1.20% VSS; in all 1.83% and 1.75% | slice_signoff_2, e4f8cf6; top_signoff_5, cd336f8 |
+| DRC, LVS | clean | pass at both levels | slice_signoff_2, e4f8cf6; top_signoff_5, cd336f8 |
+| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 69 (98.6 um), top 250 (761.8 um) | runs/own_checks.txt, cd336f8 |
+| channel widths | at most 10 um | 9.192 um | runs/own_checks.txt, cd336f8 |
+| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,992 flops) | runs/own_checks.txt, cd336f8 |
+| top setup, routed | at least 0 | -77.7 ps SS (327 endpoints, TNS -7.78 ns), +21.6 ps TT, +68.7 ps FF (func); output setup -62.5 ps SS; shift passes | top_signoff_5, cd336f8 |
+| top port register skew | 45.5 ps | 44.7 ps | top_signoff_5, cd336f8 |
+| top hold, routed | at least 0 | +2.3 ps SS, -10.3 ps TT, -17.4 ps FF (1 and 4 endpoints) | top_signoff_5, cd336f8 |
+| top slew and capacitance | 0.32 ns, 46.08 fF | 244 pins over at SS (worst 0.500 ns); capacitance passes | top_signoff_5, cd336f8 |
+| flat timing through the hierarchy | at least 0 | setup -103.6 ps SS, +72.6 ps FF; hold +11.3 ps SS, -3.9 ps FF | runs/own_checks.txt, cd336f8 |
+| flat clock skew and insertion | 100 ps, 595 ps | skew 137.7 ps SS, 93.2 ps FF; insertion 490.8 ps SS | runs/own_checks.txt, cd336f8 |
 
 ## Using the repository
 
