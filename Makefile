@@ -165,8 +165,8 @@ handoff: slice-views top-final
 SIGNOFF_JOBS ?= 4
 
 signoff:
-	$(MAKE) -k signoff-slice signoff-top
-	$(MAKE) -k own-checks
+	$(MAKE) -k signoff-slice signoff-top; status=$$?; \
+	$(MAKE) -k own-checks && exit $$status
 
 signoff-slice: slice-views
 	$(SIGNOFF) run signoff/tpf_slice.toml -j $(SIGNOFF_JOBS)

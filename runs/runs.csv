@@ -45,3 +45,4 @@ top_layout_4,tpf_top,detailed route,,,,,0,,703cf23
 top_layout_4,tpf_top,ECO with the slice's eco.tcl on the routed top stopped in its incremental route (GRT-0703); the target was not kept,,,,,,,703cf23
 top_signoff_4,tpf_top,sign-off FAIL: 23 passed; rows of passing items still pending (SS setup; FF hold),-77.7,-7780,-17.4,,0,6084.5,703cf23
 top_signoff_5,tpf_top,sign-off OPEN: 26 passed; open slack, clocks, electrical (SS setup; FF hold),-77.7,-7780,-17.4,,0,6084.5,cd336f8
+clean_signoff_1,both,make signoff from a clean checkout in one piece (244.6 min on eight cores; slice PASS 28; top OPEN 24; own checks as in runs slice_signoff_2 and top_signoff_3),-1098.5,-152600,-46.9,,0,6186.6,5e7fa73

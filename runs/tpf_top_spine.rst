@@ -149,3 +149,18 @@ is not made yet. The setup misses are on the fabric interface
 (``fab_in_data`` into the link's input buffer, the link's output buffer to
 ``fab_out_data``), whose 500 ps budgets leave about 380 ps for the same
 crossing and the skid logic.
+
+Whole sign-off from a clean checkout
+------------------------------------
+
+``make signoff`` ran from a clean checkout of commit 5e7fa73, on eight
+cores, while this pass was built in the working build folder (run
+clean_signoff_1). It rebuilt both levels from synthesis to GDS, ran the
+sign-off command on each and then every own check, in 244.6 minutes:
+``SIGNOFF PASS tpf_slice: 28 passed`` and ``SIGNOFF OPEN tpf_top (not signed
+off): 24 passed; open: rtl, macros, ir, slack, clocks, electrical``. Its
+figures equalled those of runs slice_signoff_2 and top_signoff_3, down to
+the flat timing (-1,150.2 ps) and the drop (4.091%). Make failed at the end,
+as it should, on the own checks that miss. The ``signoff`` target then ran
+the own checks only where the sign-off command had not reported FAIL; it now
+runs them in every case and fails if either part does.

@@ -95,8 +95,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
 targets, runs `signoff run --early` on both levels, and fails on any
 unconstrained endpoint, unmatched constraint, illegal macro or unconnected
 supply. `make signoff` rebuilds both levels to GDS, runs the sign-off
-command on each and the project's own checks (about three hours on eight threads; outside CI), and `make
-handoff` writes the views for chip integration. `make model` runs the two
+command on each and the project's own checks, outside CI. From a clean
+checkout of commit 5e7fa73 it ran in one piece in 245 minutes on eight
+threads (run clean_signoff_1): the slice passed, and the top's and the own
+checks' figures equalled those of runs slice_signoff_2 and top_signoff_3.
+The top of later commits was built by the same targets on that slice.
+`make handoff` writes the views for chip integration. `make model` runs the two
 Murphi protocol models.
 
 Tools needed, all on the machine: the sign-off command `signoff` (the
