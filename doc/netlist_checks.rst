@@ -158,8 +158,7 @@ level               control outputs                  data outputs (not checked)
                     ``fab_out_valid``, ``csr_ack``
 ``tpf_slice``       ``upd_credit``, ``op_ready``,    ``rd_data``
                     ``rd_valid``, ``st_pending``,
-                    ``st_busy``, ``st_drop``,
-                    ``st_retire``
+                    ``st_drop``, ``st_retire``
 =================== ================================ ==================================
 
 ``fab_out_head`` is treated as data because it only marks the beat that

@@ -44,7 +44,6 @@ port                dir   width            meaning
 ``rd_valid``        out   1                read data valid
 ``rd_data``         out   128              read data
 ``st_pending``      out   16               slot ``s`` has an update in the FIFO, pipeline or a write queue
-``st_busy``         out   1                an update or op is in the slice
 ``st_drop``         out   1                an update was dropped for its generation this cycle
 ``st_retire``       out   UPD_PORTS        an update was written back this cycle
 =================== ===== ================ ===========================================================

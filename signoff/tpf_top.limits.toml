@@ -54,3 +54,7 @@ min = 15.5
 
 [[goal]]
 figure = "bench_seam_voxels_per_cycle"
+
+[[goal]]
+figure = "die_area_um2"
+max = 112400

@@ -26,7 +26,6 @@ module tpf_slice #(
   output logic [127:0]            rd_data,
 
   output logic [15:0]             st_pending,
-  output logic                    st_busy,
   output logic                    st_drop,
   output logic [UPD_PORTS-1:0]    st_retire
 );
@@ -40,7 +39,6 @@ module tpf_slice #(
   logic [PORTS-1:0]      head_valid;
   logic [PORTS*62-1:0]   head_data;
   logic [PORTS-1:0]      pop;
-  logic [PORTS-1:0]      fifo_empty;
   logic [15:0]           fifo_pending [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_fifo
@@ -54,7 +52,6 @@ module tpf_slice #(
       .head_valid(head_valid[p]),
       .head_data(head_data[62*p +: 62]),
       .credit(upd_credit[p]),
-      .empty(fifo_empty[p]),
       .pending(fifo_pending[p])
     );
   end
@@ -62,7 +59,6 @@ module tpf_slice #(
   // op engine
   logic         drained;
   logic         hold_updates;
-  logic         ops_busy;
   logic         seam_valid;
   logic [10:0]  seam_key;
   logic [39:0]  seam_samples;
@@ -92,7 +88,6 @@ module tpf_slice #(
     .op_data(op_data),
     .drained(drained),
     .hold_updates(hold_updates),
-    .busy(ops_busy),
     .seam_valid(seam_valid),
     .seam_key(seam_key),
     .seam_samples(seam_samples),
@@ -136,7 +131,6 @@ module tpf_slice #(
   logic                     drop;
   logic [PORTS-1:0]         retire;
   logic [15:0]              front_pending;
-  logic                     front_busy;
 
   tpf_slice_front #(
     .LANES(LANES)
@@ -180,7 +174,6 @@ module tpf_slice #(
     .drop(drop),
     .retire(retire),
     .pending(front_pending),
-    .busy(front_busy),
     .drained(drained)
   );
 
@@ -375,11 +368,9 @@ module tpf_slice #(
 
   // status outputs
   logic [15:0] pending_all;
-  logic        busy_all;
 
   always_comb begin
     pending_all = front_pending;
-    busy_all = front_busy || ops_busy || !(&queue_empty) || !(&fifo_empty);
     for (int p = 0; p < PORTS; p++) begin
       pending_all = pending_all | fifo_pending[p];
     end
@@ -391,12 +382,10 @@ module tpf_slice #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_pending <= '0;
-      st_busy <= 1'b0;
       st_drop <= 1'b0;
       st_retire <= '0;
     end else begin
       st_pending <= pending_all;
-      st_busy <= busy_all;
       st_drop <= drop;
       st_retire <= retire;
     end

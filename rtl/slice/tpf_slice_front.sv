@@ -52,7 +52,6 @@ module tpf_slice_front #(
   output logic                      drop,
   output logic [PORTS-1:0]          retire,
   output logic [15:0]               pending,
-  output logic                      busy,
   output logic                      drained
 );
 
@@ -391,6 +390,8 @@ module tpf_slice_front #(
   end
 
   // status
+  logic busy;
+
   always_comb begin
     pending = '0;
     busy = 1'b0;

@@ -8,7 +8,6 @@ module tpf_slice_input_fifo (
   output logic        head_valid,
   output logic [61:0] head_data,
   output logic        credit,
-  output logic        empty,
   output logic [15:0] pending
 );
 
@@ -60,8 +59,6 @@ module tpf_slice_input_fifo (
       credit <= pop;
     end
   end
-
-  assign empty = ~|entry_valid;
 
   // The head is kept in its own register, a copy of entry read_pointer, to
   // take the pointer decode off the path through the generation check into

@@ -14,7 +14,6 @@ module tpf_slice_ops (
 
   input  logic         drained,
   output logic         hold_updates,
-  output logic         busy,
 
   output logic         seam_valid,
   output logic [10:0]  seam_key,
@@ -315,7 +314,5 @@ module tpf_slice_ops (
   always_ff @(posedge rd_clk) begin
     rd_data <= read_result;
   end
-
-  assign busy = beat_valid || read_valid_q || read_stage_valid || rd_valid;
 
 endmodule

@@ -63,7 +63,6 @@ module tpf_top (
   logic [3:0]   upd_credit;
   logic [63:0]  queued;
   logic [63:0]  pending;
-  logic [3:0]   slice_busy;
   logic [3:0]   slice_drop;
   logic [3:0]   slice_retire;
   logic [15:0]  slice_scan_out;
@@ -468,7 +467,6 @@ module tpf_top (
     .rd_valid(slice_rd_valid[0]),
     .rd_data(slice_rd_data[127:0]),
     .st_pending(pending[15:0]),
-    .st_busy(slice_busy[0]),
     .st_drop(slice_drop[0]),
     .st_retire(slice_retire[0])
   );
@@ -493,7 +491,6 @@ module tpf_top (
     .rd_valid(slice_rd_valid[1]),
     .rd_data(slice_rd_data[255:128]),
     .st_pending(pending[31:16]),
-    .st_busy(slice_busy[1]),
     .st_drop(slice_drop[1]),
     .st_retire(slice_retire[1])
   );
@@ -518,7 +515,6 @@ module tpf_top (
     .rd_valid(slice_rd_valid[2]),
     .rd_data(slice_rd_data[383:256]),
     .st_pending(pending[47:32]),
-    .st_busy(slice_busy[2]),
     .st_drop(slice_drop[2]),
     .st_retire(slice_retire[2])
   );
@@ -543,7 +539,6 @@ module tpf_top (
     .rd_valid(slice_rd_valid[3]),
     .rd_data(slice_rd_data[511:384]),
     .st_pending(pending[63:48]),
-    .st_busy(slice_busy[3]),
     .st_drop(slice_drop[3]),
     .st_retire(slice_retire[3])
   );
