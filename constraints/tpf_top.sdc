@@ -89,6 +89,12 @@ set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 # they are sampled. Each crossing is bounded to one core period.
 set_max_delay -ignore_clock_latency 909 -from [get_clocks csr_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_clocks csr_clk]
+# the flow bounds scan_en at the register port's registers by the shift
+# period too, as at the core's, since the one-period bound above would take
+# precedence over the multicycle.
+if {$flow_only} {
+  set_max_delay -ignore_clock_latency [expr {11 * $clk_period}] -from [get_ports scan_en] -to [get_clocks csr_clk]
+}
 # the clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]

@@ -258,3 +258,60 @@ proc tpf_clock_summary {} {
       [lindex $macros 0] [lindex $macros end]]
   }
 }
+
+# clock port buffer
+# a buffer beside the clock pin drives the wire to the tree's root, which
+# the port's weak driver would otherwise drive with a slow edge.
+proc tpf_port_buffer {buffer_cell} {
+  set port [[ord::get_db_block] findBTerm $::env(TPF_CLOCK_PORT)]
+  lassign [tpf_center [$port getBBox]] x y
+  lassign [tpf_core] core_x0 core_y0 core_x1 core_y1
+  set x [tpf_um [expr {min(max($x, $core_x0), $core_x1)}]]
+  set y [tpf_um [expr {min(max($y, $core_y0), $core_y1)}]]
+  insert_buffer -buffer_cell $buffer_cell -net [[$port getNet] getName] \
+    -location [list $x $y] -buffer_name clock_port_buffer -net_name clock_port
+  utl::info FLW 967 [format "clock port buffer at %.1f %.1f um" $x $y]
+}
+
+# clock net types
+# nets made by insert_buffer are signal nets, so the router and the
+# parasitics estimate would treat trunks among them as signal wires. Every
+# net of the tree, traced through buffers, inverters and clock gates, gets
+# the clock type.
+proc tpf_mark_clock_nets {} {
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [[ord::get_db_block] findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  set marked 0
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[tpf_is_buffer $inst] || [tpf_is_gate $inst]} {
+        set out [tpf_output $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  utl::info FLW 970 "[dict size $seen] clock tree nets, $marked of them given the clock type"
+}

@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source $::env(TPF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# clock port
+tpf_port_buffer $::env(TPF_PORT_CLOCK_BUFFER)
+
 # gated branches
 tpf_balance_gates
 
@@ -29,6 +32,7 @@ if {[llength $slices] > 0} {
   tpf_hang_macros $slices $slice_latency $::env(TPF_MACRO_CLOCK_BUFFER)
 }
 tpf_hang_macros $memories $::env(TPF_MACRO_LEAD) $::env(TPF_MACRO_CLOCK_BUFFER)
+tpf_mark_clock_nets
 tpf_clock_summary
 report_clock_skew
 report_worst_slack -max

@@ -20,9 +20,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # floorplan
-# the core holds cells, taps and banks at 56% (flow/README.rst).
-export DIE_AREA = 0 0 136.188 136.352
-export CORE_AREA = 1.08 1.08 135.108 135.272
+# the core holds the routed cells, taps and banks at 56% (doc/plan.rst,
+# Outline at RTL freeze).
+export DIE_AREA = 0 0 139.644 139.616
+export CORE_AREA = 1.08 1.08 138.564 138.51
 export FOOTPRINT_TCL = $(TPF_ROOT)/flow/tpf_slice/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TPF_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TPF_ROOT)/flow/tpf_slice/macros.tcl

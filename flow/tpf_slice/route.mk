@@ -14,8 +14,10 @@ export TPF_FLOW_SDC = $(SDC_FILE)
 export TPF_CLOCK_PORT = clk
 export TPF_CLOCK_LAYERS = M5-M6
 export TPF_MACRO_LEAD = 40
-export TPF_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# the tree is built of SLVT buffers to shorten the insertion delay.
+export TPF_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
+export TPF_PORT_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TPF_ROOT)/flow/common/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TPF_ROOT)/flow/common/cts_post.tcl

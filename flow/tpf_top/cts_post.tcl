@@ -190,6 +190,7 @@ proc tpf_balance_port_registers {limit} {
 }
 
 tpf_balance_port_registers $::env(TPF_PORT_SKEW)
+tpf_mark_clock_nets
 tpf_clock_summary
 report_clock_skew
 report_worst_slack -max
