@@ -45,7 +45,7 @@ include model/model.mk
 
 .PHONY: ci function slice slice-synth slice-floorplan slice-place slice-check slice-place-views slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-early \
         slice-picture top top-synth top-floorplan top-place top-check top-early top-picture \
-        top-cts top-grt top-route top-final handoff signoff signoff-slice signoff-top own-checks trial clean
+        top-cts top-grt top-route top-eco top-final handoff signoff signoff-slice signoff-top own-checks trial clean
 
 ci: function slice-check slice-early top-early
 
@@ -148,8 +148,14 @@ top-route: top-grt
 # the slices' layout comes from their own GDS. The top is streamed with the
 # slice left empty, and scripts/gds_merge fills it from the slice's GDS
 # (flow/README.rst, Global route of the top).
-top-final: top-route
-	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/route $(TOP_ROUTE_INPUTS),do-finish do-gds,\
+# ECO on the routed top, as on the slice
+top-eco: top-route
+	$(call orfs_run,tpf_top,extract,$(BUILD)/flow/tpf_top/stamps/route flow/tpf_top/route.mk flow/common/extract.tcl,flow/common/extract.tcl,5_4_extract)
+	$(call orfs_run,tpf_top,eco,$(BUILD)/flow/tpf_top/stamps/extract $(TOP_ROUTE_INPUTS) flow/common/eco.tcl,flow/common/eco.tcl,5_5_eco,\
+	  TPF_ECO_SPEF_SLOW=$(CURDIR)/$(call results,tpf_top)/5_route.spef TPF_ECO_SPEF_FAST=$(CURDIR)/$(call results,tpf_top)/5_route.spef)
+
+top-final: top-eco
+	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/eco $(TOP_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds,\
 	  GDS_ALLOW_EMPTY='fakeram.*|tpf_slice')
 	scripts/stage $(BUILD)/flow/tpf_top/stamps/gds $(BUILD)/flow/tpf_top/stamps/final $(BUILD)/flow/tpf_slice/stamps/final scripts/gds_merge -- \
 	  scripts/gds_merge $(call results,tpf_top)/6_1_merged.gds $(call results,tpf_slice)/6_final.gds tpf_slice $(call results,tpf_top)/6_final.gds

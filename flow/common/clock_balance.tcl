@@ -313,5 +313,5 @@ proc tpf_mark_clock_nets {} {
       }
     }
   }
-  utl::info FLW 970 "[dict size $seen] clock tree nets, $marked of them given the clock type"
+  utl::info FLW 976 "[dict size $seen] clock tree nets, $marked of them given the clock type"
 }

@@ -74,7 +74,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # slew, capacitance and setup, then hold
 # The margins are small, since the parasitics are extracted ones and only
@@ -115,7 +114,12 @@ if {[tpf_clock_cells $block] ne $clock_cells} {
 }
 
 # wires of the changed nets
-set rerouted 0
+# The incremental route starts only once the repair is done and the changed
+# nets have lost their wires. Started before it, the router traced the old
+# wires of resized cells' nets and stopped on a pin that had moved
+# (GRT-0703). Each of those nets is then reconnected, so that the router
+# takes it for a changed net.
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -126,14 +130,24 @@ foreach net [$block getNets] {
       set touched 1
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $net
   }
 }
-utl::info FLW 983 "$rerouted nets to route again"
+utl::info FLW 983 "[llength $rerouted] nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -start_incremental
+foreach net $rerouted {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed route
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
