@@ -124,7 +124,7 @@ top-floorplan: top-synth slice-views
 	$(call sdc_names,$(call logs,tpf_top)/2_1_floorplan.log)
 
 top-place: top-floorplan
-	$(call orfs,tpf_top,place,$(BUILD)/flow/tpf_top/stamps/floorplan,do-place)
+	$(call orfs,tpf_top,place,$(BUILD)/flow/tpf_top/stamps/floorplan flow/tpf_top/port_cells.tcl,do-place)
 
 top-check: top-place
 	TPF_LEVEL=tpf_top TPF_ODB=$(call results,tpf_top)/3_place.odb openroad -exit -no_splash scripts/check_floorplan.tcl

@@ -18,6 +18,17 @@ proc judge {name ok detail} {
   }
 }
 
+proc some {items} {
+  if {![llength $items]} {
+    return ""
+  }
+  set shown [lrange $items 0 4]
+  if {[llength $items] > 5} {
+    lappend shown ...
+  }
+  return "; [join $shown ", "]"
+}
+
 # flow settings
 set settings {}
 set config [open $::env(TPF_ROOT)/flow/$level/config.mk]
@@ -29,8 +40,10 @@ foreach line [split [read $config] "\n"] {
 close $config
 
 # targets by level
+# the slice's 56% holds for the routed core, with the clock tree and hold
+# buffers in (check_routed.tcl), so the placed figure is only reported.
 if {$level eq "tpf_slice"} {
-  set target_utilization 56.0
+  set target_utilization {}
   set top_layer M6
   set reserved_layer M6
   set supply_pin_layer M6
@@ -237,7 +250,21 @@ foreach inst [$block getInsts] {
 }
 judge macros/halo [expr {$intruders == 0}] "$intruders cells inside a [tpf_um $halo] um macro halo"
 
-# channels and side margins hold no cells
+# channels and side margins hold no cells but the port rows' taps and
+# the side ports' buffers
+proc side_port_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {$level eq "tpf_top"} {
   set slice_boxes {}
   foreach name {u_slice_nw u_slice_ne u_slice_sw u_slice_se} {
@@ -249,6 +276,7 @@ if {$level eq "tpf_top"} {
   set spine_x1 [[dict get $slice_boxes u_slice_ne] xMin]
   set in_channel 0
   set in_margin 0
+  set port_cells 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
@@ -257,7 +285,9 @@ if {$level eq "tpf_top"} {
     if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1} {
       continue
     }
-    if {[$box yMax] > $channel_y0 && [$box yMin] < $channel_y1} {
+    if {[string match TAPCELL* [[$inst getMaster] getName]] || [side_port_buffer $inst]} {
+      incr port_cells
+    } elseif {[$box yMax] > $channel_y0 && [$box yMin] < $channel_y1} {
       incr in_channel
     } else {
       incr in_margin
@@ -266,7 +296,36 @@ if {$level eq "tpf_top"} {
   judge channels/plain [expr {$in_channel == 0 && $channel_y1 > $channel_y0}] \
     "$in_channel cells in the channels between the north and south slices"
   judge margins/plain [expr {$in_margin == 0}] \
-    "$in_margin cells beside the slices, outside the spine and the channels"
+    "$in_margin cells beside the slices, outside the spine and the channels, other than $port_cells port buffers and taps"
+
+  # every side port with a load has its buffer beside its pin
+  set far {}
+  set near 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    if {[$pin xMin] != $die_x0 && [$pin xMax] != $die_x1} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [[[lindex $iterms 0] getInst] getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    set dx [expr {min(abs([$box xMin] - [$pin xMin]), abs([$box xMax] - [$pin xMax]))}]
+    if {[llength $iterms] == 1 && [side_port_buffer [[lindex $iterms 0] getInst]] && $dx <= [tpf_dbu 5.0] && $dy <= [tpf_dbu 3.0]} {
+      incr near
+    } else {
+      lappend far [$bterm getName]
+    }
+  }
+  judge ports/beside [expr {[llength $far] == 0 && $near > 0}] \
+    "$near side ports with their buffer within 5 um of the edge and 3 um of the pin, [llength $far] without[some $far]"
 }
 
 # utilization

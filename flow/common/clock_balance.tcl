@@ -315,3 +315,32 @@ proc tpf_mark_clock_nets {} {
   }
   utl::info FLW 976 "[dict size $seen] clock tree nets, $marked of them given the clock type"
 }
+
+# clock gate sizes
+# the tree builder leaves a gate that drives a few dozen registers unbuffered,
+# and an ICGx1 then gives them a slow edge. Such a gate is sized by the
+# number of pins on its output net.
+proc tpf_size_gates {} {
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![tpf_is_gate $inst]} {
+      continue
+    }
+    set out [tpf_output $inst]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set loads [expr {[llength [[$out getNet] getITerms]] - 1}]
+    set drive [expr {$loads <= 12 ? 1 : $loads <= 24 ? 2 : $loads <= 36 ? 3 : 4}]
+    set name [[$inst getMaster] getName]
+    if {![regexp {^ICGx(\d+)_(ASAP7_75t_\w+)$} $name -> current suffix] || $current >= $drive} {
+      continue
+    }
+    set master [[ord::get_db] findMaster ICGx${drive}_$suffix]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr sized
+    }
+  }
+  utl::info FLW 977 "$sized clock gates sized up for their loads"
+}

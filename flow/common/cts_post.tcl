@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 tpf_port_buffer $::env(TPF_PORT_CLOCK_BUFFER)
 
 # gated branches
+tpf_size_gates
 tpf_balance_gates
 
 # macros

@@ -30,8 +30,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(PLATFOR
 # floorplan
 # four slices around an 86 um spine with 5 um margins and a channel under
 # 10 um (flow/README.rst).
-export DIE_AREA = 0 0 368.334 292.248
-export CORE_AREA = 1.08 1.08 367.254 291.168
+export DIE_AREA = 0 0 375.246 298.62
+export CORE_AREA = 1.08 1.08 374.166 297.54
 export FOOTPRINT_TCL = $(TPF_ROOT)/flow/tpf_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TPF_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TPF_ROOT)/flow/tpf_top/macros.tcl
@@ -47,7 +47,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TPF_ROOT)/flow/common/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(TPF_ROOT)/flow/common/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(TPF_ROOT)/flow/common/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(TPF_ROOT)/flow/tpf_top/port_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(TPF_ROOT)/flow/common/check_placed.tcl
 # the global placer leaves a few cells in the closed channels, up to 70 um
 # from the nearest row of the spine

@@ -27,6 +27,7 @@ proc tpf_pick_near {iterm target candidates} {
   return $best
 }
 
+tpf_size_gates
 estimate_parasitics -placement
 lassign [tpf_free_nets] candidates free_mean
 lassign [tpf_tree [tpf_root_net]] free_nets

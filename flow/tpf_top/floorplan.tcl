@@ -43,11 +43,8 @@ foreach {name x y orient} [list \
 utl::info FLW 912 "slices at x [tpf_um $west] and [tpf_um $east], y [tpf_um $south] and [tpf_um $north]; channel [tpf_um [expr {$north - $south_end}]] um"
 
 # rows
-# cells stand only in the spine. The side margins keep the pin access and
-# the channels carry routing only, so every row keeps only its part in the
-# spine. Port buffers and the first logic on a side edge then sit at the
-# spine's edge, and the port nets cross the channels and the slices' reserved
-# tracks as single wires.
+# cells stand only in the spine, and the channels carry routing only, so
+# every row keeps only its part in the spine.
 set spine_x0 [expr {$west + $slice_width}]
 foreach row [[ord::get_db_block] getRows] {
   lassign [$row getOrigin] row_x row_y
@@ -61,6 +58,32 @@ foreach row [[ord::get_db_block] getRows] {
   odb::dbRow_create [ord::get_db_block] $name $site [expr {$row_x + $first * $site_width}] $row_y \
     $orient HORIZONTAL [expr {$last - $first}] $site_width
 }
+
+# port rows
+# the side margins get rows across the pin windows, which hold only the side
+# ports' buffers (port_cells.tcl). Each buffer then drives the long wire to
+# the spine, in place of the port's own driver.
+lassign [tpf_core] core_x0 core_y0 core_x1 core_y1
+set port_middle [expr {($south_end + $north) / 2}]
+set window [tpf_dbu 32.0]
+set port_rows 0
+foreach row [[ord::get_db_block] getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  if {$row_y < $port_middle - $window || $row_y + [$site getHeight] > $port_middle + $window} {
+    continue
+  }
+  set west_sites [expr {($west - $core_x0) / $site_width}]
+  set east_first [expr {($east + $slice_width - $core_x0 + $site_width - 1) / $site_width}]
+  set east_x [expr {$core_x0 + $east_first * $site_width}]
+  set east_sites [expr {($core_x1 - $east_x) / $site_width}]
+  odb::dbRow_create [ord::get_db_block] port_west_[incr port_rows] $site $core_x0 $row_y \
+    [$row getOrient] HORIZONTAL $west_sites $site_width
+  odb::dbRow_create [ord::get_db_block] port_east_$port_rows $site $east_x $row_y \
+    [$row getOrient] HORIZONTAL $east_sites $site_width
+}
+utl::info FLW 917 "$port_rows port rows on each side edge"
 
 # pins
 # projection pins face the west channel, fabric pins the east channel, and

@@ -53,3 +53,16 @@ foreach slice $slices {
   }
 }
 utl::info FLW 916 "[llength $rects] M6 blockages on each of [llength $slices] slices"
+
+# port rows
+# a placement blockage over each port row keeps the placers' cells out of
+# it. The port buffers are placed there by hand and fixed (port_cells.tcl).
+set port_rows 0
+foreach row [$block getRows] {
+  if {[string match port_* [$row getName]]} {
+    set box [$row getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr port_rows
+  }
+}
+utl::info FLW 918 "$port_rows port rows blocked"
