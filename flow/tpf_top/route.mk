@@ -20,13 +20,15 @@ export TPF_CLOCK_PORT = clk
 export TPF_CLOCK_LAYERS = M6-M7
 export TPF_MACRO_LEAD = 40
 export TPF_GATE_WIRE_COST = 0.5
-export TPF_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+# the tree is built of SLVT buffers, as in the slice, so that both levels'
+# latencies scale alike from the slow corner to the fast one.
+export TPF_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
 export TPF_SLICE_PIN_DELAY = 60
 export TPF_PORT_SKEW = 25
 # the top's clock nets take no double-spacing rule: global routing spent
 # its last rounds taking the rule off clock nets one at a time
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(TPF_ROOT)/flow/common/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TPF_ROOT)/flow/tpf_top/cts_post.tcl
