@@ -41,9 +41,10 @@ close $config
 
 # targets by level
 # the slice's 56% holds for the routed core, with the clock tree and hold
-# buffers in (check_routed.tcl), so the placed figure is only reported.
+# buffers in (check_routed.tcl). They add about 5% to the placed area
+# (doc/plan.rst), so the placed core is held at 53.3%.
 if {$level eq "tpf_slice"} {
-  set target_utilization {}
+  set target_utilization 53.3
   set top_layer M6
   set reserved_layer M6
   set supply_pin_layer M6

@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -142,7 +142,7 @@ utl::info FLW 983 "[llength $rerouted] nets to route again"
 global_route -start_incremental
 foreach net $rerouted {
   set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
+  if {$iterm ne "" && ![$net isDoNotTouch]} {
     $iterm disconnect
     $iterm connect $net
   }

@@ -155,7 +155,9 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus FIRM
   lappend taken [list $x [expr {$x + $width}]]
   dict set rows $name [list $row $x0 $y0 $x1 $taken]
+  # repair would resize a fixed buffer in place, over its neighbours
   set_dont_touch [get_nets [[$bterm getNet] getName]]
+  set_dont_touch [get_cells [$buffer getName]]
   lappend port_buffers $buffer
 }
 utl::info FLW 923 "[llength $port_buffers] side port buffers fixed in the port rows"
