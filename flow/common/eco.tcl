@@ -139,19 +139,22 @@ foreach net [$block getNets] {
 }
 utl::info FLW 983 "[llength $rerouted] nets to route again"
 
-global_route -start_incremental
-foreach net $rerouted {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne "" && ![$net isDoNotTouch]} {
-    $iterm disconnect
-    $iterm connect $net
+# routing of the changed nets
+# with no net changed, the routed database stands as it is, since detailed
+# routing passes over the whole level however few nets it has to route.
+if {[llength $rerouted] > 0} {
+  global_route -start_incremental
+  foreach net $rerouted {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne "" && ![$net isDoNotTouch]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -verbose 1
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# detailed route
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 984 "unrouted nets after the ECO"
 }
