@@ -45,7 +45,11 @@
       "+test=churn",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=csr"
+      "+test=csr",
+      "+test=queues",
+      "+test=faces",
+      "+test=restart",
+      "+test=transfer"
     ]
   },
   "spec": "doc/interface.rst",

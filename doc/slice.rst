@@ -95,13 +95,15 @@ Ops
 An op beat waits (``op_ready`` low) until every stage from 4 to 8 and every
 write queue are empty. While ``op_valid`` is high the FIFO is held and no
 update enters stage 4, so ops take all eight banks. A SEAM beat passes the
-lanes like an update, so ``op_ready`` stays low after it until its result has
-been written (about eight cycles). Otherwise ``op_ready`` stays high for as
-long as ``op_valid`` is held. A READ1 is accepted for any slot at any
-time. The top issues an op on a slot only after ``st_pending`` shows no update
-to it in the slice. Op beats are taken one per
-cycle. Read data appears on ``rd_data`` with ``rd_valid`` exactly four cycles
-after the beat is taken.
+lanes like an update, and its stage 4 reads its bank in the cycle in which a
+beat taken right behind it would use the banks. The slice takes no beat in the
+cycle after it takes a SEAM beat: ``op_ready`` is low from that cycle until
+the SEAM result has left stage 8, so the next beat is taken eight cycles after
+the SEAM beat at the earliest. Otherwise ``op_ready`` stays high for as long as
+``op_valid`` is held, and op beats are taken one per cycle. A READ1 is
+accepted for any slot at any time. The top issues an op on a slot only after
+``st_pending`` shows no update to it in the slice. Read data appears on
+``rd_data`` with ``rd_valid`` exactly four cycles after the beat is taken.
 
 ==== ========= =========================================================================
 code name      action

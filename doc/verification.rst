@@ -92,10 +92,19 @@ rules hold:
   ``csr_rdata`` 0. A read may end with 0 or with the value that it read.
   A request raised while the core is in reset may wait for
   it.
+* A request raised in the first three ``csr_clk`` cycles after ``rst_n`` is
+  released may be ended as if the reset had met it. A read that returns 0
+  then counts as ended, and a write counts as not made until the register
+  has been read back.
+* An update accepted while no brick has been resident since the last core
+  reset is dropped, whatever its handle.
 * No ready or valid output may be high at any ``clk`` edge in core reset, or
   1 ps after ``rst_n`` falls. ``csr_ack`` is held to the same at
   ``csr_clk`` edges and at ``csr_rst_n``. Outputs are judged only after
   their reset has been asserted once.
+* A random state is made by driving random values on every input, with no
+  regard to the protocols, for 100 to 400 ``clk`` cycles. Outputs are not
+  judged from then until their reset has been asserted again.
 
 Runs
 ----
@@ -142,10 +151,28 @@ run                         what it checks                                      
                             length in each ``clk`` cycle of the first ``csr_clk`` period of a write
                             and of a read and in later cycles of the transfer, the same with
                             ``csr_rst_n``, and both resets together in mid-transfer.
+``+test=queues``            One brick, one lane, each bank in turn: four runs of H, H, four other    R5
+                            half-rows and H, back to back, which read H while its older copy waits
+                            in each of the four entries of the bank's write queue beside a newer
+                            one.
+``+test=faces``             Four level-1 bricks with resident level-1 neighbours below and above     R10
+                            them in y and z, each upsampled, so that 64 y and z faces are
+                            restitched. Such SEAM beats can share a bank with the READ1 filler
+                            that the sequencer offers behind them.
+``+test=restart``           From a random state, each time: ``rst_n`` alone and then ``csr_rst_n``   R6, R8, S5
+                            alone, ``csr_rst_n`` alone and then ``rst_n`` alone, and both together,
+                            each at its minimum length. An allocation request, an update on each
+                            lane with a void handle and a fill answer are offered from the first
+                            ``clk`` edge after ``rst_n`` is released, and a register read or write
+                            is raised in the first ``csr_clk`` cycle after each release.
+``+test=transfer``          ``rst_n`` and ``csr_rst_n`` at minimum length in each ``clk`` cycle of   R8
+                            a register write, from the rise of ``csr_req`` to the fall of
+                            ``csr_ack`` (88 cycles on seed 1), and in each ``csr_clk`` cycle of a
+                            read.
 =========================== ======================================================================== ==================
 
-Every run also checks the handshake rules of both resets, the counters at
-its end, and an access in the first cycle after each reset ends.
+Every run also checks the handshake rules of both resets and the counters at
+its end.
 
 Update latency
 --------------
@@ -165,7 +192,10 @@ update counter adds beyond that of the grant counter is counted as latency.
 What is not checked
 -------------------
 
-The fill tag is not taken past 255, so its wrap to 1 is not seen. The slot
+The bench cannot set the design's registers, so its random state is the one
+that random inputs lead to from the simulator's initial values. Random
+initial contents are left to the gate-level runs of sign-off. The fill tag
+is not taken past 255, so its wrap to 1 is not seen. The slot
 order of a flush and the round-robin order of new bricks among slices are
 not observable at the ports and are not checked. The 14-cycle bound is
 checked only as described under Update latency, for updates into an idle

@@ -280,3 +280,153 @@ bench runs                             12 of 12 pass
 lines, branches                        99.7%, 99.4%
 top mutants, all and control           29 of 30, 19 of 20
 ====================================== ===================
+
+Slice survivors, the SEAM rule and the reset cases
+--------------------------------------------------
+
+The runs of this section used the RTL of commit b2bef23, which removed
+``st_busy`` and is unchanged up to b16bbfa. Each group ran with ``taskset -c 12-14`` and ``-j 3`` into
+its own folder::
+
+    signoff run signoff/tpf_top.toml --only lock,design,bench -j 3 --out /var/cache/tpf-runs/tb-bench1
+    signoff run signoff/tpf_slice.toml --only mutants -j 3 --out /var/cache/tpf-runs/tb-smut1
+    signoff run signoff/tpf_top.toml --only mutants -j 3 --out /var/cache/tpf-runs/tb-mut1
+
+``tb-bench1``, ``tb-smut1`` and ``tb-mut1`` ran the testbench of that commit,
+and ``tb-bench2``, ``tb-mut2`` and ``tb-smut2`` ran the same commands with the
+testbench as this section leaves it. With
+``st_busy`` gone, the slice's draw (``tb-smut1``) caught 28 of 30 and 18 of
+20 (one set aside). Its survivors were the two mutants below and the two
+control mutants that were not analysed before (``tpf_slice_front.sv:79``, the
+reset of ``slot_gen``, and ``tpf_slice_front.sv:330``, ``s5_result_port``)::
+
+    survivor 14 (all): rtl/slice/tpf_slice_ops.sv:80: 'op_valid && op_ready' stuck at 0 in 'op_valid && op_ready && (op_code == OP_SEAM)', in the logic of u_ops.seam_taken
+    survivor 28 (all): rtl/slice/tpf_write_queue.sv:75: g_queue[3].u_queue.push_select[0] stuck at 1 in '(entry_latest & ~push_match) | push_select', in the logic of g_queue[3].u_queue.entry_latest (Yosys's $or, pin B, bit 0 of 4)
+
+Each mutant was made by hand in a copy of the RTL outside the repository,
+with the slice's assertions removed as in the Yosys reading that sign-off
+mutates, and built with the Verilator command of the sign-off bench log.
+
+Write queue entry 0
+~~~~~~~~~~~~~~~~~~~
+
+Mutant 28 keeps entry 0 of the bank 3 queue marked as the newest copy of
+its half-row. It shows only when entry 0 holds an older copy of a half-row,
+a newer copy waits in another entry, and a third update reads the half-row
+from the queue, not from stage 6, 7 or 8. A model of stage 4, the tracking
+stages and one queue gave a sequence that does this from an empty queue: H,
+H, four other half-rows of the bank and H, back to back from one lane. The
+older copy lands in the entry at which the queue's tail stood, and the
+sequence moves the tail by three, so four sequences with the queue emptied
+between them put it in each entry. The run ``queues`` does this in every
+bank. A display of such reads in a copy of the RTL counted each of the 32
+bank and entry pairs. On the mutant::
+
+    BENCH FAIL EVICT of L0(26,31,40) voxel (5,7,6): got tsdf 336 weight 52, expected tsdf 300 weight 49 (cycle 3609)
+
+SEAM beats
+~~~~~~~~~~
+
+"Interface of tpf_slice", section Ops, now states the rule that the RTL
+implements: the slice takes no beat in the cycle after it takes a SEAM beat,
+and ``op_ready`` stays low until the SEAM result has left stage 8, so the
+next beat is taken eight cycles after the SEAM beat at the earliest. The RTL
+does this with the ``seam_taken`` term of the registered ``op_ready``
+(``tpf_slice_ops.sv:80`` and ``91``), because a beat taken in that cycle
+would use the banks in the cycle in which the SEAM beat reads its own bank
+in stage 4. A display of the beats taken in ``faces`` found no gap shorter
+than eight cycles after a SEAM beat.
+
+Mutant 14 drops ``seam_taken``. Its one effect is that a beat shown in the
+cycle after a SEAM beat is taken at once. The sequencer keeps ``op_valid`` high
+with READ1 fillers while a beat is unresolved (``tpf_sequencer.sv:252``),
+and in the middle of a SEAM phase the next beat is another SEAM beat of the
+same command, which the lanes handle like an update behind an update. After
+the last SEAM beat of a command, the beat behind it is a filler, whose READ1
+reads the destination slot in the cycle of the SEAM beat's stage 4 read and
+takes over its bank when the banks are equal (``tpf_slice.sv:252``). The SEAM
+result is then computed from another half-row. The filler's bank is
+``{id[2], id[0], child[0]}`` (``tpf_sequencer.sv:443``). For an x face of an
+upsampled child, ``child[0]`` is the inverse of the face bit, which is also
+bit 0 of the SEAM beat's bank (``tpf_alloc.sv:298`` and
+``tpf_sequencer.sv:447``), so the banks always differ. The earlier runs never
+met the case: a display in a copy of the mutant counted 46 fillers taken
+behind a SEAM beat in ``levels`` and ``seam`` and no bank taken over. Across y
+and z faces the two banks can be equal. The run ``faces`` upsamples four
+level-1 bricks with resident neighbours below and above them in y and z,
+which restitches 64 faces in 23,293 cycles. On the RTL no bank was taken
+over by an op beat. On the mutant::
+
+    BENCH FAIL EVICT of L0(320,305,300) voxel (0,7,2): got tsdf -116 weight 59, expected tsdf -94 weight 63 (cycle 14889)
+
+Reset cases
+~~~~~~~~~~~
+
+The bench was held to the reset cases of the requirements as it stood:
+
+======================================================== ======================================= ======================
+case                                                     before                                  now
+======================================================== ======================================= ======================
+each reset alone in mid-traffic                          ``resets``, both seeds                  unchanged, passes
+an access in the first cycle after each reset ends       a register read after ``csr_rst_n`` and ``restart``, passes
+                                                         after both at start-up only
+both resets at minimum length, alone and together,       from the simulator's initial state at   ``restart``, passes
+from a random state                                      start-up only
+a reset in each cycle of a register transfer             each ``clk`` cycle of the first         ``transfer``, passes
+                                                         ``csr_clk`` period and one in each of
+                                                         the next six
+======================================================== ======================================= ======================
+
+No access was offered at the first ``clk`` edge after ``rst_n`` was
+released, and no register request was raised in the first ``csr_clk`` cycle
+after ``rst_n`` alone, although the runs' documentation said that every run
+checked this. The bench would also have failed a read raised within three
+``csr_clk`` cycles after ``rst_n`` was released and ended with 0, which the
+specification allows. It now treats such a read as ended and such a write as
+not known to be made until a read back. ``restart`` drives random values on
+every input before each of its three rounds. ``transfer`` measured 88
+``clk`` cycles from the rise of ``csr_req`` to the fall of ``csr_ack``, and
+the write ends as the specification says at every one of them for both
+resets. While ``transfer`` was written, its read backs were raised in the
+first ``csr_clk`` cycle after the reset, where the design ended them with 0
+as allowed, and the bench counted that as a failure. The read backs are now
+raised only after three ``csr_clk`` cycles have passed since the release.
+
+Results
+~~~~~~~
+
+``tb-bench2``::
+
+    PASS  bench        16 of 16 items passed, 269 s
+    figures: bench_voxels_per_cycle=16 bench_update_latency_cycles=9 bench_seam_voxels_per_cycle=8.474
+
+``tb-mut2``::
+
+    PASS  mutants      2 of 2 items passed, 856 s
+            96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+            95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The top's survivors are the two lane mutants argued above.
+
+============================== ===================== =====================
+figure                         before                after
+============================== ===================== =====================
+bench runs passing             8 of 8 (tb-bench1)    12 of 12 (tb-bench2)
+simulation time, all runs      20.9 s (tb-bench1)    33.7 s (tb-bench2)
+top mutants, all and control   29 of 30, 19 of 20    29 of 30, 19 of 20
+                               (tb-mut1)             (tb-mut2)
+slice mutants, all and control 28 of 30, 18 of 20    28 of 30, 18 of 20
+                               (tb-smut1)            (tb-smut2)
+slice mutant 14                survives (tb-smut1)   caught by ``faces``,
+                                                     by hand
+slice mutant 28                survives (tb-smut1)   caught by ``queues``,
+                                                     by hand
+============================== ===================== =====================
+
+The new runs took 0.5 s (``queues``), 2.5 s (``faces``), 1.0 s (``restart``)
+and 5.3 s (``transfer``) in ``tb-bench2``, on a machine that other jobs were
+loading. The slice's draw runs the runs that ``[[extra_bench]]`` of its
+sign-off configuration lists, which do not yet include the four new ones,
+so ``tb-smut2`` still reports mutants 14 and 28 as survivors. The control
+survivors ``tpf_slice_front.sv:79`` and ``tpf_slice_front.sv:330`` were not
+analysed. Coverage was not run.

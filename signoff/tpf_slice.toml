@@ -27,7 +27,7 @@ name = "fakeram7_2048x39"
 [[extra_bench]]
 top = "tpf_tb"
 files = ["rtl/top/*.sv", "tb/tpf_ref_pkg.sv", "tb/tpf_tb.sv"]
-plusargs = ["+test=lanes", "+test=levels", "+test=seam", "+test=churn", "+test=resets +seed=1", "+test=resets +seed=2", "+test=csr"]
+plusargs = ["+test=lanes", "+test=levels", "+test=seam", "+test=churn", "+test=resets +seed=1", "+test=resets +seed=2", "+test=csr", "+test=queues", "+test=faces", "+test=restart", "+test=transfer"]
 
 # The top drives and samples every slice port from registers beside the pins,
 # so each port has 30% of the period outside the slice.

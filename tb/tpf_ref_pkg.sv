@@ -402,8 +402,9 @@ package tpf_ref_pkg;
       int slot;
       slot = int'(word[8:3]);
       target = '0;
+      // with no brick resident since a core reset, no slot is live
       if (!gen_known[slot])
-        return UPDATE_UNKNOWN;
+        return (resident.size() == 0) ? UPDATE_DROPPED : UPDATE_UNKNOWN;
       if (word[2:0] != slot_gen[slot] || !slot_used[slot])
         return UPDATE_DROPPED;
       target = slot_holder[slot];

@@ -206,6 +206,7 @@ module tpf_tb;
   bit     csr_checks = '0;
   int     core_resets = '0;
   longint release_cycle = '0;
+  longint release_csr_cycle = -100;
   int     reset_edges_offered = '0;
   bit     sweep_seen = '0;
   int     sweep_cycles = '0;
@@ -325,6 +326,7 @@ module tpf_tb;
   longint    csr_start = '0;
   bit        csr_core_reset_hit = '0;
   bit        csr_core_reset_start = '0;
+  bit        csr_raised_early = '0;
   longint    csr_reset_allowance = '0;
   bit        csr_ack_seen = '0;
   longint    csr_req_cycle = '0;
@@ -739,10 +741,28 @@ module tpf_tb;
     fab_in_data <= fab_in_beat.data;
   endtask
 
+  // random inputs on every port, protocol or not, to leave the design in a random state
+  bit scramble_on = '0;
+
+  task automatic scramble_core_inputs();
+    prj_alloc_valid <= chance(50);
+    prj_alloc_data <= {random_word(), random_word()};
+    prj_resp_ready <= chance(50);
+    prj_upd_valid <= 4'(random_word());
+    for (int i = 0; i < 8; i++)
+      prj_upd_data[32*i +: 32] <= random_word();
+    fab_in_valid <= chance(50);
+    fab_in_head <= chance(20);
+    fab_in_data <= {random_word(), random_word(), random_word(), random_word()};
+    fab_out_ready <= chance(50);
+  endtask
+
   always @(posedge clk) begin
     cycle++;
     // outputs mean nothing until rst_n has been asserted once
-    if (!core_checks) begin
+    if (scramble_on) begin
+      scramble_core_inputs();
+    end else if (!core_checks) begin
       prj_alloc_valid <= 1'b0;
       prj_resp_ready <= 1'b0;
       prj_upd_valid <= '0;
@@ -804,8 +824,10 @@ module tpf_tb;
       fail("ready or valid still high just after rst_n was asserted");
   end
 
-  always @(posedge rst_n)
+  always @(posedge rst_n) begin
     release_cycle = cycle;
+    release_csr_cycle = csr_cycle;
+  end
 
   // register port engine
 
@@ -838,9 +860,18 @@ module tpf_tb;
             csr_reset_allowance = 0;
             // a request raised while the core is in reset may wait for it or be ended at once
             csr_core_reset_start = !rst_n;
+            // the core's reset state reaches the register side three csr_clk cycles late
+            csr_raised_early = rst_n && csr_cycle - release_csr_cycle <= 3;
             if (!rst_n)
               csr_reset_allowance = 400;
             csr_state = CSR_WAIT_ACK;
+          end else if (scramble_on) begin
+            csr_req <= chance(50);
+            csr_write <= chance(50);
+            csr_addr <= 12'(random_word());
+            csr_wdata <= random_word();
+          end else begin
+            csr_req <= 1'b0;
           end
         end
 
@@ -852,7 +883,9 @@ module tpf_tb;
             if (csr_core_reset_hit && csr_current.write && csr_rdata !== 32'd0)
               fail($sformatf("write ended by core reset acknowledged with rdata 0x%08x", csr_rdata));
             csr_result[csr_finished + 1] = csr_rdata;
-            csr_aborted[csr_finished + 1] = csr_core_reset_hit || csr_core_reset_start;
+            // a write raised early may or may not have been made, which only a read back tells
+            csr_aborted[csr_finished + 1] = csr_core_reset_hit || csr_core_reset_start
+                                            || (csr_raised_early && (csr_current.write || csr_rdata === 32'd0));
             csr_req <= 1'b0;
             csr_state = CSR_WAIT_LOW;
           end else if (csr_cycle - csr_start > 9 + csr_reset_allowance) begin
@@ -1521,6 +1554,43 @@ module tpf_tb;
     check_counters("end of lanes");
   endtask
 
+  // older copies in the write queues
+
+  // A run of H, H, four other half-rows and H, all in one bank and back to back on one lane,
+  // queues two copies of H and reads H while both wait, with the older copy in the entry
+  // where the run started. The queue empties between runs and each run moves its tail by
+  // three, so four runs put the older copy in each entry of the queue.
+  task automatic test_queues();
+    bit [8:0] handle;
+    int       order [16];
+    int       first;
+
+    cycle_limit = 20000;
+    start_up(1'b0);
+    csr_write_register(REG_WINDOW, 32'h4000);
+    model.preload(make_id(26, 31, 40, 0), random_brick(40));
+    allocate_handle(key_of(26, 31, 40), NEAR, handle);
+    lane_gap_percent = 0;
+
+    for (int bank = 0; bank < 8; bank++)
+      for (int round = 0; round < 4; round++) begin
+        foreach (order[n])
+          order[n] = n;
+        order.shuffle();
+        first = bank_half_row(bank, order[0]);
+        push_update(0, random_update(handle, first));
+        push_update(0, random_update(handle, first));
+        for (int n = 1; n <= 4; n++)
+          push_update(0, random_update(handle, bank_half_row(bank, order[n])));
+        push_update(0, random_update(handle, first));
+        lanes_drain();
+        repeat (16) @(posedge clk);
+      end
+
+    flush_and_check("queues");
+    check_counters("end of queues");
+  endtask
+
   // level selection, resampling and restitching
 
   task automatic test_levels();
@@ -1750,6 +1820,50 @@ module tpf_tb;
 
     flush_and_check("seam");
     check_counters("end of seam");
+  endtask
+
+  // restitch across y and z faces
+
+  // Each level-1 brick is upsampled with resident level-1 neighbours below and above it in
+  // y and z, so that every child face that is not an x face is restitched. Such a SEAM
+  // beat can lie in the bank of the READ1 filler that the sequencer offers behind it.
+  task automatic test_faces();
+    bit [15:0] response;
+    bit [8:0]  handle;
+    int        x;
+    int        y;
+    int        z;
+
+    cycle_limit = 30000;
+    start_up(1'b1);
+    csr_write_register(REG_WINDOW, 32'h800);
+    for (int group = 0; group < 4; group++) begin
+      x = 150 + 5 * group;
+      y = 150 + group;
+      z = 150;
+      model.preload(make_id(x, y, z, 1), random_brick(63));
+      for (int side = -1; side <= 1; side += 2) begin
+        model.preload(make_id(x, y + side, z, 1), random_brick(63));
+        model.preload(make_id(x, y, z + side, 1), random_brick(63));
+      end
+      allocate_handle(key_of(2 * x, 2 * y, 2 * z), MID, handle);
+      for (int side = -1; side <= 1; side += 2) begin
+        allocate_handle(key_of(2 * x, 2 * (y + side), 2 * z), MID, handle);
+        allocate_handle(key_of(2 * x, 2 * y, 2 * (z + side)), MID, handle);
+      end
+    end
+
+    for (int group = 0; group < 4; group++) begin
+      x = 150 + 5 * group;
+      y = 150 + group;
+      allocate(key_of(2 * x + group % 2, 2 * y + 1, 2 * 150 + group / 2), NEAR, response);
+      expect_response(response, 0, 1'b1, "level-0 request under a brick with four neighbours");
+      push_random_updates(response[8:0], 16);
+    end
+    lanes_drain();
+
+    flush_and_check("faces");
+    check_counters("end of faces");
   endtask
 
   // evictions, keys that differ only in high bits, slot reuse
@@ -2148,6 +2262,157 @@ module tpf_tb;
     check_counters("end of resets");
   endtask
 
+  // resets at minimum length from a random state
+
+  task automatic scramble(int cycles);
+    core_checks = 1'b0;
+    csr_checks = 1'b0;
+    scramble_on = 1'b1;
+    repeat (cycles) @(posedge clk);
+    scramble_on = 1'b0;
+    @(posedge csr_clk);
+    @(posedge csr_clk);
+  endtask
+
+  // The request and the updates are presented from the release of rst_n on, so that the
+  // first clk edge after the reset already sees them. The updates carry generation 5, which
+  // no slot has after a core reset, and must be dropped once the table sweep ends.
+  task automatic offer_at_release(bit [35:0] key, output int ticket);
+    alloc_word = {12'(NEAR), key};
+    request_issued++;
+    ticket = request_issued;
+    alloc_presenting = 1'b1;
+    prj_alloc_valid = 1'b1;
+    prj_alloc_data = alloc_word;
+    for (int i = 0; i < 4; i++) begin
+      lane_item[i].word = random_update({6'(random_range(0, 63)), 3'd5}, 4 * random_range(0, 31) + i);
+      lane_item[i].late = 1'b1;
+      lane_item[i].expect_result = UPDATE_DROPPED;
+      lane_busy[i] = 1'b1;
+      lane_since[i] = cycle + 1;
+      prj_upd_valid[i] = 1'b1;
+      prj_upd_data[64*i +: 64] = lane_item[i].word;
+    end
+    fab_in_beat.head = 1'b1;
+    fab_in_beat.data = answer_header(OP_FILL, STATUS_EMPTY, 1, make_id(3, 5, 7, 0), 0);
+    fab_in_beat.kind = BEAT_FILL;
+    fab_in_beat.epoch = core_resets - 1;
+    fab_in_beat.last = 1'b1;
+    fab_in_busy = 1'b1;
+    fab_in_valid = 1'b1;
+    fab_in_head = 1'b1;
+    fab_in_data = fab_in_beat.data;
+  endtask
+
+  task automatic wait_request(int ticket, output bit [15:0] response);
+    wait (request_done >= ticket);
+    response = request_result;
+    if (request_aborted)
+      fail("request offered at the release of rst_n was lost");
+  endtask
+
+  task automatic core_reset_alone(bit [35:0] key, output int ticket);
+    @(negedge clk);
+    #(random_fraction(0.0, 0.9) * period_ns);
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    offer_at_release(key, ticket);
+  endtask
+
+  task automatic csr_reset_alone();
+    @(negedge csr_clk);
+    csr_rst_n = 1'b0;
+    #(4.0 * csr_period_ns);
+    csr_rst_n = 1'b1;
+  endtask
+
+  task automatic resets_together(bit [35:0] key, output int ticket);
+    @(negedge csr_clk);
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    #(4.0 * csr_period_ns);
+    rst_n = 1'b1;
+    csr_rst_n = 1'b1;
+    offer_at_release(key, ticket);
+  endtask
+
+  // a read of ID raised in the first csr_clk cycle after a reset
+  task automatic first_read(bit may_end, string when);
+    bit [31:0] data;
+    bit        aborted;
+    csr_access(1'b0, REG_ID, '0, data, aborted);
+    if (data != ID_VALUE && !(may_end && aborted && data == 32'd0))
+      fail($sformatf("ID read 0x%08x in the first csr_clk cycle after %s", data, when));
+  endtask
+
+  // a write raised in the first csr_clk cycle after rst_n, which may be ended without the write
+  task automatic first_write(bit [31:0] value);
+    bit [31:0] data;
+    bit        aborted;
+    csr_access(1'b1, REG_THRESH0, value, data, aborted);
+    repeat (4) @(posedge csr_clk);
+    csr_read_register(REG_THRESH0, data);
+    if (data[11:0] != 12'h100 && data[11:0] != value[11:0])
+      fail($sformatf("THRESH0 reads 0x%03x after a write of 0x%03x in the first csr_clk cycle after rst_n",
+                     data[11:0], value[11:0]));
+    thresh0 = int'(data[11:0]);
+  endtask
+
+  task automatic restart_traffic(int ticket, string when);
+    bit [15:0] response;
+    bit [8:0]  handle;
+    wait_request(ticket, response);
+    expect_response(response, 0, 1'b1, {"request offered at the release of rst_n ", when});
+    lanes_drain();
+    push_random_updates(response[8:0], 24);
+    allocate_handle(key_of(random_range(600, 700), 44, 45), NEAR, handle);
+    push_random_updates(handle, 24);
+    flush_and_check(when);
+    check_counters({"end of ", when});
+  endtask
+
+  task automatic test_restart();
+    int ticket;
+
+    cycle_limit = 20000;
+    model.preload(make_id(90, 91, 92, 0), random_brick(63));
+
+    // rst_n alone, then csr_rst_n alone, while the register side still holds its random state
+    scramble(random_range(100, 400));
+    core_reset_alone(key_of(90, 91, 92), ticket);
+    repeat (random_range(100, 300)) @(posedge clk);
+    csr_reset_alone();
+    first_read(1'b0, "csr_rst_n alone");
+    restart_traffic(ticket, "rst_n alone from a random state");
+
+    // csr_rst_n alone, then rst_n alone
+    scramble(random_range(100, 400));
+    csr_reset_alone();
+    first_read(1'b0, "csr_rst_n alone");
+    repeat (random_range(20, 100)) @(posedge clk);
+    fork
+      core_reset_alone(key_of(93, 91, 92), ticket);
+      begin
+        @(posedge rst_n);
+        first_write(32'h0C0 + random_range(0, 63));
+      end
+    join
+    restart_traffic(ticket, "csr_rst_n alone from a random state");
+
+    // both together
+    scramble(random_range(100, 400));
+    fork
+      resets_together(key_of(94, 91, 92), ticket);
+      begin
+        @(posedge csr_rst_n);
+        first_read(1'b1, "both resets");
+      end
+    join
+    restart_traffic(ticket, "both resets from a random state");
+  endtask
+
   // register port
 
   task automatic reset_in_transfer(bit write, bit [11:0] address, bit [31:0] data, bit core, real offset_ns,
@@ -2168,6 +2433,80 @@ module tpf_tb;
         end
       end
     join
+  endtask
+
+  task automatic wait_core_release_seen();
+    #0.001;
+    while (csr_cycle <= release_csr_cycle + 3)
+      @(posedge csr_clk);
+  endtask
+
+  // each reset in each clk cycle of a write, from the rise of csr_req to the fall of csr_ack,
+  // and in each csr_clk cycle of a read
+  task automatic test_transfer();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit        aborted;
+    longint    start;
+    int        length;
+    bit [8:0]  handle;
+
+    cycle_limit = 80000;
+    start_up(1'b0);
+
+    fork
+      csr_write_register(REG_THRESH1, 32'h400);
+      begin
+        @(posedge csr_req);
+        start = cycle;
+        @(posedge csr_ack);
+        @(negedge csr_ack);
+        length = int'(cycle - start);
+      end
+    join
+    $display("register write: %0d clk cycles from csr_req rising to csr_ack falling", length);
+
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      value = 32'h0A0 + offset % 64;
+      reset_in_transfer(1'b1, REG_THRESH0, value, 1'b1, (offset + random_fraction(0.1, 0.9)) * period_ns, data,
+                        aborted);
+      wait_core_release_seen();
+      csr_expect(REG_THRESH0, 32'h100, 32'hFFF, $sformatf("THRESH0 after rst_n in clk cycle %0d of its write", offset));
+    end
+
+    previous = 32'h400;
+    for (int offset = 0; offset <= length + 2; offset++) begin
+      value = 32'h500 + offset % 256;
+      reset_in_transfer(1'b1, REG_THRESH1, value, 1'b0, (offset + random_fraction(0.1, 0.9)) * period_ns, data,
+                        aborted);
+      csr_read_register(REG_THRESH1, data);
+      if (!aborted && data[11:0] != value[11:0])
+        fail($sformatf("THRESH1 0x%03x after csr_rst_n in clk cycle %0d of an acknowledged write of 0x%03x",
+                       data[11:0], offset, value[11:0]));
+      else if (data[11:0] != previous[11:0] && data[11:0] != value[11:0])
+        fail($sformatf("THRESH1 0x%03x after csr_rst_n in clk cycle %0d of a write of 0x%03x", data[11:0], offset,
+                       value[11:0]));
+      previous = data;
+      thresh1 = int'(data[11:0]);
+    end
+
+    for (int core = 0; core < 2; core++)
+      for (int k = 0; k * csr_period_ns <= (length + 2) * period_ns; k++) begin
+        reset_in_transfer(1'b0, REG_ID, '0, core == 1, (k + random_fraction(0.1, 0.9)) * csr_period_ns, data,
+                          aborted);
+        if (data != ID_VALUE && !(aborted && data == 32'd0))
+          fail($sformatf("ID read 0x%08x with %s in csr_clk cycle %0d of the read", data,
+                         (core == 1) ? "rst_n" : "csr_rst_n", k));
+        wait_core_release_seen();
+      end
+    csr_expect(REG_THRESH0, 32'h100, 32'hFFF, "THRESH0 after the resets");
+
+    wait_sweep();
+    allocate_handle(key_of(33, 30, 30), NEAR, handle);
+    push_random_updates(handle, 40);
+    flush_and_check("transfer");
+    check_counters("end of transfer");
   endtask
 
   task automatic test_csr();
@@ -2317,11 +2656,15 @@ module tpf_tb;
     case (test_name)
       "workload": test_workload();
       "lanes":    test_lanes();
+      "queues":   test_queues();
       "levels":   test_levels();
       "seam":     test_seam();
+      "faces":    test_faces();
       "churn":    test_churn();
+      "restart":  test_restart();
       "resets":   test_resets();
       "csr":      test_csr();
+      "transfer": test_transfer();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
