@@ -105,11 +105,44 @@ paths out of them gain it.
 Floorplan
 ---------
 
+Size
+~~~~
+
+The size of each level is its synthesized cell count. The requirements
+estimate about 22,000 cells for a slice, 15,000 for the top's own logic and
+103,000 for the fuser, and the design is larger at both levels. The counts
+below are standard cells without macros, taps, fill and decap, from the
+routed levels of runs slice_signoff_2 (commit e4f8cf6) and top_signoff_5
+(commit cd336f8). The fuser counts four slices and the top's own cells.
+
+=============== ============ ============ ============ ===========================
+level           estimate     synthesized  routed       synthesized over estimate
+=============== ============ ============ ============ ===========================
+slice           22,000       30,769       36,043       1.40
+top's own       15,000       30,349       41,734       2.02
+fuser           103,000      153,425      185,906      1.49
+=============== ============ ============ ============ ===========================
+
+The routed counts add the buffers of placement and repair, the clock trees
+and the hold buffers. No logic was added to reach a size, and none of the
+function was left out to stay near the estimates.
+
+``LANES`` stays at 4. With 2 lanes a slice cannot sustain one four-voxel
+half-row update per cycle, and trial synthesis showed that 2 lanes save only
+5,400 cells (16%), because the write queues, the front end and the op engine
+do not depend on the lane count (runs/trial_synthesis.rst).
+
+The ``cells`` value in each level's sign-off limits is the plan's ceiling:
+44,000 cells for a slice and 30,000 for the top. Sign-off holds the
+synthesized netlist, buffers and ties aside, to 1.5 times that value, and
+both levels pass (runs slice_signoff_2 and top_signoff_5). The top's 30,349
+cells, buffers and ties included, are about 1% above its ceiling.
+
 Slice
 ~~~~~
 
-The planned 22,000 cells of about 0.11 um2 and the 5,618 um2 of banks gave a
-first estimate of a 120 um square core. Trial synthesis replaced it
+An estimate of 22,000 cells of about 0.11 um2 each and the 5,618 um2 of
+banks gave a first core of 120 um square. Trial synthesis replaced it
 (runs/trial_synthesis.rst):
 
 =============================== ================== ========================================================
@@ -148,10 +181,9 @@ slice die outline               139.6 x 139.6 um   four rows of margin on each s
 top die outline                 375.2 x 298.7 um   2 x 139.6 + 86.0 + 9.9 wide, 2 x 139.6 + 9.2 + 10.4 high
 =============================== ================== ========================================================
 
-These outlines follow from the frozen RTL. The floorplans of both levels
-still use the smaller outlines above, and the slice's 0.192 um track
-alignment at the top moves each figure by up to one step when they are
-adopted.
+These outlines follow from the frozen RTL. The slice's floorplan uses them
+from commit 2e51116 (die 139.644 x 139.616 um, core 137.484 x 137.43 um)
+and the top's from commit 1083c58 (die 375.246 x 298.62 um).
 
 Top
 ~~~
@@ -159,8 +191,8 @@ Top
 =============================== ============ ==========================================
 quantity                        value        derivation
 =============================== ============ ==========================================
-die width                       368.3 um     2 x 136.2 (slices) + 86 (spine) + margins
-die height                      292.2 um     2 x 136.4 (slices) + 9.2 (channel) + margins
+die width                       375.2 um     2 x 139.6 (slices) + 86 (spine) + 9.9 (margins)
+die height                      298.6 um     2 x 139.6 (slices) + 9.2 (channel) + 10.2 (margins)
 spine width                     86 um        2 x 20.33 (ways) + 15 (selector) + 2 x 15 (strips)
 lookup ways                     2            20.33 x 166.6 um, from the north margin down
 =============================== ============ ==========================================
@@ -176,7 +208,10 @@ slices on that side, and the op and read registers of each slice. The
 sequencer, the link and the register port fill the spine below the ways. The
 projection pins are on the west edge around the west channel, the fabric
 pins on the east edge around the east channel, and the register port,
-clocks, resets and scan at the south end of the spine.
+clocks, resets and scan at the south end of the spine. Rows in the side
+margins across the two pin windows (port rows) hold only the side ports'
+buffers, each fixed beside its pin, so that a buffer and not the port drives
+the wire across the channel to the spine.
 
 Metal and rules
 ---------------
