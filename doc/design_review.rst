@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, each time by working
-concrete cases through it. Every fault below was shown by a failing case,
+The plan was reviewed three times against the requirements, each time by
+working concrete cases through it. The third review read the port rows and
+the clock structure of the outlines of RTL freeze. Every fault below was shown by a failing case,
 and the fix is part of "Interface of tpf_top", "Interface of tpf_slice" or the implementation plan. The
 last column names the testbench run (``+test=NAME`` of ``tpf_tb``), the
 protocol model ("Protocol models") or the implementation run that covers it.
@@ -71,3 +72,42 @@ S5   serious  After a core reset, a delayed fill answer from before the        T
 S6   serious  An update held at the port by backpressure outlives its window   An update is within its window when its valid first rises in     levels, slot lifecycle model
               and is dropped after the slot is reused.                         it, and no slot is reused while a lane presents its handle.
 ==== ======== ================================================================ ================================================================ ==================================
+
+Third review
+------------
+
+The port rows, the slice's clock port buffer, the trees of SLVT buffers and
+the ECO's new order were read against the requirements and the plan, with two
+probes of repair and legalization on a placed top of this change.
+
+==== ======== ================================================================ ================================================================ ==================================
+id   severity failing case                                                     fix                                                              covered by
+==== ======== ================================================================ ================================================================ ==================================
+T1   serious  Repair resized fixed port buffers in place (8 of 591, one to     The port buffers are dont_touch as well as their port nets       top_freeze_1: legal placement
+              BUFx12f over a row-end tap), and legalization then stopped       (commit b16bbfa).                                                after the tree and global route
+              with DPL-0033.
+T2   serious  The ECO reconnects each changed net to mark it for the router,   The ECO leaves dont_touch nets alone (b16bbfa).                  top_freeze_1: ECO stage
+              and a dont_touch port net refuses the disconnect (ODB-0372).
+T3   serious  The ECO legalized within 27 um, but a repeater on a port wire    The ECO legalizes with the level's displacement limit, 1,500     top_freeze_1: ECO stage
+              over a slice has its nearest row up to 140 um away.              by 150 um at the top (b16bbfa).
+T4   serious  Typing every tree net CLOCK changes nothing: all 629 tree nets   None in this pass. The guides keep trunks on their layers, and   slice_freeze_1 and top_freeze_1:
+              of the slice were clock nets already, so the trunk segments      detailed routing leaves them near pins. Open (clock_trunk).      rules report
+              off their layers have another cause.
+T5   serious  The slice's clock port buffer stands inside the core, more than  Put the slice's clock pin on M6, so that the wire to the buffer  slice_freeze_1: clk on M4 among
+              1 um from the pin, so the port net's M4 wire breaks the trunk    runs on a trunk layer. Not made in this pass. Open               the trunk offenders
+              rule's pin allowance.                                            (clock_trunk).
+T6   minor    The banks led the free registers' mean, but most of their        Macros and the top's root delay aim at the mean of all           own clock checks of top_freeze_1;
+              drivers are gated registers, so they led all registers by 22.5   registers (b16bbfa). The slice of this pass was built before     the slice keeps the old aim
+              to 34.0 ps, below the plan's 30.                                 the fix.
+T7   minor    The slices are hung on the top's tree by their slow-corner       None in this pass. Flat skew at FF is measured by the own        own flat check of top_freeze_1
+              latency only, and the top's wires do not scale like the          checks.
+              slice's tree.
+T8   minor    For outputs, the fixed buffer only drives the pin, and the       The flow notes say so. Repeaters from repair drive the wire.     top_freeze_1: output setup
+              register in the spine still drives the wire.
+T9   minor    CI no longer held the placed slice to its utilization.           The placed slice is held at 53.3%, the routed 56% less the       make slice-check in CI
+                                                                               tree and hold buffers (b16bbfa).
+T10  minor    The flow notes trail the change, and ``tpf_port_buffer`` has     Flow notes updated (b7769b9). The clock port buffer's proc       reading the documents
+              one definition in ``clock_balance.tcl`` and another in           keeps its name in this pass, since the two files are never
+              ``scan_stitch.tcl``.                                             sourced in one session.
+==== ======== ================================================================ ================================================================ ==================================
+

@@ -102,6 +102,15 @@ then met by the clock tree and not by buffers, because the paths into them
 are short register-to-pin paths that can give up that much setup, and the
 paths out of them gain it.
 
+Both levels' trees are built of SLVT buffers, so that their latencies scale
+alike from SS to FF. The slice's tree starts at a buffer beside its clock
+pin, and its timing views carry the latency from the pin. The top's tree is
+first made as long as the slices' mean register latency plus the delay to
+the slice pins, and each slice pin is then hung on the net whose arrival
+puts its registers' mean on the mean of the top's own registers. The macros
+lead the mean of all registers, gated ones too, since most of the registers
+that drive the banks are gated.
+
 Floorplan
 ---------
 
@@ -180,6 +189,10 @@ slice core outline              137.5 x 137.4 um   2,546 sites by 509 rows
 slice die outline               139.6 x 139.6 um   four rows of margin on each side
 top die outline                 375.2 x 298.7 um   2 x 139.6 + 86.0 + 9.9 wide, 2 x 139.6 + 9.2 + 10.4 high
 =============================== ================== ========================================================
+
+The clock tree and hold buffers add about 5% to the placed area (10,575 um2
+routed against 10,072 um2 placed), so the placed slice is held at 53.3%,
+which the routed slice then raises to 56%.
 
 These outlines follow from the frozen RTL. The slice's floorplan uses them
 from commit 2e51116 (die 139.644 x 139.616 um, core 137.484 x 137.43 um)
