@@ -138,9 +138,11 @@ run                         what it checks                                      
                             their windows and then evicting each way in turn. 60 slots held by
                             long windows, six keys that differ only in high bits evicted and
                             filled again through the last four, one slot reused eight times with
-                            its first handle sent after each reuse. Slots 15, 27 and 53 in turn
+                            its first handle sent after each reuse. Slots 15, 27 and 54 in turn
                             as the only slot out of its window, slot 15 while four lanes stream
-                            into one bank of its slice. A retry when every slot is held.
+                            into one bank of its slice, and each new brick of slots 27 and 54
+                            takes one update under its new handle. A retry when every slot is
+                            held.
 ``+test=resets +seed=1``    ``rst_n`` alone in mid-traffic, an EVICT cut at its header and a fill    R6, R7
                             answer cut after 5 beats, each followed by a fill and an eviction,
                             ``csr_rst_n`` alone in mid-traffic. Resets alone at minimum length.

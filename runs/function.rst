@@ -430,3 +430,84 @@ sign-off configuration lists, which do not yet include the four new ones,
 so ``tb-smut2`` still reports mutants 14 and 28 as survivors. The control
 survivors ``tpf_slice_front.sv:79`` and ``tpf_slice_front.sv:330`` were not
 analysed. Coverage was not run.
+
+Slice control survivors of commit 66ec423
+-----------------------------------------
+
+The slice's draw on commit 66ec423 caught 30 of 30 over all modules and 18 of
+20 control mutants (one set aside)::
+
+    signoff run signoff/tpf_slice.toml --only lock,design,mutants -j 3 --out /var/cache/tpf-runs/smut3
+
+        note: survivor 92 (control): rtl/slice/tpf_slice_front.sv:79: g_fifo[0].u_fifo.rst_n inverted in 'slot_gen[s] <= '0', in the logic of u_front.slot_gen
+        note: survivor 97 (control): rtl/slice/tpf_slice_front.sv:330: u_front.s5_result_port stuck at 1
+
+Mutant 92 can change the outputs of ``tpf_top`` as built, with ``LANES = 4``
+and one update port, and ``churn`` now catches it. Mutant 97 is not yet
+answered. Each was made by hand in a copy of the RTL under
+``/var/cache/tpf-runs/tb2-mutant``, with the slice's assertions removed, and
+built with the bench's Verilator command.
+
+Generation of slot 6
+~~~~~~~~~~~~~~~~~~~~
+
+Yosys reads the reset of ``slot_gen`` as one write per slot, and mutant 92
+inverts the reset term of slot 6 alone. Slot 6's generation is then cleared
+in every cycle out of reset, except in the cycle after a GEN op writes it,
+because the GEN write is the later assignment (``tpf_slice_front.sv:75``
+to ``85``). The generation check at line 100 therefore compares every update
+to slot 6 with generation 0. An update under the right handle is dropped and
+counted in ``DROP_COUNT`` once the slot has been reused, and an update of
+generation 0 to a reused slot is fused. A slot's generation leaves 0 only
+when the slot is reused (``tpf_slots.sv:131``), and no run sent an update to
+slot 6 of a slice after a reuse.
+
+``churn`` now reuses slot 54 (slot 6 of slice 3) in place of slot 53 as the
+third slot alone out of its window. In the rounds without a stream (slots 27
+and 54) each new brick takes one update under its new handle, and the bench
+waits for ``UPDATE_COUNT`` before the next request so that the slot is
+eligible again. On the mutant::
+
+    BENCH FAIL UPDATE_COUNT 647, expected 648 (cycle 27531)
+    BENCH FAIL DROP_COUNT 8, expected 7 (cycle 27633)
+
+Result port of stage 5
+~~~~~~~~~~~~~~~~~~~~~~
+
+With one update port, ``results`` is 64 bits wide and ``s5_result_port``
+selects ``results[64*old_result_port +: 64]`` (``tpf_fusion_pipe.sv:83``).
+Stuck at 1, the select lies wholly outside the vector, so the old half-row
+that stage 6 fuses is undefined. Verilator gives it a fixed value, and a
+netlist may give any. The select is used when stage 4 finds its half-row at
+age 3 and not at age 2 (``tpf_slice_front.sv:305`` and ``339``), which is an
+update that follows the previous update of its half-row by exactly three
+cycles. That value would reach a brick and so an output. The case was
+tried with traffic added to ``queues`` in a scratch copy of the testbench: in
+each bank a half-row H, two half-rows of other banks, H, three more of other
+banks and H, back to back from one lane. The run passed on the mutant as well
+as on the RTL, so either the top's delivery leaves a gap that moves the
+second H off age 3, or the Verilator build returns the stage 8 result for the
+out-of-range select. Which of the two holds was not found, the added traffic
+was left out of the testbench, and mutant 97 stays a survivor.
+
+The release figure
+~~~~~~~~~~~~~~~~~~
+
+The draw also prints::
+
+    note: all: 56.7% by the design's own bench alone, which is what binds at a release
+    note: control: 50.0% by the design's own bench alone, which is what binds at a release
+
+The slice's own bench in ``designs/tpf_slice.json`` has the single run
+``workload``. The other eleven runs of the top's bench reach the slice through
+``[[extra_bench]]`` in its sign-off configuration, and sign-off counts them in
+CI but not at a release. ``workload`` alone caught 17 of 30 and 10 of 20,
+against bars of 26 and 14, so the slice's mutant check fails at a release
+as the slice's bench stands, although the same draw passes in CI. The test
+above sits in ``churn`` and does not change that figure.
+
+All twelve runs passed on the RTL in the scratch build, whose testbench also
+held the ``queues`` traffic above (``churn`` 3.3 s, all runs about 34 s on
+a loaded machine). Neither ``signoff run --only bench`` nor the slice's draw
+was run again with the testbench as it now stands, so mutant 92 is caught by
+hand only.

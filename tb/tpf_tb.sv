@@ -1926,7 +1926,9 @@ module tpf_tb;
 
   // With every other slot in its window, each new brick must go at once into the given
   // slot once its window has closed. With a bank, the other bricks of the slice stream into
-  // that bank from all four lanes, which keeps the slice's input FIFO full.
+  // that bank from all four lanes, which keeps the slice's input FIFO full. Without one,
+  // each new brick takes one update under its new generation, written back before the
+  // next request so that the slot is eligible again.
   task automatic reuse_alone(int slot, int rounds, int bank);
     bit [15:0] response;
     bit        aborted;
@@ -1954,6 +1956,10 @@ module tpf_tb;
       else if (int'(response[8:3]) != slot)
         fail($sformatf("churn: new brick in slot %0d, not in slot %0d, the only one out of its window",
                        response[8:3], slot));
+      else if (bank < 0) begin
+        push_update(0, random_update(response[8:0], random_range(0, 127)), 1'b0, UPDATE_FUSED);
+        quiesce();
+      end
     end
 
     stream_on = 1'b0;
@@ -2040,7 +2046,7 @@ module tpf_tb;
     pin_slot(15, 16'hFFFF);
     reuse_alone(27, 2, -1);
     pin_slot(27, 16'hFFFF);
-    reuse_alone(53, 2, -1);
+    reuse_alone(54, 2, -1);
     quiesce();
 
     // every slot held: a new brick is refused
