@@ -74,6 +74,7 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+global_route -start_incremental
 
 # slew, capacitance and setup, then hold
 # The margins are small, since the parasitics are extracted ones and only
@@ -114,12 +115,7 @@ if {[tpf_clock_cells $block] ne $clock_cells} {
 }
 
 # wires of the changed nets
-# The incremental route starts only once the repair is done and the changed
-# nets have lost their wires. Started before it, the router traced the old
-# wires of resized cells' nets and stopped on a pin that had moved
-# (GRT-0703). Each of those nets is then reconnected, so that the router
-# takes it for a changed net.
-set rerouted {}
+set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -130,31 +126,18 @@ foreach net [$block getNets] {
       set touched 1
     }
   }
-  if {$touched} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $net
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
-utl::info FLW 983 "[llength $rerouted] nets to route again"
+utl::info FLW 983 "$rerouted nets to route again"
 
-# routing of the changed nets
-# with no net changed, the routed database stands as it is, since detailed
-# routing passes over the whole level however few nets it has to route.
-if {[llength $rerouted] > 0} {
-  global_route -start_incremental
-  foreach net $rerouted {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne "" && ![$net isDoNotTouch]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -verbose 1
-}
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed route
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 984 "unrouted nets after the ECO"
 }
