@@ -108,26 +108,11 @@ proc tpf_pick {iterm target candidates} {
   return $best
 }
 
-# mean clock arrival of every register, gated ones too, macros left out
-proc tpf_registers_mean {} {
-  set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![tpf_is_gate $inst]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  return [tpf_mean $arrivals]
-}
-
-# the macros lead the mean of all registers, since most of the registers
-# that drive the banks are gated
 proc tpf_hang_macros {held lead buffer_cell} {
   estimate_parasitics -placement
-  lassign [tpf_free_nets] candidates
-  set mean [tpf_registers_mean]
+  lassign [tpf_free_nets] candidates mean
   set target [expr {$mean - $lead}]
-  utl::info FLW 961 [format "registers' mean clock arrival %.1f ps, macro target %.1f ps" $mean $target]
+  utl::info FLW 961 [format "free registers' mean clock arrival %.1f ps, macro target %.1f ps" $mean $target]
 
   # first guess with 25 ps for the buffer
   foreach iterm $held {
@@ -226,7 +211,7 @@ proc tpf_balance_gates {} {
   utl::info FLW 966 "[llength $moves] clock gates moved"
 }
 
-# buffers at the clock root until the registers' mean arrival reaches
+# buffers at the clock root until the free registers' mean arrival reaches
 # LATENCY ps
 proc tpf_delay_root {latency buffer_cell} {
   set port [[ord::get_db_block] findBTerm $::env(TPF_CLOCK_PORT)]
@@ -234,18 +219,18 @@ proc tpf_delay_root {latency buffer_cell} {
   set added 0
   while {1} {
     estimate_parasitics -placement
-    set mean [tpf_registers_mean]
+    lassign [tpf_free_nets] candidates mean
     if {$mean >= $latency - 10} {
       break
     }
     if {$added >= 20} {
-      utl::error FLW 968 [format "registers' mean arrival %.1f ps after %d root buffers" $mean $added]
+      utl::error FLW 968 [format "free registers' mean arrival %.1f ps after %d root buffers" $mean $added]
     }
     insert_buffer -buffer_cell $buffer_cell -net [[$port getNet] getName] \
       -location [list [tpf_um $x] [expr {[tpf_um $y] + 5.0}]] -buffer_name clock_delay_$added -net_name clock_delay_$added
     incr added
   }
-  utl::info FLW 969 [format "%d root buffers, registers' mean arrival %.1f ps" $added $mean]
+  utl::info FLW 969 [format "%d root buffers, free registers' mean arrival %.1f ps" $added $mean]
 }
 
 
