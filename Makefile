@@ -45,7 +45,7 @@ include model/model.mk
 
 .PHONY: ci function slice slice-synth slice-floorplan slice-place slice-check slice-place-views slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-early \
         slice-picture top top-synth top-floorplan top-place top-check top-early top-picture \
-        top-cts top-grt top-route top-eco top-final handoff signoff signoff-slice signoff-top own-checks trial clean
+        top-cts top-grt top-route top-eco top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
 
 ci: function slice-check slice-early top-early
 
@@ -160,9 +160,14 @@ top-final: top-eco
 	scripts/stage $(BUILD)/flow/tpf_top/stamps/gds $(BUILD)/flow/tpf_top/stamps/final $(BUILD)/flow/tpf_slice/stamps/final scripts/gds_merge -- \
 	  scripts/gds_merge $(call results,tpf_top)/6_1_merged.gds $(call results,tpf_slice)/6_final.gds tpf_slice $(call results,tpf_top)/6_final.gds
 
-# views for chip integration, in build/handoff
+# views for chip integration, in build/handoff. The die areas come from the
+# sign-off runs of both levels.
 handoff: slice-views top-final
 	scripts/handoff $(BUILD)/handoff
+
+# acceptance of the hand-off folder on its own
+handoff-check:
+	scripts/handoff_check $(BUILD)/handoff
 
 # sign-off
 # every level is rebuilt as far as its GDS, then judged by the sign-off

@@ -1,44 +1,323 @@
 Integration notes
 =================
 
-The fuser is delivered as one hard macro, ``tpf_top``, with four instances
-of the hardened partition ``tpf_slice`` inside it. The chip build takes the
-views below from a ``make`` run of this repository. None of them is committed:
-each is rebuilt from the RTL and scripts.
+The fuser is delivered as one hard macro, ``tpf_top``, which holds four
+copies of the hardened partition ``tpf_slice``, two ``fakeram7_2048x39``
+lookup ways and the top's own logic. It is 375.246 x 298.62 um and uses M1
+to M7 for signals and M8 and M9 for its supply. ``make handoff`` writes the views below
+into ``build/handoff`` from the routed databases of both levels, and
+``make handoff-check`` accepts them from that folder alone. None of the views
+is committed.
 
-Hand-off views
---------------
+Views
+-----
 
-=================== ====================================== ==========================================
-view                make target                            contents
-=================== ====================================== ==========================================
-GDS                 ``make handoff``                       ``tpf_top.gds`` and ``tpf_slice.gds``
-abstract            ``make handoff``                       ``tpf_top.lef`` and ``tpf_slice.lef``
-timing model        ``make handoff``                       ``tpf_top_slow.lib``, ``tpf_top_fast.lib``, one session each
-netlist             ``make handoff``                       Verilog of both levels after routing
-parasitics          ``make handoff``                       SPEF of both levels (the kit has one RC set)
-constraints         ``make handoff``                       SDC of both levels for the ``func`` and ``shift`` modes
-rule scripts        ``flow/common/``                       padding, reserved tracks and clock layers, built from the kit
-=================== ====================================== ==========================================
+====================================== ==============================================================
+file                                   contents
+====================================== ==============================================================
+``tpf_top.gds``                        layout, with the slices merged from their own GDS
+``tpf_top.lef``                        abstract: pins, supply pins on M9, obstructions
+``tpf_top_slow.lib``                   timing model at SS
+``tpf_top_fast.lib``                   timing model at FF
+``tpf_top_typical.lib``                timing model at TT
+``tpf_top_slow_min.lib`` and so on     the same models with the shortest clock-to-output, for hold
+``tpf_top_model.sdc``                  the clocks under which the models were written
+``tpf_top_func.sdc``                   constraints of the ``func`` mode, standing on their own
+``tpf_top_shift.sdc``                  constraints of the ``shift`` mode, standing on their own
+``tpf_top.v``                          netlist of the routed top
+``tpf_top.spef``                       its parasitics (the kit has one RC set)
+``tpf_top_tracks.txt``                 the reserved M7 tracks: layer, first track and pitch in um
+``tpf_top_m7.txt``                     every M7 rectangle of the top, one a line, in um
+``tpf_top_die_area.txt``               ``die_area_um2`` of the top's sign-off run
+``tpf_slice.*``                        the same views of the slice, and its routed ``tpf_slice.odb``
+``rules/``                             the product's rule scripts and the rules report
+====================================== ==============================================================
 
-``make handoff`` writes them into ``build/handoff``. The top's timing model
-is written from its routed database and SPEF with the slices' own models,
-with propagated clocks and no driving cell or load.
+The timing models are written from the routed database with its SPEF, one
+openroad session for each corner, because with several corners loaded the
+fast model gets the slow clock-to-output. The corners are the kit's SS
+(0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.7 V, 25 C).
 
-Chip-level rules
+Outline and pins
 ----------------
 
-The chip routes across the fuser on M7 only on the reserved tracks (every
-fourth M7 track over the top), and on M8 and M9 only with supply. The
-fuser's supply pins are on M9. The clock input ``clk`` expects the chip's
-tree to arrive with the insertion delay of the fuser subtracted from the
-chip's target, so the fuser's own insertion delay (at most 595 ps through
-the hierarchy) is balanced with the chip's other sinks.
+The outline is 375.246 x 298.62 um (``DIE_AREA`` of ``flow/tpf_top/config.mk``)
+with its origin at the lower left corner. The 720 signal pins are 0.084 um
+deep on the die edge and evenly spread over their windows, in the order of
+``flow/tpf_top/floorplan.tcl``. The windows follow from the slices'
+positions: the channels between the north and south slices lie between
+y = 144.792 and 153.984 um, and the spine between x = 144.612 and
+230.634 um.
+
+=================================================== ===== ===== ===== =====================================
+ports                                               count edge  layer window (um)
+=================================================== ===== ===== ===== =====================================
+``prj_*``, from ``prj_upd_valid[0]`` at the top     332   west  M4    y = 179.388 down to 119.388
+``fab_*``, from ``fab_in_data[0]`` at the top       262   east  M4    y = 179.388 down to 119.388
+``scan_out``, ``scan_in``, ``scan_en``, resets,     126   south M5    x = 146.612 to 228.634
+clocks and ``csr_*``, in that order from the west
+``VDD``, ``VSS``                                    2     top   M9    the whole outline
+=================================================== ===== ===== ===== =====================================
+
+``tpf_top.lef`` gives each pin's place.
+
+The chip reaches the pins from outside the outline. M1 to M6 and the cuts
+V1 to V6 are obstructed over the whole fuser except a strip of 0.6 um along
+each edge with pins, where the abstract gives the top's own shapes.
+
+Metal over the fuser
+--------------------
+
+The chip may route across the fuser on M7, and only there. Every fourth M7
+track is left free of the fuser's wires for it: the reserved tracks are
+vertical, start at the first M7 track (x = 0.016 um, the kit's offset) and
+repeat every 0.256 um, as ``tpf_top_tracks.txt`` states, and no
+shape of the fuser comes closer to a minimum-width wire on them than the M7
+spacing (0.032 um). The other M7 tracks carry the fuser's signal wires and
+its M7 straps (0.16 um, midway between reserved tracks). The abstract gives
+each M7 shape as drawn, one rectangle for each run along a track, so that a
+router sees the reserved tracks open. ``tpf_top_m7.txt`` lists the same
+rectangles. OpenROAD's global router widens a macro's obstructions by the
+widest spacing of the layer, which closes every reserved track beside a
+fuser wire, so a chip built with OpenROAD should load the fuser from a copy
+of the abstract without the M7 obstructions and make each rectangle of
+``tpf_top_m7.txt`` a routing blockage, as the top does with the slices' M6.
+
+M8 and M9 over the fuser carry supply only. M8, V7 and V8 are obstructed
+over the whole outline, and M9 everywhere but on the supply pins.
+
+Supply
+------
+
+The supply pins are the fuser's M9 straps, 1.6 um wide and vertical, with
+VDD and VSS 3.2 um apart in pairs every 6.4 um, placed as the abstract's
+``PIN VDD`` and ``PIN VSS`` shapes give. The chip's grid must join them on
+M9 from above or along their length, and keep the static drop to them within
+1.5% of the supply on each rail.
+
+============ ====================================================== ====================
+rail         figure                                                 run
+============ ====================================================== ====================
+VDD, VSS     242.1 mW at TT with the testbench workload, about      top_signoff_5
+             346 mA at 0.7 V, slices included
+VDD, VSS     drop from the M9 pins to the slice pins: 1.21%, 1.20%  top_signoff_5
+VDD, VSS     drop inside a slice: 0.61%, 0.56%                      slice_signoff_2
+============ ====================================================== ====================
+
+Clocks
+------
+
+``clk`` (909 ps) and ``csr_clk`` (10 ns) are asynchronous to each other and
+enter at the south edge. In the ``shift`` mode both run at 100 MHz. The
+figures below run from the first cell after the clock pin to the register
+clock pins, with the registers of all four slices counted. The wire from the
+pin to that cell adds 30.3 ps at SS and 14.0 ps at FF (run top_signoff_5).
+
+============ ====== ========================= ====================== =======================================
+clock        corner insertion delay           skew over registers    run
+============ ====== ========================= ====================== =======================================
+``clk``      SS     490.8 ps (323.1 ps least) 137.7 ps               top_signoff_5 (own checks)
+``clk``      FF     290.9 ps (187.9 ps least) 93.2 ps                top_signoff_5 (own checks)
+``csr_clk``  SS     not measured                                     top_signoff_5
+``csr_clk``  FF     not measured                                     top_signoff_5
+============ ====== ========================= ====================== =======================================
+
+The least insertion delay is at a bank's clock pin. The chip's tree must
+reach ``clk`` early by the fuser's own insertion delay, so that the fuser's
+registers are clocked with the chip's other sinks. The timing models give the
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+each clock pin, and their arcs count from the clock pin. They must be timed
+with propagated clocks, since with ideal clocks the insertion delay is not
+added.
+
+Timing model
+------------
+
+The models are written with the clocks of ``tpf_top_model.sdc``, propagated,
+and with no driving cell and no load, because ``write_timing_model`` would
+count a driving cell into every arc. They carry no on-chip variation: the
+chip applies its own derates. The lookup ways, whose only view is typical,
+carry their extra 5% in the model.
+
+``write_timing_model`` gives each output the clock-to-output of its longest
+path for both setup and hold. The ``*_min.lib`` copies move each output's
+delay table down to the shortest path, so that hold at the chip's registers
+is not read optimistic. They are read with ``read_liberty -min`` beside the
+main model's ``read_liberty -max``, or as the min library of another timer.
+
+``make handoff-check`` compares, at each corner, every port's setup and hold
+slack with an input and output delay of 0 ps against each clock, once on the
+models in a wrapper and once on the routed netlist with its SPEF, the slice
+models and the kit's libraries. The tolerance is 1.0 ps. Both sides come
+from the same timer, libraries and parasitics, and the check applies the
+conditions under which the models were written, so that the only
+differences left are the rounding of table values and the interpolation at
+a pin's own capacitance. On the slice's models they stayed under 0.001 ps at
+every corner (run handoff_1). The faults that a model can carry are an order
+of magnitude larger: the longest path given for hold read 16.0 ps
+optimistic on the slice at FF (run handoff_1), and a driving cell or the
+other corner's libraries in the session move every arc. 1.0 ps is an eighth
+of the hold uncertainty (8 ps).
+
+Constraints
+-----------
+
+``tpf_top_func.sdc`` and ``tpf_top_shift.sdc`` are the project's constraints
+of each mode with the base file inlined and the budgets resolved. The
+project's files count each budget from the mean clock arrival at the
+registers through the sign-off helper, which a chip build lacks. In the
+handed-off files each figure is the budget with that arrival added (inputs)
+or taken off (outputs), measured in sta at SS on the routed database with
+its SPEF, as a comment in each file gives. They give the same port slacks as
+the project's files to within 0.06 ps. The figures are exact at SS only: at
+FF the clocks arrive earlier, and the project's files move the budgets with
+them.
+
+Budgets assumed at the ports, outside the fuser, counted from the mean clock
+arrival at its registers:
+
+=================================================== ============= ============= ======
+ports                                               clock         max, in/out   min
+=================================================== ============= ============= ======
+``prj_*`` (projection unit, west edge)              ``clk``       365 ps        0 ps
+``fab_*`` (memory fabric, east edge)                ``clk``       500 ps        0 ps
+``scan_in[19:0]``, ``scan_out[19:0]``, ``scan_en``  ``clk``       30% of period 0 ps
+``csr_*`` (register port, south edge)               ``csr_clk``   5 ns          0 ps
+``scan_in[20]``, ``scan_out[20]``                   ``csr_clk``   3 ns          0 ps
+=================================================== ============= ============= ======
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The
+resets are bounded to 909 ps into their synchronizers and have no hold
+check. The ``shift`` mode keeps these figures with both clocks at 10 ns.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers. Every ready and valid output and ``csr_ack`` is low
+while its domain's reset is asserted.
+
+=============== ================================================
+reset           minimum length
+=============== ================================================
+``rst_n``       4 ``csr_clk`` periods (40 ns) and 4 ``clk`` cycles
+``csr_rst_n``   4 ``csr_clk`` periods
+=============== ================================================
+
+A core reset alone ends every transfer on the projection and fabric ports,
+loses the resident bricks without write-back, and keeps
+``prj_alloc_ready`` and ``prj_upd_ready`` low for 2048 cycles after its
+release. The first header on ``fab_out`` after it is a BARRIER. An open
+register transfer is acknowledged with read data 0 and no write, or with the
+value of a read that the core had already made. A register port reset alone
+clears ``csr_ack`` and the register side of the crossing and leaves the core,
+tables and bricks as they are. A write that the core had already taken is
+made exactly once. Both resets together act as both alone.
 
 Scan
 ----
 
-The fuser has 21 scan chains. Chains 0 to 19 shift on ``clk`` and chain 20
-on ``csr_clk``. ASAP7's scan flip-flops have an inverted output, so a chain
-can invert the data that it carries, and the chip's test program must take
-the parity of each chain from the netlist.
+In the ``shift`` mode ``scan_en`` is 1, both resets are held high and both
+clocks run at 100 MHz. Each chain shifts one bit per rising edge of its
+clock. The reset synchronizers are on no chain. The scan flip-flops of
+ASAP7 have an inverted output, so a chain inverts its data when it holds an
+odd number of inversions.
+
+========== =========== ========================= ====== ===============
+chains     clock       through                   flops  inversions
+========== =========== ========================= ====== ===============
+0 to 15    ``clk``     slice k for 4k to 4k+3    1,036  1,036, even
+16 to 19   ``clk``     the top                   \-     not counted yet
+20         ``csr_clk`` the top                   \-     not counted yet
+========== =========== ========================= ====== ===============
+
+The slice figures come from ``scripts/scan_shift`` on the routed slice of
+run handoff_1, before its ECO, which adds no flops. The top's chains are
+counted by the same script on ``tpf_top.v`` with ``tpf_slice.v``.
+
+Rule scripts
+------------
+
+``rules/`` holds the product's rules as scripts for openroad, with every
+layer, clock and pitch given by the caller.
+
+======================== ===============================================================
+script                   use
+======================== ===============================================================
+``padding.tcl``          ``rules_apply_padding 5 1``: one site of padding on each side of
+                         every core cell with five or more signal pins, in each step that
+                         legalizes
+``reserved_tracks.tcl``  ``rules_reserve_tracks M7 4``: every fourth track of the layer
+                         left out of the routing grid, after the tracks are made. It
+                         returns the axis, first track and pitch for the report.
+``clock_layers.tcl``     ``rules_apply_clock_layers {clk csr_clk} M2-M7 M6-M7``: clock
+                         nets above leaf level on the clock layers, before global routing
+``report.tcl``           the rules report on a routed database
+======================== ===============================================================
+
+The report reads its settings from the environment:
+
+======================= ========================================================= =========
+setting                 meaning                                                   default
+======================= ========================================================= =========
+``RULES_ODB``           database, unless one is loaded                            none
+``RULES_CLOCK_PORTS``   clock ports whose trees are traced                        none
+``RULES_TRUNK_LAYERS``  layers of the clock trunks                                none
+``RULES_RESERVED``      layer, one reserved track and the pitch, in um            none
+``RULES_AREA``          x0 y0 x1 y1 in um, where reserved tracks are checked      all
+``RULES_STRAP_UM``      widest supply strap on the reserved layer                 0.16
+``RULES_ACCESS_UM``     trunk wire this near a pin of its net is pin access       1.0
+``RULES_PAD_PINS``      signal pins from which a cell is padded                   5
+``RULES_PAD_SITES``     padding sites on each side                                1
+======================= ========================================================= =========
+
+For the slice's database in the hand-off folder, whose reserved tracks are
+every fourth M6 track from y = 0.012 um::
+
+    RULES_ODB=tpf_slice.odb RULES_CLOCK_PORTS=clk RULES_TRUNK_LAYERS="M5 M6" \
+      RULES_RESERVED="M6 0.012 0.256" openroad -exit -no_splash rules/report.tcl
+
+On a database of the top the settings are ``clk csr_clk``, ``M6 M7`` and the
+contents of ``tpf_top_tracks.txt``.
+
+It prints one line for each rule and a count, and exits 1 when a rule fails
+or a setting is missing:
+
+=========================== ===============================================================
+line                        passes when
+=========================== ===============================================================
+``rules/reserved_signal``   no signal shape on the layer comes within its spacing of a
+                            minimum-width wire on a reserved track
+``rules/reserved_supply``   no supply shape does, and none is wider than the strap limit
+``rules/clock_trunk``       every wire of a trunk net lies on the trunk layers, except
+                            pin access near a pin of the net
+``rules/padding``           no other cell lies in a padded cell's padding sites, and those
+                            sites lie inside the row
+=========================== ===============================================================
+
+A trunk net is a net of the tree, traced from the clock ports through
+buffers, inverters and clock gates, that reaches no register, macro or clock
+gate input. The cell names of the kit are set at the top of
+``clock_layers.tcl``.
+
+What is not signed off
+----------------------
+
+The fuser is not signed off. The last sign-off of the top (run
+top_signoff_5, verdict OPEN) left open:
+
+* setup at SS in ``func``: -77.7 ps on 327 endpoints, mostly ``fab_in_data``
+  into the link's input buffer, and output setup -62.5 ps on ``fab_out_data``,
+* hold -10.3 ps at TT and -17.4 ps at FF on ``fab_in_data[74]``,
+* clock slew at TT over 60 ps on 59 register clock pins,
+* slew over 0.32 ns on 244 pins at SS, on the side ports' nets.
+
+The project's own checks on that run (``runs/own_checks.txt``) also miss the
+skew through the hierarchy (137.7 ps at SS against 100 ps), flat timing
+(setup -103.6 ps at SS, hold -3.9 ps at FF), the top's hold buffers (10.22%
+of cell area against 10%) and the clock trunk rule at both levels.
+
+Beyond these, the lookup ways and the banks have only a typical timing view,
+so every timing figure that passes through them is an estimate, and the
+hand-off views have not yet been made from a routed top (run handoff_1 ran
+on the slice only).
