@@ -83,26 +83,28 @@ probes of repair and legalization on a placed top of this change.
 ==== ======== ================================================================ ================================================================ ==================================
 id   severity failing case                                                     fix                                                              covered by
 ==== ======== ================================================================ ================================================================ ==================================
-T1   serious  Repair resized fixed port buffers in place (8 of 591, one to     The port buffers are dont_touch as well as their port nets       top_freeze_1: legal placement
-              BUFx12f over a row-end tap), and legalization then stopped       (commit b16bbfa).                                                after the tree and global route
-              with DPL-0033.
-T2   serious  The ECO reconnects each changed net to mark it for the router,   The ECO leaves dont_touch nets alone (b16bbfa).                  top_freeze_1: ECO stage
-              and a dont_touch port net refuses the disconnect (ODB-0372).
-T3   serious  The ECO legalized within 27 um, but a repeater on a port wire    The ECO legalizes with the level's displacement limit, 1,500     top_freeze_1: ECO stage
+T1   serious  Repair resized fixed port buffers in place (8 of 591, one to     The port buffers stay placed, not fixed, in their exclusive      top_trial_2: legal placement
+              BUFx12f over a row-end tap), and legalization then stopped       region, so that a resized buffer is legalized again inside it.   after the tree and global route
+              with DPL-0033.                                                   Making them dont_touch stopped repair on the net that drives
+                                                                               an output's buffer (RSZ-3006, top_trial_2).
+T2   serious  The ECO reconnects each changed net to mark it for the router,   Moot: that ECO order left nets unrouted on the slice             runs/tpf_closure.rst, ECO order
+              and a dont_touch port net refuses the disconnect (ODB-0372).     (FLW-0984), and the old order, which reconnects nothing, is
+                                                                               back.
+T3   serious  The ECO legalized within 27 um, but a repeater on a port wire    The ECO legalizes with the level's displacement limit, 1,500     not yet run on a routed top
               over a slice has its nearest row up to 140 um away.              by 150 um at the top (b16bbfa).
-T4   serious  Typing every tree net CLOCK changes nothing: all 629 tree nets   None in this pass. The guides keep trunks on their layers, and   slice_freeze_1 and top_freeze_1:
-              of the slice were clock nets already, so the trunk segments      detailed routing leaves them near pins. Open (clock_trunk).      rules report
+T4   serious  Typing every tree net CLOCK changes nothing: all 629 tree nets   None in this pass. The guides keep trunks on their layers, and   slice_freeze_1: rules report,
+              of the slice were clock nets already, so the trunk segments      detailed routing leaves them near pins. Open (clock_trunk).      27 segments (16.5 um)
               off their layers have another cause.
 T5   serious  The slice's clock port buffer stands inside the core, more than  Put the slice's clock pin on M6, so that the wire to the buffer  slice_freeze_1: clk on M4 among
               1 um from the pin, so the port net's M4 wire breaks the trunk    runs on a trunk layer. Not made in this pass. Open               the trunk offenders
               rule's pin allowance.                                            (clock_trunk).
-T6   minor    The banks led the free registers' mean, but most of their        Macros and the top's root delay aim at the mean of all           own clock checks of top_freeze_1;
-              drivers are gated registers, so they led all registers by 22.5   registers (b16bbfa). The slice of this pass was built before     the slice keeps the old aim
-              to 34.0 ps, below the plan's 30.                                 the fix.
-T7   minor    The slices are hung on the top's tree by their slow-corner       None in this pass. Flat skew at FF is measured by the own        own flat check of top_freeze_1
+T6   minor    The banks led the free registers' mean, but most of their        Aim at the mean of all registers. Written and taken back out     open (bank_lead)
+              drivers are gated registers, so they led all registers by 22.5   (c856200), since a change to the clock scripts restarts the
+              to 34.0 ps, below the plan's 30.                                 slice from its tree. It waits for the next slice build.
+T7   minor    The slices are hung on the top's tree by their slow-corner       None in this pass. Flat skew at FF is measured by the own        open (top_skew)
               latency only, and the top's wires do not scale like the          checks.
               slice's tree.
-T8   minor    For outputs, the fixed buffer only drives the pin, and the       The flow notes say so. Repeaters from repair drive the wire.     top_freeze_1: output setup
+T8   minor    For outputs, the fixed buffer only drives the pin, and the       The flow notes say so. Repeaters from repair drive the wire.     top_trial_1: output paths
               register in the spine still drives the wire.
 T9   minor    CI no longer held the placed slice to its utilization.           The placed slice is held at 53.3%, the routed 56% less the       make slice-check in CI
                                                                                tree and hold buffers (b16bbfa).

@@ -5,7 +5,10 @@ source $::env(TPF_ROOT)/flow/common/padding.tcl
 # to drive the wire to the spine. The port net keeps its one wire from the
 # pin to the buffer. The rows' blockages then give way to an exclusive
 # region of the port buffers, since the placer's row check fails every
-# fixed cell under a blockage.
+# fixed cell under a blockage. The buffers stay placed, not fixed, so that a
+# buffer that repair resizes is legalized again inside the region. A
+# dont_touch buffer would stop repair from buffering the net that drives an
+# output's buffer (RSZ-3006).
 set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 lassign [tpf_die] die_x0 die_y0 die_x1 die_y1
@@ -152,15 +155,13 @@ foreach bterm [$block getBTerms] {
   lassign [dict get $rows $name] row x0 y0 x1 taken
   $buffer setOrient [$row getOrient]
   $buffer setLocation $x $y0
-  $buffer setPlacementStatus FIRM
+  $buffer setPlacementStatus PLACED
   lappend taken [list $x [expr {$x + $width}]]
   dict set rows $name [list $row $x0 $y0 $x1 $taken]
-  # repair would resize a fixed buffer in place, over its neighbours
   set_dont_touch [get_nets [[$bterm getNet] getName]]
-  set_dont_touch [get_cells [$buffer getName]]
   lappend port_buffers $buffer
 }
-utl::info FLW 923 "[llength $port_buffers] side port buffers fixed in the port rows"
+utl::info FLW 923 "[llength $port_buffers] side port buffers placed in the port rows"
 
 # port region
 foreach blockage [$block getBlockages] {
