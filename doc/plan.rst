@@ -223,7 +223,7 @@ projection pins are on the west edge around the west channel, the fabric
 pins on the east edge around the east channel, and the register port,
 clocks, resets and scan at the south end of the spine. Rows in the side
 margins across the two pin windows (port rows) hold only the side ports'
-buffers, each fixed beside its pin, so that a buffer and not the port drives
+buffers, each placed beside its pin, so that a buffer and not the port drives
 the wire across the channel to the spine.
 
 Metal and rules

@@ -46,3 +46,13 @@ top_layout_4,tpf_top,ECO with the slice's eco.tcl on the routed top stopped in i
 top_signoff_4,tpf_top,sign-off FAIL: 23 passed; rows of passing items still pending (SS setup; FF hold),-77.7,-7780,-17.4,,0,6084.5,703cf23
 top_signoff_5,tpf_top,sign-off OPEN: 26 passed; open slack, clocks, electrical (SS setup; FF hold),-77.7,-7780,-17.4,,0,6084.5,cd336f8
 clean_signoff_1,both,make signoff from a clean checkout in one piece (244.6 min on eight cores; slice PASS 28; top OPEN 24; own checks as in runs slice_signoff_2 and top_signoff_3),-1098.5,-152600,-46.9,,0,6186.6,5e7fa73
+slice_freeze_1,tpf_slice,placement on the outline of RTL freeze (53.3% of the core),,,,,,,c856200
+slice_freeze_1,tpf_slice,clock tree (SLVT buffers from a port buffer) and repair,10.1,,12.0,,,,c856200
+slice_freeze_1,tpf_slice,global route and repair,8.9,,,0,,,c856200
+slice_freeze_1,tpf_slice,detailed route (1 h 31 min on eight threads),,,,,0,,c856200
+slice_freeze_1,tpf_slice,ECO with the route opened after the repair stopped on unrouted nets (FLW-0984) after 59 min of detailed route,-1.0,-1.0,5.2,,,,8d8bdfe
+slice_freeze_1,tpf_slice,ECO in the old order (10 cells; 17 nets routed again),13.8,0,5.2,,0,,c856200
+top_trial_1,tpf_top,placement of the new floorplan on the placed slice's views in a scratch folder (ideal clocks),-156.9,-28937.1,12.4,,,,1083c58
+top_trial_2,tpf_top,global route with repair stopped on RSZ-3006 with dont_touch port buffers (scratch folder),,,,0,,,c856200
+top_trial_2,tpf_top,clock tree and global route with repair on the routed slice's views (scratch folder),-177.8,-25036.3,11.6,0,,,811a219
+ci_run_1,both,.ci/run on a clean clone with an empty HOME passed in about 42 minutes on a loaded machine,,,,,,,6538894

@@ -11,7 +11,8 @@ partitions, 32 `fakeram_256x64` banks in the slices and two
 
 ![tpf_top after placement](runs/tpf_top_place.png)
 
-`tpf_top` after placement, drawn by `make top-picture`. The four slices
+`tpf_top` after placement in run top_trial_2 (the floorplan of commit 811a219 on the routed slice's views,
+placed in a scratch folder), drawn by `scripts/picture`. The four slices
 stand around the spine, which holds the two lookup ways and the rows of the
 top's own cells, and the port rows lie in the side margins beside the pins.
 A register is shaded by the unit in its instance name, and every other cell
@@ -22,30 +23,30 @@ placed slice.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| testbench on the RTL | every run passes | 8 of 8 runs pass | runs/function.rst | 113ebd3 |
+| testbench on the RTL | every run passes | 12 runs, 16 of 16 items pass | ci_run_1 (runs/function.rst) | 6538894 |
 | sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_5 | cd336f8 |
 | throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_5 | cd336f8 |
 | update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_5 | cd336f8 |
 | line and branch coverage, top | at least 90% | 99.7% of lines, 99.4% of branches | runs/function.rst | c4c07c2 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | runs/function.rst | c4c07c2 |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | runs/function.rst | 113ebd3 |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (56.7% by the slice's own bench alone) | runs/function.rst (smut3) | 66ec423 |
 | cells per slice | about 22,000 (estimate) | 30,769 synthesized (LANES 4), 36,043 routed | slice_signoff_2 | e4f8cf6 |
 | top's own cells | about 15,000 (estimate) | 30,349 synthesized, 41,734 routed | top_signoff_5 | cd336f8 |
 | cells in all | about 103,000 (estimate) | 153,425 synthesized, 185,906 routed | slice_signoff_2, top_signoff_5 | e4f8cf6, cd336f8 |
-| slice die area | at most 19,550 um2 | 18,569.5 um2 | slice_signoff_2 | e4f8cf6 |
-| top die area | at most 112,400 um2 | 107,645 um2 | top_signoff_5 | cd336f8 |
+| slice die area | at most 19,550 um2 | 19,496.6 um2 (139.644 x 139.616 um) | slice_freeze_1 | c856200 |
+| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um), floorplan only | top_trial_2 | 811a219 |
 | slice sign-off | SIGNOFF PASS | PASS, 28 checks | slice_signoff_2 | e4f8cf6 |
 | slice setup, routed | at least 0 | +5.6 ps SS, +197.9 ps TT, +261.2 ps FF | slice_signoff_2 | e4f8cf6 |
 | slice hold, routed | at least 0 | +20.4 ps SS, +9.6 ps TT, +5.8 ps FF | slice_signoff_2 | e4f8cf6 |
-| slice insertion delay | 350 ps | 342.8 ps at SS from the first cell (372.5 ps with the port's 29.7 ps), 192.0 ps at FF | own checks | e4f8cf6 |
-| slice skew | 80 ps | 70.6 ps at SS, 40.2 ps at FF over the registers | own checks | e4f8cf6 |
-| banks clocked ahead of their registers | 30 to 50 ps | 26.5 to 78.7 ps at SS | own checks | e4f8cf6 |
-| slice utilization | 56% | 58.8% routed, padded 42.6% | own checks | e4f8cf6 |
-| SLVT share | at most 35% | slice 10.7%, top 7.5% | own checks | cd336f8 |
-| hold buffers | under 10% of cell area | slice 5.73%, top 10.22% (8,526 buffers) | own checks | cd336f8 |
+| slice insertion delay | 350 ps | 298.8 ps at SS with the port's 9.6 ps, 188.0 ps at FF | slice_freeze_1 (runs/own_checks_slice_freeze_1.txt) | c856200 |
+| slice skew | 80 ps | 67.6 ps at SS, 48.9 ps at FF over the registers | slice_freeze_1 | c856200 |
+| banks clocked ahead of their registers | 30 to 50 ps | -10.6 to 48.3 ps at SS, -22.0 to 29.4 ps at FF | slice_freeze_1 | c856200 |
+| slice utilization | 56% | 56.2% routed (53.3% placed), padded 40.0% | slice_freeze_1 | c856200 |
+| SLVT share | at most 35% | slice 13.2% (slice_freeze_1), top 7.5% (top_signoff_5) | own checks | c856200, cd336f8 |
+| hold buffers | under 10% of cell area | slice 6.65% (slice_freeze_1); top 10.22%, 8,526 buffers (top_signoff_5) | own checks | c856200, cd336f8 |
 | IR drop | 1.5% a level, 3.0% in all | slice 0.61% VDD, 0.56% VSS; top 1.21% VDD, 1.20% VSS; in all 1.83% and 1.75% | slice_signoff_2, top_signoff_5 | e4f8cf6, cd336f8 |
 | DRC, LVS | clean | pass at both levels | slice_signoff_2, top_signoff_5 | e4f8cf6, cd336f8 |
-| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 69 (98.6 um), top 250 (761.8 um) | own checks | cd336f8 |
+| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 49 (47.3 um, slice_freeze_1), top 250 (761.8 um, top_signoff_5) | own checks | c856200, cd336f8 |
 | channel widths | at most 10 um | 9.192 um | own checks | cd336f8 |
 | scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,992 flops) | own checks | cd336f8 |
 | top setup, routed | at least 0 | -77.7 ps SS (327 endpoints, TNS -7.78 ns), +21.6 ps TT, +68.7 ps FF (func); output setup -62.5 ps SS; shift passes | top_signoff_5 | cd336f8 |
