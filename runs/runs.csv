@@ -56,3 +56,4 @@ top_trial_1,tpf_top,placement of the new floorplan on the placed slice's views i
 top_trial_2,tpf_top,global route with repair stopped on RSZ-3006 with dont_touch port buffers (scratch folder),,,,0,,,c856200
 top_trial_2,tpf_top,clock tree and global route with repair on the routed slice's views (scratch folder),-177.8,-25036.3,11.6,0,,,811a219
 ci_run_1,both,.ci/run on a clean clone with an empty HOME passed in about 42 minutes on a loaded machine,,,,,,,6538894
+slice_signoff_3,tpf_slice,sign-off FAIL: 27 passed; failed electrical (slew over 0.32 ns at 29 pins) and record (areas of the new outline),14.2,0,4.8,,0,4916.6,c856200

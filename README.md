@@ -29,23 +29,23 @@ placed slice.
 | update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_5 | cd336f8 |
 | line and branch coverage, top | at least 90% | 99.7% of lines, 99.4% of branches | runs/function.rst | c4c07c2 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | runs/function.rst | c4c07c2 |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (56.7% by the slice's own bench alone) | runs/function.rst (smut3) | 66ec423 |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (56.7% by the slice's own bench alone) | slice_signoff_3 | c856200 |
 | cells per slice | about 22,000 (estimate) | 30,769 synthesized (LANES 4), 36,043 routed | slice_signoff_2 | e4f8cf6 |
 | top's own cells | about 15,000 (estimate) | 30,349 synthesized, 41,734 routed | top_signoff_5 | cd336f8 |
 | cells in all | about 103,000 (estimate) | 153,425 synthesized, 185,906 routed | slice_signoff_2, top_signoff_5 | e4f8cf6, cd336f8 |
 | slice die area | at most 19,550 um2 | 19,496.6 um2 (139.644 x 139.616 um) | slice_freeze_1 | c856200 |
 | top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um), floorplan only | top_trial_2 | 811a219 |
-| slice sign-off | SIGNOFF PASS | PASS, 28 checks | slice_signoff_2 | e4f8cf6 |
-| slice setup, routed | at least 0 | +5.6 ps SS, +197.9 ps TT, +261.2 ps FF | slice_signoff_2 | e4f8cf6 |
-| slice hold, routed | at least 0 | +20.4 ps SS, +9.6 ps TT, +5.8 ps FF | slice_signoff_2 | e4f8cf6 |
+| slice sign-off | SIGNOFF PASS | FAIL, 27 passed; failed electrical (slew at 29 pins) and record (areas of the new outline not recorded) | slice_signoff_3 | c856200 |
+| slice setup, routed | at least 0 | +14.2 ps SS, +168.9 ps TT, +217.6 ps FF (func) | slice_signoff_3 | c856200 |
+| slice hold, routed | at least 0 | +16.7 ps SS, +10.8 ps TT, +4.8 ps FF | slice_signoff_3 | c856200 |
 | slice insertion delay | 350 ps | 298.8 ps at SS with the port's 9.6 ps, 188.0 ps at FF | slice_freeze_1 (runs/own_checks_slice_freeze_1.txt) | c856200 |
 | slice skew | 80 ps | 67.6 ps at SS, 48.9 ps at FF over the registers | slice_freeze_1 | c856200 |
 | banks clocked ahead of their registers | 30 to 50 ps | -10.6 to 48.3 ps at SS, -22.0 to 29.4 ps at FF | slice_freeze_1 | c856200 |
 | slice utilization | 56% | 56.2% routed (53.3% placed), padded 40.0% | slice_freeze_1 | c856200 |
 | SLVT share | at most 35% | slice 13.2% (slice_freeze_1), top 7.5% (top_signoff_5) | own checks | c856200, cd336f8 |
 | hold buffers | under 10% of cell area | slice 6.65% (slice_freeze_1); top 10.22%, 8,526 buffers (top_signoff_5) | own checks | c856200, cd336f8 |
-| IR drop | 1.5% a level, 3.0% in all | slice 0.61% VDD, 0.56% VSS; top 1.21% VDD, 1.20% VSS; in all 1.83% and 1.75% | slice_signoff_2, top_signoff_5 | e4f8cf6, cd336f8 |
-| DRC, LVS | clean | pass at both levels | slice_signoff_2, top_signoff_5 | e4f8cf6, cd336f8 |
+| IR drop | 1.5% a level, 3.0% in all | slice 0.76% (slice_signoff_3); top 1.21% VDD, 1.20% VSS (top_signoff_5); in all 1.83% and 1.75% with the slice of slice_signoff_2 | slice_signoff_3, top_signoff_5 | c856200, cd336f8 |
+| DRC, LVS | clean | pass: slice slice_signoff_3 (c856200), top top_signoff_5 (cd336f8) | slice_signoff_3, top_signoff_5 | c856200, cd336f8 |
 | rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 49 (47.3 um, slice_freeze_1), top 250 (761.8 um, top_signoff_5) | own checks | c856200, cd336f8 |
 | channel widths | at most 10 um | 9.192 um | own checks | cd336f8 |
 | scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,992 flops) | own checks | cd336f8 |
@@ -56,45 +56,68 @@ placed slice.
 | flat timing through the hierarchy | at least 0 | setup -103.6 ps SS, +72.6 ps FF; hold +11.3 ps SS, -3.9 ps FF | own checks | cd336f8 |
 | flat clock skew and insertion | 100 ps, 595 ps | skew 137.7 ps SS, 93.2 ps FF; insertion 490.8 ps SS | own checks | cd336f8 |
 
-The own checks (`runs/own_checks.txt`) ran on the routed slice of run
-slice_signoff_2 and the routed top of run top_signoff_5. Routed cell counts
-are standard cells without taps, fill and decap. A count in all is four
-slices and the top's own cells. The die area goals were added to the limits
-after these runs.
+The slice's own checks of run slice_freeze_1 are in
+`runs/own_checks_slice_freeze_1.txt`, and the rest of the own checks
+(`runs/own_checks.txt`) ran on the routed slice of run slice_signoff_2 and
+the routed top of run top_signoff_5, on the smaller outlines. Routed cell
+counts are standard cells without taps, fill and decap. A count in all is
+four slices and the top's own cells.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS and have
-had a whole sign-off run in `func` and `shift` at SS, TT and FF
-(`runs/tpf_slice_signoff.txt`, `runs/tpf_top_signoff.txt`).
+The design is **not signed off**.
 
 ### Closed
 
-`tpf_slice` gives `SIGNOFF PASS tpf_slice: 28 passed` (run slice_signoff_2,
-the whole chain rebuilt from a clean build folder at commit e4f8cf6).
+The slice is built on the outline of RTL freeze (run slice_freeze_1,
+`runs/tpf_closure.rst`): routed with 0 violations, 56.2% utilization, and
+its tree, which starts at a buffer beside the clock pin, meets the 350 ps
+insertion limit with the port (298.8 ps at SS). Its sign-off run
+slice_signoff_3 gave setup +14.2 ps SS, +168.9 ps TT, +217.6 ps FF and
+hold +16.7 ps SS, +10.8 ps TT, +4.8 ps FF in both modes. Its verdict is `SIGNOFF FAIL tpf_slice (not signed off): 27
+passed; failed: electrical, record`. DRC, LVS, IR drop (0.76%), the bench,
+gate-level runs, mutants (30 of 30, 19 of 20) and coverage pass
+(`runs/tpf_slice_signoff.txt`). The record check fails only because the
+core and die areas grew with the outline, and the run was not repeated with
+`--record`.
+Scan shift, four-state, SLVT share, hold buffers (6.65%), padding and
+reserved tracks pass on it.
 
-On `tpf_top` (run top_signoff_5, commit cd336f8) DRC, LVS, IR drop (1.21%
-VDD, 1.20% VSS), port register skew and the register comparison with the
-RTL pass. The project's own checks pass scan shift (slice 4 chains, 4,145
-flops; top 21 chains), four-state, SLVT share, padding, reserved tracks,
-channel widths, insertion delay and the drop shares at both levels.
+The slice's RTL findings are settled: `st_busy` is removed, and directed
+runs catch the two slice survivors and the lost reset of `slot_gen`. The
+testbench covers each reset alone in mid-traffic, an access in the first
+cycle after each reset, both resets at minimum length from a random start,
+and a reset in every cycle of a register transfer (`runs/function.rst`).
+
+On `tpf_top`, run top_signoff_5 (commit cd336f8, smaller outline) passed
+DRC, LVS, IR drop (1.21% VDD, 1.20% VSS), port register skew and the
+register comparison with the RTL.
 
 ### Open
 
-`tpf_top` gives `SIGNOFF OPEN tpf_top (not signed off): 26 passed; open:
-slack, clocks, electrical` (run top_signoff_5, commit cd336f8). The top
-misses setup by 77.7 ps at SS on the fabric interface (TT and FF pass), hold
-by up to 17.4 ps at FF on one input (`fab_in_data[74]`), the clock slew
-limit at 59 pins, and the slew limit at 244 pins at SS. The slew misses are
-on the side-edge port nets, which cross the channels to the spine unbuffered
-(`runs/tpf_top_spine.rst`). The floorplan of commit 1083c58 places each side
-port's buffer in a port row beside its pin.
-
-The own checks fail on the top's flat timing (setup -103.6 ps at SS, hold
--3.9 ps at FF), flat skew at SS (137.7 ps against 100 ps), hold buffers
-(10.22% against 10%), clock trunk segments off their layers, and the slice's
-utilization (58.8% against 56%). Every miss stands in `signoff/pending` with
-its figure.
+- `tpf_top` has not been built on the new outline in the build folder. Its
+  last sign-off is run top_signoff_5 on the smaller outline: `SIGNOFF OPEN
+  tpf_top (not signed off): 26 passed; open: slack, clocks, electrical`.
+- In the trials of the new floorplan (top_trial_2) the side ports' buffers
+  stand beside their pins, but the fabric budgets are still short after
+  repair on the global routes (`fab_out_ready` -142.4 ps, `fab_in_data`
+  -87.8 ps with placement parasitics), and the slices hang on the top's
+  tree 86 to 92 ps later than their target. The fixes (the link's port
+  registers in the port rows, and a branch of its own to each slice pin)
+  are described in `runs/tpf_closure.rst` and not made yet.
+- The slice misses the slew limit at 29 pins (worst 0.364 ns at SS), and
+  its banks lead the registers by -10.6 to 48.3 ps against 30 to 50 ps.
+- Clock trunk segments off their layers: slice 49 (47.3 um), top 250.
+- The top's ECO stage has not run on a routed top in its working order,
+  whose incremental route stopped there on GRT-0703 before.
+- Flat timing, flat skew and the top's hold buffers (10.22%) stand at
+  their top_signoff_5 figures.
+- Known weaknesses: the slice's fast timing model gives outputs their
+  longest clock-to-output, so the top reads hold from a slice up to 16.0 ps
+  optimistic (run handoff_1, `doc/integration.rst`); and the slice's own
+  bench alone catches 56.7% of the slice's mutant draw, which is what
+  counts at a release, while the top's bench catches all 30.
+- Every miss stands in `signoff/pending` with its figure and run.
 
 ### Size
 
@@ -130,9 +153,10 @@ slice core of 137.5 x 137.4 um (die 139.6 x 139.6 um) and a top die of
 375.2 x 298.7 um, derived in `doc/plan.rst` ("Outline at RTL freeze") from
 the routed slice of commit 8282fcf (`runs/tpf_slice_route.rst`). The
 floorplans use them from commits 2e51116 (slice die 139.644 x 139.616 um)
-and 1083c58 (top die 375.246 x 298.62 um). Every layout run in the table
-above was built on the smaller outlines of 136.2 x 136.4 um and 368.3 x
-292.2 um.
+and 1083c58 (top die 375.246 x 298.62 um). The runs slice_freeze_1,
+slice_signoff_3 and the top trials are on the new outlines, and every
+other layout run in the table above was built on the smaller outlines of
+136.2 x 136.4 um and 368.3 x 292.2 um.
 
 ## Building and testing
 
