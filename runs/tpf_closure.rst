@@ -235,6 +235,32 @@ which stopped legalization (DPL-0033). The port buffers are now dont_touch,
 and the ECO skips dont_touch nets and legalizes with the level's
 displacement limit.
 
+Slice sign-off
+--------------
+
+Run slice_signoff_3 judged the routed slice of slice_freeze_1
+(``runs/tpf_slice_signoff.txt``)::
+
+    SIGNOFF FAIL tpf_slice (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+======================================== ====================== ======================
+figure                                   slice_signoff_2        slice_signoff_3
+======================================== ====================== ======================
+setup, func, SS / TT / FF                +5.6 / +197.9 / +261.2 +14.2 / +168.9 / +217.6 ps
+hold, SS / TT / FF                       +20.4 / +9.6 / +5.8    +16.7 / +10.8 / +4.8 ps
+IR drop                                  0.61% VDD              0.76%
+mutants, all and control                 28 of 30, 15 of 20     30 of 30, 19 of 20
+slew over 0.32 ns                        0 pins                 29 pins at SS (0.364 ns)
+die area                                 18,570 um2             19,497 um2
+======================================== ====================== ======================
+
+The slew misses sit on nets such as ``net6189``, a BUFx10 that drives 65
+loads spread over about 40 um (62 fF). The ECO's repair found 5 slew misses
+on the routed slice before its own detailed route and left these, and the
+cause was not looked into further. The record check fails on the core and
+die areas of the new outline, since the run was not repeated with
+``--record``.
+
 Not run in this pass
 --------------------
 
