@@ -9,15 +9,16 @@ ASAP7 at 1.1 GHz as the top `tpf_top` with four hardened `tpf_slice`
 partitions, 32 `fakeram_256x64` banks in the slices and two
 `fakeram7_2048x39` lookup ways at the top.
 
-![tpf_top after placement](runs/tpf_top_place.png)
+![tpf_slice after routing](runs/tpf_slice_route.png)
 
-`tpf_top` after placement in run top_trial_2 (the floorplan of commit 811a219 on the routed slice's views,
-placed in a scratch folder), drawn by `scripts/picture`. The four slices
-stand around the spine, which holds the two lookup ways and the rows of the
-top's own cells, and the port rows lie in the side margins beside the pins.
-A register is shaded by the unit in its instance name, and every other cell
-by the unit of the cells it connects to. `runs/tpf_slice_place.png` is the
-placed slice.
+The latest routed layout: `tpf_slice` on the outline of RTL freeze after
+detailed routing (run slice_freeze_1, commit c856200), drawn by
+`scripts/picture`, with each cell shaded by the unit in its instance name
+and the eight banks in grey. The top has no routed database on the new
+outline. Its new floorplan, with the four slices around the spine, the two
+lookup ways and the port rows beside the side pins, is drawn after
+placement in `runs/tpf_top_place.png` (trial top_trial_2, commit 811a219,
+placed in a scratch folder).
 
 ## Targets and measured results
 
