@@ -80,6 +80,60 @@ global_route -start_incremental
 # The margins are small, since the parasitics are extracted ones and only
 # the changed nets are estimates.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
+
+# loads over the slew limit by extraction
+# repair_design judges a net by its own estimate from placement, which reads
+# the far loads of a long, heavily loaded net faster than extraction does: in
+# run slice_freeze_1, net6189 (a BUFx10 driving 65 loads) was left at 382 ps
+# at SS against the limit of 320 ps. Each such net's loads over the limit get
+# a buffer of their own at their centroid. Clock nets are left alone.
+proc tpf_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc tpf_split_slew_loads {block buffer} {
+  set loads {}
+  foreach name [tpf_slew_pins] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    dict lappend loads [$net getName] $iterm
+  }
+  set count 0
+  dict for {net iterms} $loads {
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set n [llength $iterms]
+    set um [[$block getDb] getDbuPerMicron]
+    insert_buffer -buffer_cell $buffer -net $net -load_pins $pins \
+      -location [list [expr {$x / $n / $um}] [expr {$y / $n / $um}]] \
+      -buffer_name tpf_slew_buffer_$count -net_name tpf_slew_net_$count
+    utl::info FLW 985 "net $net: $n loads over the slew limit moved to tpf_slew_buffer_$count"
+    incr count
+  }
+  return $count
+}
+tpf_split_slew_loads $block BUFx4f_ASAP7_75t_R
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 tpf_eco_report "after the repair"
