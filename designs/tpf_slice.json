@@ -9,7 +9,7 @@
     "files": ["rtl/top/*.sv", "tb/tpf_ref_pkg.sv", "tb/tpf_tb.sv"],
     "inc": [],
     "instance": "dut.u_slice_nw",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=lanes", "+test=levels", "+test=seam", "+test=churn", "+test=resets +seed=1", "+test=resets +seed=2", "+test=csr", "+test=queues", "+test=faces", "+test=restart", "+test=transfer"]
   },
   "spec": "doc/slice.rst",
   "model": "tb/tpf_ref_pkg.sv",

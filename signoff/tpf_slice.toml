@@ -22,13 +22,6 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_2048x39"
 
-# the slice's own bench run is the workload; the other runs of the top's
-# bench count for its coverage and mutants
-[[extra_bench]]
-top = "tpf_tb"
-files = ["rtl/top/*.sv", "tb/tpf_ref_pkg.sv", "tb/tpf_tb.sv"]
-plusargs = ["+test=lanes", "+test=levels", "+test=seam", "+test=churn", "+test=resets +seed=1", "+test=resets +seed=2", "+test=csr", "+test=queues", "+test=faces", "+test=restart", "+test=transfer"]
-
 # The top drives and samples every slice port from registers beside the pins,
 # so each port has 30% of the period outside the slice.
 [[timing.port]]
