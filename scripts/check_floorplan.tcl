@@ -251,8 +251,8 @@ foreach inst [$block getInsts] {
 }
 judge macros/halo [expr {$intruders == 0}] "$intruders cells inside a [tpf_um $halo] um macro halo"
 
-# channels and side margins hold no cells but the port rows' taps and
-# the side ports' buffers
+# channels and side margins hold no cells but taps, the side ports' buffers
+# and their repeaters
 proc side_port_buffer {inst} {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     return 0
@@ -278,6 +278,7 @@ if {$level eq "tpf_top"} {
   set in_channel 0
   set in_margin 0
   set port_cells 0
+  set repeaters 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       continue
@@ -288,6 +289,8 @@ if {$level eq "tpf_top"} {
     }
     if {[string match TAPCELL* [[$inst getMaster] getName]] || [side_port_buffer $inst]} {
       incr port_cells
+    } elseif {[string match tpf_port_repeater_* [$inst getName]] && [$box yMax] > $channel_y0 && [$box yMin] < $channel_y1} {
+      incr repeaters
     } elseif {[$box yMax] > $channel_y0 && [$box yMin] < $channel_y1} {
       incr in_channel
     } else {
@@ -295,7 +298,7 @@ if {$level eq "tpf_top"} {
     }
   }
   judge channels/plain [expr {$in_channel == 0 && $channel_y1 > $channel_y0}] \
-    "$in_channel cells in the channels between the north and south slices"
+    "$in_channel cells in the channels between the north and south slices, other than taps and $repeaters port repeaters"
   judge margins/plain [expr {$in_margin == 0}] \
     "$in_margin cells beside the slices, outside the spine and the channels, other than $port_cells port buffers and taps"
 
