@@ -253,6 +253,8 @@ script                   use
 ``clock_layers.tcl``     ``rules_apply_clock_layers {clk csr_clk} M2-M7 M6-M7``: clock
                          nets above leaf level on the clock layers, before global routing
 ``report.tcl``           the rules report on a routed database
+``checks.tcl``           the report's measurements, one procedure for each rule
+``judge.tcl``            the report's pass and FAIL lines
 ======================== ===============================================================
 
 The report reads its settings from the environment:

@@ -96,7 +96,9 @@ item                      measurement
 
 Each rule item gives the count of violations and the first five offenders
 with their coordinates in um. The clock item also gives the length of the
-offending segments.
+offending segments. The four rule items are measured by the procedures of
+``scripts/rules/checks.tcl``, which the rules report of the hand-off also
+runs.
 
 The reserved tracks are read from the block property that
 ``tpf_reserve_tracks`` writes at the floorplan, so the check follows the

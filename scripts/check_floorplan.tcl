@@ -2,32 +2,9 @@
 set level $::env(TPF_LEVEL)
 set ::env(TPF_ROOT) [file dirname [file dirname [file normalize [info script]]]]
 source $::env(TPF_ROOT)/flow/common/procs.tcl
+source $::env(TPF_ROOT)/scripts/rules/judge.tcl
 read_db $::env(TPF_ODB)
 set block [ord::get_db_block]
-
-set failed 0
-set passed 0
-proc judge {name ok detail} {
-  global failed passed
-  if {$ok} {
-    incr passed
-    puts "pass  $name  $detail"
-  } else {
-    incr failed
-    puts "FAIL  $name  $detail"
-  }
-}
-
-proc some {items} {
-  if {![llength $items]} {
-    return ""
-  }
-  set shown [lrange $items 0 4]
-  if {[llength $items] > 5} {
-    lappend shown ...
-  }
-  return "; [join $shown ", "]"
-}
 
 # flow settings
 set settings {}
