@@ -4,47 +4,20 @@ set level $::env(TPF_LEVEL)
 set corner $::env(TPF_CORNER)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-set failed 0
-set passed 0
-proc judge {name ok detail} {
-  global failed passed
-  if {$ok} {
-    incr passed
-    puts "pass  $name  $detail"
-  } else {
-    incr failed
-    puts "FAIL  $name  $detail"
-  }
-}
-
-proc stop {name detail} {
-  puts "FAIL  $name  $detail"
-  exit 1
-}
-
-proc need {path} {
-  if {![file readable $path]} {
-    stop inputs "$path not found"
-  }
-  return $path
-}
-
-proc input_file {variable default} {
-  if {[info exists ::env($variable)]} {
-    return [need $::env($variable)]
-  }
-  return [need $default]
-}
+source $root/scripts/rules/judge.tcl
+source $root/scripts/timing_inputs.tcl
 
 # targets by level
 if {$level eq "tpf_slice"} {
   set insertion_max 350.0
   set skew_max 80.0
   set sdc $root/constraints/tpf_slice_func.sdc
+  set ram_views {fakeram_256x64}
 } elseif {$level eq "tpf_top"} {
   set insertion_max 595.0
   set skew_max 100.0
   set sdc $root/constraints/tpf_top_func.sdc
+  set ram_views {fakeram_256x64 fakeram7_2048x39}
 } else {
   stop level "TPF_LEVEL is $level, wanted tpf_slice or tpf_top"
 }
@@ -58,43 +31,14 @@ if {$level eq "tpf_top"} {
   set top_spef [input_file TPF_TOP_SPEF $results/tpf_top/results/asap7/tpf_top/base/6_final.spef]
 }
 
-# libraries of the corner, as the platform lists them
-switch $corner {
-  slow { set process SS }
-  fast { set process FF }
-  default { stop corner "TPF_CORNER is $corner, wanted slow or fast" }
-}
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-# the kit's timing groups on output pins, one warning each
-suppress_msg 1212
-foreach vt {L R SL} {
-  foreach name [list AO_${vt}VT_${process}_nldm_211120.lib.gz INVBUF_${vt}VT_${process}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${process}_nldm_211120.lib.gz SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz \
-                  SEQ_${vt}VT_${process}_nldm_220123.lib] {
-    read_liberty [need $lib_dir/asap7sc7p5t_$name]
-  }
-}
-read_liberty [need $lib_dir/fakeram_256x64.lib]
-if {$level eq "tpf_top"} {
-  read_liberty [need $lib_dir/fakeram7_2048x39.lib]
-}
-
-# design and parasitics
+# libraries, design and parasitics
+read_libraries $corner $ram_views
 if {$level eq "tpf_slice"} {
   read_verilog $slice_netlist
   link_design tpf_slice
   read_spef $slice_spef
 } else {
-  read_verilog $top_netlist
-  read_verilog $slice_netlist
-  link_design tpf_top
-  read_spef $top_spef
-  foreach slice $slices {
-    if {[get_cells -quiet $slice] eq ""} {
-      stop inputs "no instance $slice in $top_netlist"
-    }
-    read_spef -path $slice $slice_spef
-  }
+  read_top $top_netlist $top_spef $slice_netlist $slice_spef $slices
 }
 
 # the mode's clocks and drivers with the tree propagated. The derates are

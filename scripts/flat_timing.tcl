@@ -3,37 +3,8 @@ set corner $::env(TPF_CORNER)
 set root [file dirname [file dirname [file normalize [info script]]]]
 set slices {u_slice_nw u_slice_ne u_slice_sw u_slice_se}
 
-set failed 0
-set passed 0
-proc judge {name ok detail} {
-  global failed passed
-  if {$ok} {
-    incr passed
-    puts "pass  $name  $detail"
-  } else {
-    incr failed
-    puts "FAIL  $name  $detail"
-  }
-}
-
-proc stop {name detail} {
-  puts "FAIL  $name  $detail"
-  exit 1
-}
-
-proc need {path} {
-  if {![file readable $path]} {
-    stop inputs "$path not found"
-  }
-  return $path
-}
-
-proc input_file {variable default} {
-  if {[info exists ::env($variable)]} {
-    return [need $::env($variable)]
-  }
-  return [need $default]
-}
+source $root/scripts/rules/judge.tcl
+source $root/scripts/timing_inputs.tcl
 
 set results $root/build/flow
 set slice_netlist [input_file TPF_SLICE_NETLIST $results/tpf_slice/results/asap7/tpf_slice/base/6_final.v]
@@ -41,36 +12,9 @@ set slice_spef [input_file TPF_SLICE_SPEF $results/tpf_slice/results/asap7/tpf_s
 set top_netlist [input_file TPF_TOP_NETLIST $results/tpf_top/results/asap7/tpf_top/base/6_final.v]
 set top_spef [input_file TPF_TOP_SPEF $results/tpf_top/results/asap7/tpf_top/base/6_final.spef]
 
-# libraries of the corner, as the platform lists them
-switch $corner {
-  slow { set process SS }
-  fast { set process FF }
-  default { stop corner "TPF_CORNER is $corner, wanted slow or fast" }
-}
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-# the kit's timing groups on output pins, one warning each
-suppress_msg 1212
-foreach vt {L R SL} {
-  foreach name [list AO_${vt}VT_${process}_nldm_211120.lib.gz INVBUF_${vt}VT_${process}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${process}_nldm_211120.lib.gz SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz \
-                  SEQ_${vt}VT_${process}_nldm_220123.lib] {
-    read_liberty [need $lib_dir/asap7sc7p5t_$name]
-  }
-}
-read_liberty [need $lib_dir/fakeram_256x64.lib]
-read_liberty [need $lib_dir/fakeram7_2048x39.lib]
-
-# both levels, one parasitics file for each slice copy
-read_verilog $top_netlist
-read_verilog $slice_netlist
-link_design tpf_top
-read_spef $top_spef
-foreach slice $slices {
-  if {[get_cells -quiet $slice] eq ""} {
-    stop inputs "no instance $slice in $top_netlist"
-  }
-  read_spef -path $slice $slice_spef
-}
+# libraries and both levels
+read_libraries $corner {fakeram_256x64 fakeram7_2048x39}
+read_top $top_netlist $top_spef $slice_netlist $slice_spef $slices
 
 # constraints
 # the port budgets count from the mean clock arrival once the tree is built,
