@@ -476,19 +476,69 @@ Result port of stage 5
 
 With one update port, ``results`` is 64 bits wide and ``s5_result_port``
 selects ``results[64*old_result_port +: 64]`` (``tpf_fusion_pipe.sv:83``).
-Stuck at 1, the select lies wholly outside the vector, so the old half-row
-that stage 6 fuses is undefined. Verilator gives it a fixed value, and a
-netlist may give any. The select is used when stage 4 finds its half-row at
-age 3 and not at age 2 (``tpf_slice_front.sv:305`` and ``339``), which is an
-update that follows the previous update of its half-row by exactly three
-cycles. That value would reach a brick and so an output. The case was
-tried with traffic added to ``queues`` in a scratch copy of the testbench: in
-each bank a half-row H, two half-rows of other banks, H, three more of other
-banks and H, back to back from one lane. The run passed on the mutant as well
-as on the RTL, so either the top's delivery leaves a gap that moves the
-second H off age 3, or the Verilator build returns the stage 8 result for the
-out-of-range select. Which of the two holds was not found, the added traffic
-was left out of the testbench, and mutant 97 stays a survivor.
+Stage 5 uses the select when stage 4 found its half-row at age 3 and not at
+age 2 (``tpf_slice_front.sv:305`` and ``339``), which is an update that
+follows the previous update of its half-row by exactly three cycles. Stuck
+at 1, the select lies wholly outside the vector.
+
+No test of the built configuration can catch mutant 97, because the bench's
+Verilator build reads the stage 8 result through the out-of-range select.
+The draw writes the select as ``_6905_[$signed({1'h0, _2299_, 6'h00}) +: 64]``
+in ``mutated.v``. Verilator cuts the index down to the 6 bits that address a
+64-bit vector, so index 64 reads bits 63:0 as index 0 does. Its lint reports
+the cut as WIDTHTRUNC, which the bench's build does not show because of
+``-Wno-lint``. A module holding only this expression, built with the bench's
+options, returned the whole vector for a select of 1 with each
+``+verilator+rand+reset`` value (0, 1 and 2). ``s5_result_port`` has no other
+load, so the mutated slice gives the same outputs as the RTL for any input.
+The language defines such a read as x, which would reach the banks, but no
+four-state simulator was run. A netlist cannot hold the fault either. With
+one port ``forward_s5_port`` is constant 0, and after ``opt -full`` and
+``opt_dff -sat`` on the slice as the draw reads it, Yosys leaves neither the
+register nor the select. The draw's own proof for mutant 97 stopped
+undecided after no output failed in 7 frames.
+
+The top's delivery does reach the case. Probes in a scratch copy outside the
+repository counted, in the RTL, the updates that left stage 4 with this
+select, and in the draw's netlist with ``+signoff_mutant=97``, the cycles in
+which stage 5 took the stage 8 result and the select read anything else.
+Every run passed in both builds. ``workload``, ``queues``, ``faces`` and
+``transfer`` never reached the case, and the other runs did:
+
+=================== ====================== ====================== ===================
+run                 age 3, ``u_slice_nw``  age 3, all slices      differing reads
+                                                                  on the mutant
+=================== ====================== ====================== ===================
+``lanes``           163                    173                    0
+``seam``            15                     66                     0
+``levels``          0                      8                      0
+``resets`` seed 1   3                      6                      0
+``churn``           1                      4                      0
+``resets`` seed 2   0                      2                      0
+``csr``             1                      1                      0
+``restart``         1                      1                      0
+=================== ====================== ====================== ===================
+
+In ``lanes`` on the mutant::
+
+    PROBE tpf_tb.dut.u_slice_nw mutant select: port 1, 533 cycles with the result selected, 0 with another value
+    BENCH PASS
+
+All 163 in ``u_slice_nw`` belong to the traffic that sends two half-rows of
+each brick into one bank, one brick per lane. With three lanes each lane's
+turn comes every third cycle. The earlier ``queues`` traffic (H, two
+half-rows of other banks, H, three more and H from one lane) also reached
+age 3, once in each bank, so it was the simulator and not a gap in delivery
+that let the mutant pass. That traffic was not kept. Mutant 97 stays a
+survivor, and the testbench is unchanged.
+
+``signoff run signoff/tpf_slice.toml --only bench -j 2`` on the testbench as
+it stands passed, the twelve runs taking 33.6 s together::
+
+    PASS  bench        15 of 15 items passed, 256 s
+    figures: bench_voxels_per_cycle=16 bench_update_latency_cycles=9 bench_seam_voxels_per_cycle=8.474
+
+The slice's draw, coverage and the top's mutants were not run again.
 
 The release figure
 ~~~~~~~~~~~~~~~~~~
