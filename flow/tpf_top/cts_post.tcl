@@ -78,9 +78,122 @@ foreach iterm $::tpf_macro_clocks {
 set latency_file [open $::env(TPF_SLICE_VIEWS)/tpf_slice_latency_slow.txt]
 set slice_latency [string trim [read $latency_file]]
 close $latency_file
-tpf_delay_root [expr {$slice_latency + $::env(TPF_SLICE_PIN_DELAY)}] $::env(TPF_MACRO_CLOCK_BUFFER)
-tpf_hang_macros $slices $slice_latency $::env(TPF_MACRO_CLOCK_BUFFER)
+
+# slice branches
+# each slice pin gets a chain of buffers of its own from the clock pin, one
+# every TPF_BRANCH_STEP um up the spine and across to the slice. The top's
+# own tree is then delayed at the root until its registers' mean lies one
+# slice latency after the latest slice pin, and each earlier chain moves its
+# first buffer to the tree net near the root that puts its pin on target.
+proc tpf_branch_slices {slices latency buffer_cell} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $::env(TPF_CLOCK_PORT)]
+  lassign [tpf_center [$port getBBox]] root_x root_y
+  set tree_head {}
+  foreach iterm [[tpf_root_net] getITerms] {
+    lappend tree_head [get_pins [$iterm getName]]
+  }
+  foreach iterm $slices {
+    $iterm connect [tpf_root_net]
+  }
+  estimate_parasitics -placement
+
+  # chains
+  set chains {}
+  foreach iterm $slices {
+    set inst [$iterm getInst]
+    lassign [tpf_center [$inst getBBox]] macro_x
+    lassign [tpf_center [$iterm getBBox]] pin_x pin_y
+    set end_x [expr {$pin_x + ($pin_x < $macro_x ? -1 : 1) * [tpf_dbu 3.0]}]
+    set rise [expr {abs($pin_y - $root_y)}]
+    set length [expr {$rise + abs($end_x - $root_x)}]
+    set count [expr {max(1, int(ceil([tpf_um $length] / $::env(TPF_BRANCH_STEP))))}]
+    set first {}
+    for {set index 1} {$index <= $count} {incr index} {
+      set along [expr {$length * $index / double($count)}]
+      if {$along <= $rise} {
+        set x $root_x
+        set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * $along}]
+      } else {
+        set x [expr {$root_x + ($end_x > $root_x ? 1 : -1) * ($along - $rise)}]
+        set y $pin_y
+      }
+      set name slice_clock_[$inst getName]_$index
+      set buffer [sta::sta_to_db_inst [insert_buffer \
+        -buffer_cell [expr {$index == $count ? $buffer_cell : $::env(TPF_BRANCH_BUFFER)}] \
+        -net [[$iterm getNet] getName] -load_pins [get_pins [$iterm getName]] \
+        -location [list [tpf_um $x] [tpf_um $y]] -buffer_name $name -net_name ${name}_net]]
+      if {$first eq {}} {
+        set first $buffer
+      }
+    }
+    lappend chains [list $iterm $first]
+  }
+
+  # delay of the top's own tree
+  set added 0
+  while {1} {
+    estimate_parasitics -placement
+    lassign [tpf_free_nets] candidates mean
+    set latest 0
+    foreach chain $chains {
+      set latest [expr {max($latest, [tpf_arrival [lindex $chain 0]])}]
+    }
+    if {$mean >= $latest + $latency - 10 || $added >= 10} {
+      break
+    }
+    set delay [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins $tree_head \
+      -location [list [tpf_um $root_x] [expr {[tpf_um $root_y] + 5.0}]] \
+      -buffer_name tree_delay_$added -net_name tree_delay_$added]]
+    set tree_head [list [get_pins [$delay getName]/A]]
+    incr added
+  }
+  # a first buffer never takes a chain's own net, which would close a loop
+  set open {}
+  foreach candidate $candidates {
+    if {![string match slice_clock_* [[lindex $candidate 0] getName]]} {
+      lappend open $candidate
+    }
+  }
+  set candidates $open
+  lappend candidates [list [tpf_root_net] 0.0 $root_x $root_y]
+  set target [expr {$mean - $latency}]
+  utl::info FLW 971 [format "%d tree delay buffers; free registers' mean clock arrival %.1f ps, slice pin target %.1f ps" \
+    $added $mean $target]
+
+  # first buffers
+  foreach round {1 2 3 4} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach chain $chains {
+      lassign $chain iterm first
+      set error [expr {[tpf_arrival $iterm] - $target}]
+      if {abs($error) <= 5} {
+        continue
+      }
+      set input [$first findITerm A]
+      set net [tpf_pick $input [expr {[tpf_arrival $input] - $error}] $candidates]
+      if {$net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+        incr moved
+      }
+    }
+    if {$moved == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  foreach chain $chains {
+    lassign $chain iterm first
+    utl::info FLW 972 [format "%s at %.1f ps through %s, %.1f ps from its target" [$iterm getName] \
+      [tpf_arrival $iterm] [[[$first findITerm A] getNet] getName] [expr {[tpf_arrival $iterm] - $target}]]
+  }
+}
+
+tpf_branch_slices $slices $slice_latency $::env(TPF_MACRO_CLOCK_BUFFER)
 tpf_hang_macros $ways $::env(TPF_MACRO_LEAD) $::env(TPF_MACRO_CLOCK_BUFFER)
+
 # port registers
 # sign-off holds the registers on port paths within 45 ps of the registers'
 # mean clock arrival. Each free register further off than TPF_PORT_SKEW ps
@@ -138,12 +251,31 @@ proc tpf_balance_port_registers {limit} {
   foreach net $free_nets {
     dict set free $net 0
   }
+  # leaves of the register tree: nets that clock registers and no gate
+  set register_leaves [dict create]
+  foreach net $free_nets {
+    set register_pins 0
+    set gate_pins 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[tpf_is_gate [$iterm getInst]]} {
+        incr gate_pins
+      } elseif {[tpf_is_register_clock $iterm]} {
+        incr register_pins
+      }
+    }
+    if {$register_pins > 0 && $gate_pins == 0} {
+      dict set register_leaves $net 1
+    }
+  }
   foreach round {1 2 3} {
     lassign [tpf_free_nets] all_candidates free_mean
     set candidates {}
     foreach candidate $all_candidates {
       set net [lindex $candidate 0]
-      if {[tpf_is_leaf $net] && ![string match {macro_clock_*} [$net getName]] && [dict get $free $net] < 3} {
+      if {[dict exists $register_leaves $net] && [tpf_is_leaf $net] && [dict get $free $net] < 3} {
         lappend candidates $candidate
       }
     }
@@ -173,8 +305,16 @@ proc tpf_balance_port_registers {limit} {
       if {[llength $open] == 0} {
         continue
       }
+      # the move must bring the register nearer the mean
       set target [tpf_pick $iterm $mean $open]
-      if {$target ne $net} {
+      foreach candidate $open {
+        lassign $candidate candidate_net arrival x y
+        if {$candidate_net eq $target} {
+          set distance [tpf_um [expr {abs($x - $sink_x) + abs($y - $sink_y)}]]
+          set predicted [expr {$arrival + 0.3 * $distance - $mean}]
+        }
+      }
+      if {$target ne $net && abs($predicted) < abs($error) - 5} {
         $iterm disconnect
         $iterm connect $target
         dict incr free $target

@@ -85,6 +85,29 @@ foreach row [[ord::get_db_block] getRows] {
 }
 utl::info FLW 917 "$port_rows port rows on each side edge"
 
+# repeater rows
+# a column of rows across the middle of each channel holds one repeater for
+# each side port's wire, which would otherwise cross the 140 um from the
+# port row to the spine unbuffered (port_cells.tcl).
+set column [tpf_dbu 10.0]
+set repeater_rows 0
+foreach row [[ord::get_db_block] getRows] {
+  lassign [$row getOrigin] row_x row_y
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  if {[string match port_* [$row getName]] || $row_y < $south_end || $row_y + [$site getHeight] > $north} {
+    continue
+  }
+  set sites [expr {$column / $site_width}]
+  incr repeater_rows
+  foreach side {west east} middle [list [expr {$west + $slice_width / 2}] [expr {$east + $slice_width / 2}]] {
+    set x [expr {$core_x0 + (($middle - $column / 2 - $core_x0) / $site_width) * $site_width}]
+    odb::dbRow_create [ord::get_db_block] repeater_${side}_$repeater_rows $site $x $row_y \
+      [$row getOrient] HORIZONTAL $sites $site_width
+  }
+}
+utl::info FLW 925 "$repeater_rows repeater rows in each channel"
+
 # pins
 # projection pins face the west channel, fabric pins the east channel, and
 # the register port, clocks, resets and scan sit at the south end of the

@@ -54,15 +54,15 @@ foreach slice $slices {
 }
 utl::info FLW 916 "[llength $rects] M6 blockages on each of [llength $slices] slices"
 
-# port rows
-# a placement blockage over each port row keeps the placers' cells out of
-# it. The port buffers are placed there by hand and fixed (port_cells.tcl).
+# port and repeater rows
+# a placement blockage over each of these rows keeps the placers' cells out
+# of it. The port buffers and repeaters are placed there by port_cells.tcl.
 set port_rows 0
 foreach row [$block getRows] {
-  if {[string match port_* [$row getName]]} {
+  if {[string match port_* [$row getName]] || [string match repeater_* [$row getName]]} {
     set box [$row getBBox]
     odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     incr port_rows
   }
 }
-utl::info FLW 918 "$port_rows port rows blocked"
+utl::info FLW 918 "$port_rows port and repeater rows blocked"

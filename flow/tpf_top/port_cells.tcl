@@ -13,27 +13,27 @@ set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 lassign [tpf_die] die_x0 die_y0 die_x1 die_y1
 
-# free spans of the port rows, taps taken out
+# free spans of the port and repeater rows, taps taken out
 set rows {}
 foreach row [$block getRows] {
-  if {[string match port_* [$row getName]]} {
+  if {[string match port_* [$row getName]] || [string match repeater_* [$row getName]]} {
     set box [$row getBBox]
     dict set rows [$row getName] [list $row [$box xMin] [$box yMin] [$box xMax] {}]
   }
 }
-set west_end 0
-set east_start $die_x1
-dict for {name entry} $rows {
-  lassign $entry row x0 y0 x1
-  if {[string match port_west_* $name]} {
-    set west_end [expr {max($west_end, $x1)}]
+set spine_x0 0
+set spine_x1 $die_x1
+foreach slice [tpf_macros tpf_slice] {
+  set box [$slice getBBox]
+  if {[$box xMin] < ($die_x0 + $die_x1) / 2} {
+    set spine_x0 [expr {max($spine_x0, [$box xMax])}]
   } else {
-    set east_start [expr {min($east_start, $x0)}]
+    set spine_x1 [expr {min($spine_x1, [$box xMin])}]
   }
 }
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[$box xMin] >= $west_end && [$box xMax] <= $east_start} {
+  if {[$box xMin] >= $spine_x0 && [$box xMax] <= $spine_x1} {
     continue
   }
   dict for {name entry} $rows {
@@ -101,7 +101,41 @@ proc tpf_free_x {entry width from_west} {
   return {}
 }
 
+# legal place for INST in the row of PREFIX nearest Y with room
+proc tpf_place_in_rows {inst prefix y from_west} {
+  upvar 1 rows rows
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  set best_distance {}
+  dict for {name entry} $rows {
+    if {![string match ${prefix}_* $name]} {
+      continue
+    }
+    lassign $entry row x0 y0 x1 taken
+    set distance [expr {abs($y0 + [[$row getSite] getHeight] / 2 - $y)}]
+    if {$best_distance ne "" && $distance >= $best_distance} {
+      continue
+    }
+    set x [tpf_free_x $entry $width $from_west]
+    if {$x ne ""} {
+      set best [list $name $x]
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 922 "no room in the $prefix rows for [$inst getName]"
+  }
+  lassign $best name x
+  lassign [dict get $rows $name] row x0 y0 x1 taken
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $y0
+  $inst setPlacementStatus PLACED
+  lappend taken [list $x [expr {$x + $width}]]
+  dict set rows $name [list $row $x0 $y0 $x1 $taken]
+}
+
 set port_buffers {}
+set side_ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -127,41 +161,45 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 919 "side port [$bterm getName] has no buffer of its own"
   }
   $buffer swapMaster $port_master
-  set width [$port_master getWidth]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
 
-  # nearest port row of the side with room
-  set best {}
-  set best_distance {}
-  dict for {name entry} $rows {
-    if {![string match port_${side}_* $name]} {
-      continue
-    }
-    lassign $entry row x0 y0 x1 taken
-    set distance [expr {abs($y0 + [[$row getSite] getHeight] / 2 - $pin_y)}]
-    if {$best_distance ne "" && $distance >= $best_distance} {
-      continue
-    }
-    set x [tpf_free_x $entry $width [expr {$side eq "west"}]]
-    if {$x ne ""} {
-      set best [list $name $x]
-      set best_distance $distance
-    }
-  }
-  if {$best eq {}} {
-    utl::error FLW 922 "no room in the $side port rows for [$buffer getName]"
-  }
-  lassign $best name x
-  lassign [dict get $rows $name] row x0 y0 x1 taken
-  $buffer setOrient [$row getOrient]
-  $buffer setLocation $x $y0
-  $buffer setPlacementStatus PLACED
-  lappend taken [list $x [expr {$x + $width}]]
-  dict set rows $name [list $row $x0 $y0 $x1 $taken]
+  tpf_place_in_rows $buffer port_$side $pin_y [expr {$side eq "west"}]
   set_dont_touch [get_nets [[$bterm getNet] getName]]
   lappend port_buffers $buffer
+  lappend side_ports [list $bterm $buffer $side $pin_y]
 }
 utl::info FLW 923 "[llength $port_buffers] side port buffers placed in the port rows"
+
+# repeaters
+# each side port's wire gets one repeater in the column across the middle of
+# its channel. An input's port buffer drives the repeater, and an output's
+# port buffer is driven by one.
+set repeater_master $port_master
+set repeaters {}
+foreach entry $side_ports {
+  lassign $entry bterm buffer side pin_y
+  set input [$buffer findITerm A]
+  set output [$buffer findITerm Y]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  } else {
+    set net [$input getNet]
+    set loads [get_pins [$buffer getName]/A]
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set name tpf_port_repeater_[llength $repeaters]
+  set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell [$repeater_master getName] -net [$net getName] \
+    -load_pins $loads -buffer_name $name -net_name ${name}_net]]
+  tpf_place_in_rows $repeater repeater_$side $pin_y 1
+  lappend repeaters $repeater
+}
+utl::info FLW 926 "[llength $repeaters] side port repeaters placed in the repeater rows"
 
 # port region
 foreach blockage [$block getBlockages] {
@@ -182,7 +220,7 @@ dict for {name entry} $rows {
   odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 set group [odb::dbGroup_create $region port_buffers]
-foreach buffer $port_buffers {
+foreach buffer [concat $port_buffers $repeaters] {
   $group addInst $buffer
 }
-utl::info FLW 924 "[llength [$block getBlockages]] placement blockages left, [llength $port_buffers] port buffers in the port region"
+utl::info FLW 924 "[llength [$block getBlockages]] placement blockages left, [llength $port_buffers] port buffers and [llength $repeaters] repeaters in the port region"

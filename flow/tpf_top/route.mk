@@ -13,8 +13,8 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 12
 
 # clock tree
-# the slices' clock pins are driven about 60 ps after the root, through the
-# root buffers and a buffer of their own.
+# each slice's clock pin is driven through a chain of buffers of its own from
+# the root, one every TPF_BRANCH_STEP um (cts_post.tcl).
 export TPF_FLOW_SDC = $(SDC_FILE)
 export TPF_CLOCK_PORT = clk
 export TPF_CLOCK_LAYERS = M6-M7
@@ -23,7 +23,8 @@ export TPF_GATE_WIRE_COST = 0.5
 # the tree is built of SLVT buffers, as in the slice, so that both levels'
 # latencies scale alike from the slow corner to the fast one.
 export TPF_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
-export TPF_SLICE_PIN_DELAY = 60
+export TPF_BRANCH_STEP = 40
+export TPF_BRANCH_BUFFER = BUFx12f_ASAP7_75t_SL
 export TPF_PORT_SKEW = 25
 # the top's clock nets take no double-spacing rule: global routing spent
 # its last rounds taking the rule off clock nets one at a time
