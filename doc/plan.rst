@@ -104,10 +104,12 @@ paths out of them gain it.
 
 Both levels' trees are built of SLVT buffers, so that their latencies scale
 alike from SS to FF. The slice's tree starts at a buffer beside its clock
-pin, and its timing views carry the latency from the pin. The top's tree is
-first made as long as the slices' mean register latency plus the delay to
-the slice pins, and each slice pin is then hung on the net whose arrival
-puts its registers' mean on the mean of the top's own registers. The macros
+pin, and its timing views carry the latency from the pin. Each slice pin is
+driven by a chain of buffers of its own from the top's clock pin, and the
+top's own tree is delayed at its root until the mean of its registers lies
+one slice register latency after the latest slice pin. The earlier chains
+then start from a later net near the root, so that every slice's registers
+are clocked with the top's. The macros
 lead the mean of all registers, gated ones too, since most of the registers
 that drive the banks are gated.
 
@@ -224,7 +226,8 @@ pins on the east edge around the east channel, and the register port,
 clocks, resets and scan at the south end of the spine. Rows in the side
 margins across the two pin windows (port rows) hold only the side ports'
 buffers, each placed beside its pin, so that a buffer and not the port drives
-the wire across the channel to the spine.
+the wire across the channel to the spine. A column of rows across the middle
+of each channel holds one repeater for each of these wires.
 
 Metal and rules
 ---------------
