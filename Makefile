@@ -148,10 +148,10 @@ top-route: top-grt
 # the slices' layout comes from their own GDS. The top is streamed with the
 # slice left empty, and scripts/gds_merge fills it from the slice's GDS
 # (flow/README.rst, Global route of the top).
-# ECO on the routed top, as on the slice
+# ECO on the routed top, which is then routed again from new guides
 top-eco: top-route
 	$(call orfs_run,tpf_top,extract,$(BUILD)/flow/tpf_top/stamps/route flow/tpf_top/route.mk flow/common/extract.tcl,flow/common/extract.tcl,5_4_extract)
-	$(call orfs_run,tpf_top,eco,$(BUILD)/flow/tpf_top/stamps/extract $(TOP_ROUTE_INPUTS) flow/common/eco.tcl,flow/common/eco.tcl,5_5_eco,\
+	$(call orfs_run,tpf_top,eco,$(BUILD)/flow/tpf_top/stamps/extract $(TOP_ROUTE_INPUTS) flow/tpf_top/eco.tcl,flow/tpf_top/eco.tcl,5_5_eco,\
 	  TPF_ECO_SPEF_SLOW=$(CURDIR)/$(call results,tpf_top)/5_route.spef TPF_ECO_SPEF_FAST=$(CURDIR)/$(call results,tpf_top)/5_route.spef)
 
 top-final: top-eco
