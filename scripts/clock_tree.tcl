@@ -73,18 +73,22 @@ if {$registers == 0} {
 # before it crashes sta
 worst_slack -max
 
-# the arrival at the first pins after the clk port holds the delay of the
+# the arrival at the first pins after a clock port holds the delay of the
 # SDC's driving cell outside the chip, so it is taken off every sink
-set port_arrival {}
-foreach pin [get_pins -quiet -of_objects [get_nets clk] -filter "direction == input && is_hierarchical == 0"] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$port_arrival eq "" || $arrival < $port_arrival} {
-    set port_arrival $arrival
+proc port_arrival {clock} {
+  set first {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $clock] -filter "direction == input && is_hierarchical == 0"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$first eq "" || $arrival < $first} {
+      set first $arrival
+    }
   }
+  if {$first eq ""} {
+    stop port "the $clock port drives no cell"
+  }
+  return $first
 }
-if {$port_arrival eq ""} {
-  stop port "the clk port drives no cell"
-}
+set port_arrival [port_arrival clk]
 
 # latest arrival of the rising edge at each sink, over all sinks and over
 # the registers alone
@@ -145,6 +149,26 @@ if {[llength $macro_arrivals] > 0} {
   set leads [lsort -real $leads]
   puts [format "info  macros/lead  %.1f to %.1f ps ahead of the registers' mean of %.1f ps" \
     [lindex $leads 0] [lindex $leads end] $mean]
+}
+
+# csr_clk, which has no target of its own
+if {$level eq "tpf_top"} {
+  set csr_port [port_arrival csr_clk]
+  set csr_arrivals {}
+  foreach pin [all_registers -clock csr_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) >= 1e29} {
+      stop csr "[get_full_name $pin] has no csr_clk arrival"
+    }
+    lappend csr_arrivals [expr {$arrival - $csr_port}]
+  }
+  if {[llength $csr_arrivals] == 0} {
+    stop csr "no register is clocked by csr_clk"
+  }
+  set csr_arrivals [lsort -real $csr_arrivals]
+  puts [format "info  csr_clk  %d register clock pins, insertion %.1f to %.1f ps, skew %.1f ps" \
+    [llength $csr_arrivals] [lindex $csr_arrivals 0] [lindex $csr_arrivals end] \
+    [expr {[lindex $csr_arrivals end] - [lindex $csr_arrivals 0]}]]
 }
 
 puts "$passed passed, $failed failed"
