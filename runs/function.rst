@@ -548,16 +548,22 @@ The draw also prints::
     note: all: 56.7% by the design's own bench alone, which is what binds at a release
     note: control: 50.0% by the design's own bench alone, which is what binds at a release
 
-The slice's own bench in ``designs/tpf_slice.json`` has the single run
-``workload``. The other eleven runs of the top's bench reach the slice through
-``[[extra_bench]]`` in its sign-off configuration, and sign-off counts them in
-CI but not at a release. ``workload`` alone caught 17 of 30 and 10 of 20,
-against bars of 26 and 14, so the slice's mutant check fails at a release
-as the slice's bench stands, although the same draw passes in CI. The test
-above sits in ``churn`` and does not change that figure.
+The slice's own bench in ``designs/tpf_slice.json`` had the single run
+``workload``, and the other eleven runs of the top's bench reached the slice
+through ``[[extra_bench]]`` in its sign-off configuration, which sign-off
+counts in CI but not at a release. ``workload`` alone caught 17 of 30 and 10
+of 20, against bars of 26 and 14. Since the slice is tested where it stands,
+in the top's bench, the slice's own bench now lists all twelve runs of that
+bench (commit 11077bc), and the extra bench is gone. The whole sign-off run
+slice_signoff_5 (commit a140de2) then gave::
 
-All twelve runs passed on the RTL in the scratch build, whose testbench also
-held the ``queues`` traffic above (``churn`` 3.3 s, all runs about 34 s on
-a loaded machine). Neither ``signoff run --only bench`` nor the slice's draw
-was run again with the testbench as it now stands, so mutant 92 is caught by
-hand only.
+    PASS  mutants      2 of 2 items passed
+        all: 100 % (at least 85), 30 of 30 caught
+        control: 95 % (at least 70), 19 of 20 caught (1 set aside)
+        survivor 97 (control): rtl/slice/tpf_slice_front.sv:330: u_front.s5_result_port stuck at 1
+
+with no figure left that binds only at a release.
+
+The bench and the slice's draw ran again with the testbench as it now
+stands in slice_signoff_5 (bench 15 of 15 items), and mutant 92 is caught
+there by the longer ``churn`` run, so 97 is the only survivor.
