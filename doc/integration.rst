@@ -111,18 +111,19 @@ Clocks
 enter at the south edge. In the ``shift`` mode both run at 100 MHz. The
 figures below run from the first cell after the clock pin to the register
 clock pins, with the registers of all four slices counted. The wire from the
-pin to that cell adds 30.3 ps at SS and 14.0 ps at FF (run top_signoff_5).
+pin to that cell adds 20.5 ps at SS and 9.4 ps at FF for ``clk`` (run
+top_freeze_1).
 
 ============ ====== ========================= ====================== =======================================
 clock        corner insertion delay           skew over registers    run
 ============ ====== ========================= ====================== =======================================
-``clk``      SS     490.8 ps (323.1 ps least) 137.7 ps               top_signoff_5 (own checks)
-``clk``      FF     290.9 ps (187.9 ps least) 93.2 ps                top_signoff_5 (own checks)
-``csr_clk``  SS     not measured                                     top_signoff_5
-``csr_clk``  FF     not measured                                     top_signoff_5
+``clk``      SS     452.8 ps (339.1 ps least) 97.9 ps                top_freeze_1 (own checks)
+``clk``      FF     298.2 ps (220.9 ps least) 75.0 ps                top_freeze_1 (own checks)
+``csr_clk``  SS     117.8 ps (112.6 ps least) 5.3 ps                 top_freeze_1 (own checks)
+``csr_clk``  FF     75.5 ps (68.8 ps least)   6.7 ps                 top_freeze_1 (own checks)
 ============ ====== ========================= ====================== =======================================
 
-The least insertion delay is at a bank's clock pin. The chip's tree must
+The least insertion delay of ``clk`` is at a lookup way's clock pin. The chip's tree must
 reach ``clk`` early by the fuser's own insertion delay, so that the fuser's
 registers are clocked with the chip's other sinks. The timing models give the
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
@@ -305,21 +306,21 @@ gate input. The cell names of the kit are set at the top of
 What is not signed off
 ----------------------
 
-The fuser is not signed off. The last sign-off of the top (run
-top_signoff_5, verdict OPEN) left open:
+The fuser is not signed off. The slice is (run slice_signoff_5, SIGNOFF
+PASS). The sign-off of the top (run top_signoff_6, verdict OPEN) left open:
 
-* setup at SS in ``func``: -77.7 ps on 327 endpoints, mostly ``fab_in_data``
-  into the link's input buffer, and output setup -62.5 ps on ``fab_out_data``,
-* hold -10.3 ps at TT and -17.4 ps at FF on ``fab_in_data[74]``,
-* clock slew at TT over 60 ps on 59 register clock pins,
-* slew over 0.32 ns on 244 pins at SS, on the side ports' nets.
+* setup at SS in ``func``: -27.0 ps on 14 endpoints, ``fab_in_data`` into
+  the link's input buffer, and output setup -34.8 ps on 11 ``fab_out_data``
+  outputs,
+* hold -0.07 ps at FF on ``fab_in_data[71]``,
+* clock slew at TT over 60 ps on 13 register clock pins,
+* slew over 0.32 ns on 6 pins at SS.
 
-The project's own checks on that run (``runs/own_checks.txt``) also miss the
-skew through the hierarchy (137.7 ps at SS against 100 ps), flat timing
-(setup -103.6 ps at SS, hold -3.9 ps at FF), the top's hold buffers (10.22%
-of cell area against 10%) and the clock trunk rule at both levels.
+The project's own checks on that run (``runs/own_checks.txt``) also miss
+flat setup (-42.6 ps at SS) and the clock trunk rule at both levels.
 
 Beyond these, the lookup ways and the banks have only a typical timing view,
 so every timing figure that passes through them is an estimate, and the
-hand-off views have not yet been made from a routed top (run handoff_1 ran
-on the slice only).
+hand-off views of the top come from the routed top of run top_freeze_1,
+which is not signed off (run handoff_2). Their acceptance check fails on the
+port timing of 36 ``csr_addr`` and ``csr_wdata`` entries at each corner.

@@ -63,3 +63,7 @@ slice_signoff_5,tpf_slice,sign-off PASS: 29 passed,14.2,0,4.9,,0,4916.8,a140de2
 top_trial_3,tpf_top,clock tree and global route with repair on slice_freeze_1's views (scratch folder),-18.8,-406.1,12.0,0,,,e498a06
 top_freeze_1,tpf_top,global route with repair,-38.7,-136.3,11.7,0,,,e498a06
 top_freeze_1,tpf_top,detailed route (0 violations); the ECO then stopped in its incremental route (GRT-0703) at -10.7 ps,-42.7,-423.8,-4.8,,0,,e498a06
+top_freeze_1,tpf_top,top ECO of its own (77 cells; routed again from new guides; 0 violations),5.0,0,5.8,,0,5910.0,2e9d168
+top_signoff_6,tpf_top,sign-off OPEN: 26 passed; open slack (-27.0 ps SS; output -34.8 ps; hold -0.07 ps FF) clocks (13 pins) electrical (6 pins),-34.8,-169.3,-0.1,,0,5910.0,91562cc
+handoff_2,both,make handoff in one piece; handoff-check FAIL on 36 csr port timing entries of the top at each corner,,,,,,,91562cc
+ci_run_2,both,.ci/run on a clean clone with an empty HOME passed in 27 minutes,,,,,,,91562cc

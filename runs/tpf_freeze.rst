@@ -170,3 +170,87 @@ slice pins from target, at CTS   +86 to +92 ps (north) -15.3 to +9.8 ps      -7.
 The worst paths of top_trial_3 at global route ran from ``fab_out_ready``
 into the data registers of the link's output buffer, whose 128 loads share
 one enable.
+
+Routed top and its ECO
+----------------------
+
+Detailed routing of top_freeze_1 ended with 0 violations in 37 minutes. The
+extracted top then read -42.7 ps of setup, -4.8 ps of hold and -423.8 ps of
+TNS at the start of the ECO. The ECO of the slice stopped again in its
+incremental route, 17 cells into the setup repair::
+
+    32* |       0 |      17 |        0 |      0 |     0 |    +0.0% |  -10.710 | ... | fab_out_data[78]
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The top now has an ECO of its own (``flow/tpf_top/eco.tcl``, commit
+2e9d168). It repairs as the slice's does, with no incremental route open,
+legalizes the changed cells alone, removes every signal wire and routes the
+top again from new global routes on the repaired placement. The detailed
+route is as long as the first one, and no pin is traced from an old wire::
+
+    [INFO FLW-0980] after the repair
+    worst slack max 5.00
+    worst slack min 5.83
+    [INFO FLW-0981] 77 new or resized cells
+    [INFO DRT-0199]   Number of violations = 0.
+
+Top sign-off
+------------
+
+Run top_signoff_6 (commit 91562cc) judged the top of top_freeze_1 with the
+slice of slice_freeze_2 (``runs/tpf_top_signoff.txt``)::
+
+    SIGNOFF OPEN tpf_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================ ========================== ==========================
+item                             top_signoff_5              top_signoff_6
+================================ ========================== ==========================
+die                              smaller outline            375.246 x 298.62 um
+setup, func SS                   -77.7 ps (327 endpoints)   -27.0 ps (14 endpoints, TNS -169.3 ps)
+output setup, func SS            -62.5 ps (9 of 204)        -34.8 ps (11 of 204)
+setup, func TT / FF              +21.6 / +68.7 ps           +82.3 / +124.2 ps
+hold, SS / TT / FF               +2.3 / -10.3 / -17.4 ps    +11.1 / +5.8 / -0.07 ps (1 endpoint)
+port register skew, SS           44.7 ps                    29.2 ps (at most 45.5)
+clock slew at TT over 60 ps      59 pins (185.2 ps)         13 pins (111.5 ps)
+slew over 0.32 ns at SS          244 pins (0.500 ns)        6 pins (0.438 ns)
+IR drop, VDD / VSS               1.21% / 1.20%              1.23% / 0.92%
+DRC, LVS                         pass                       pass
+================================ ========================== ==========================
+
+The setup misses left are fabric paths: ``fab_in_data`` into the data
+registers of the link's input buffer, and the output buffer's registers to
+``fab_out_data``. The remaining slew misses and the one hold miss are on the
+same port nets.
+
+Own checks
+----------
+
+``make -k own-checks`` on both routed levels (``runs/own_checks.txt``):
+
+================================ ========================== ==========================
+check                            top_signoff_5 run          top_freeze_1
+================================ ========================== ==========================
+flat skew, SS / FF               137.7 / 93.2 ps            97.9 / 75.0 ps (at most 100)
+flat insertion, SS               490.8 ps                   452.8 ps (at most 595)
+flat setup, SS / FF              -103.6 / +72.6 ps          -42.6 / +109.5 ps
+flat hold, SS / FF               +11.3 / -3.9 ps            +9.0 / +4.7 ps
+top hold buffers                 10.22%                     7.81%
+top clock trunk segments off     250 (761.8 um)             298 (1,009.2 um)
+drop in all, VDD / VSS           1.83% / 1.75%              1.90% / 1.68%
+scan shift, four-state           pass                       pass (21 chains, 23,988 flops)
+================================ ========================== ==========================
+
+The trunk segments grew by the slice clock chains, whose first nets leave
+the clock pin on M5. Flat setup, the trunk rule and the banks' lead stay
+open.
+
+Hand-off views
+--------------
+
+``make handoff`` ran in one piece for the first time (run handoff_2), from
+the signed-off slice and the top of top_freeze_1, and ``make handoff-check``
+read the folder: 37 files, the sizes, pins and die areas of both levels and
+the slice's port timing at three corners pass. The top's port timing fails
+at each corner on 36 entries, all on ``csr_addr`` and ``csr_wdata``, whose
+slacks are INF in the model and 0 in the netlist with its SPEF. The cause was
+not found in this pass, so the check stands as a listed miss.

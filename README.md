@@ -9,115 +9,105 @@ ASAP7 at 1.1 GHz as the top `tpf_top` with four hardened `tpf_slice`
 partitions, 32 `fakeram_256x64` banks in the slices and two
 `fakeram7_2048x39` lookup ways at the top.
 
-![tpf_slice after routing](runs/tpf_slice_route.png)
+![tpf_top after routing](runs/tpf_top_route.png)
 
-The latest routed layout: `tpf_slice` on the outline of RTL freeze after
-detailed routing (run slice_freeze_1, commit c856200), drawn by
-`scripts/picture`, with each cell shaded by the unit in its instance name
-and the eight banks in grey. The top has no routed database on the new
-outline. Its new floorplan, with the four slices around the spine, the two
-lookup ways and the port rows beside the side pins, is drawn after
-placement in `runs/tpf_top_place.png` (trial top_trial_2, commit 811a219,
-placed in a scratch folder).
+The routed top of run top_freeze_1 (commit 2e9d168), drawn by
+`scripts/picture` with each cell shaded by the unit in its instance name:
+the four slices around the spine, the two lookup ways, the port rows on the
+side edges and the repeater columns in the channels. The routed slice of run
+slice_freeze_1 is drawn in `runs/tpf_slice_route.png`.
 
 ## Targets and measured results
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | testbench on the RTL | every run passes | 12 runs, 16 of 16 items pass | ci_run_1 (runs/function.rst) | 6538894 |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_5 | cd336f8 |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_5 | cd336f8 |
-| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_5 | cd336f8 |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_6 | 91562cc |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_6 | 91562cc |
+| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_6 | 91562cc |
 | line and branch coverage, top | at least 90% | 99.7% of lines, 99.4% of branches | runs/function.rst | c4c07c2 |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | runs/function.rst | c4c07c2 |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (56.7% by the slice's own bench alone) | slice_signoff_3 | c856200 |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, by the slice's own bench of twelve runs | slice_signoff_5 | a140de2 |
 | cells per slice | about 22,000 (estimate) | 30,769 synthesized (LANES 4), 36,043 routed | slice_signoff_2 | e4f8cf6 |
-| top's own cells | about 15,000 (estimate) | 30,349 synthesized, 41,734 routed | top_signoff_5 | cd336f8 |
+| top's own cells | about 15,000 (estimate) | 30,349 synthesized, 39,935 routed | top_signoff_6 | 91562cc |
 | cells in all | about 103,000 (estimate) | 153,425 synthesized, 185,906 routed | slice_signoff_2, top_signoff_5 | e4f8cf6, cd336f8 |
-| slice die area | at most 19,550 um2 | 19,496.6 um2 (139.644 x 139.616 um) | slice_freeze_1 | c856200 |
-| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um), floorplan only | top_trial_2 | 811a219 |
-| slice sign-off | SIGNOFF PASS | FAIL, 27 passed; failed electrical (slew at 29 pins) and record (areas of the new outline not recorded) | slice_signoff_3 | c856200 |
-| slice setup, routed | at least 0 | +14.2 ps SS, +168.9 ps TT, +217.6 ps FF (func) | slice_signoff_3 | c856200 |
-| slice hold, routed | at least 0 | +16.7 ps SS, +10.8 ps TT, +4.8 ps FF | slice_signoff_3 | c856200 |
-| slice insertion delay | 350 ps | 298.8 ps at SS with the port's 9.6 ps, 188.0 ps at FF | slice_freeze_1 (runs/own_checks_slice_freeze_1.txt) | c856200 |
-| slice skew | 80 ps | 67.6 ps at SS, 48.9 ps at FF over the registers | slice_freeze_1 | c856200 |
-| banks clocked ahead of their registers | 30 to 50 ps | -10.6 to 48.3 ps at SS, -22.0 to 29.4 ps at FF | slice_freeze_1 | c856200 |
-| slice utilization | 56% | 56.2% routed (53.3% placed), padded 40.0% | slice_freeze_1 | c856200 |
-| SLVT share | at most 35% | slice 13.2% (slice_freeze_1), top 7.5% (top_signoff_5) | own checks | c856200, cd336f8 |
-| hold buffers | under 10% of cell area | slice 6.65% (slice_freeze_1); top 10.22%, 8,526 buffers (top_signoff_5) | own checks | c856200, cd336f8 |
-| IR drop | 1.5% a level, 3.0% in all | slice 0.76% (slice_signoff_3); top 1.21% VDD, 1.20% VSS (top_signoff_5); in all 1.83% and 1.75% with the slice of slice_signoff_2 | slice_signoff_3, top_signoff_5 | c856200, cd336f8 |
-| DRC, LVS | clean | pass: slice slice_signoff_3 (c856200), top top_signoff_5 (cd336f8) | slice_signoff_3, top_signoff_5 | c856200, cd336f8 |
-| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 49 (47.3 um, slice_freeze_1), top 250 (761.8 um, top_signoff_5) | own checks | c856200, cd336f8 |
-| channel widths | at most 10 um | 9.192 um | own checks | cd336f8 |
-| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,992 flops) | own checks | cd336f8 |
-| top setup, routed | at least 0 | -77.7 ps SS (327 endpoints, TNS -7.78 ns), +21.6 ps TT, +68.7 ps FF (func); output setup -62.5 ps SS; shift passes | top_signoff_5 | cd336f8 |
-| top port register skew | 45.5 ps | 44.7 ps | top_signoff_5 | cd336f8 |
-| top hold, routed | at least 0 | +2.3 ps SS, -10.3 ps TT, -17.4 ps FF (1 and 4 endpoints) | top_signoff_5 | cd336f8 |
-| top slew and capacitance | 0.32 ns, 46.08 fF | 244 pins over at SS (worst 0.500 ns); capacitance passes | top_signoff_5 | cd336f8 |
-| flat timing through the hierarchy | at least 0 | setup -103.6 ps SS, +72.6 ps FF; hold +11.3 ps SS, -3.9 ps FF | own checks | cd336f8 |
-| flat clock skew and insertion | 100 ps, 595 ps | skew 137.7 ps SS, 93.2 ps FF; insertion 490.8 ps SS | own checks | cd336f8 |
+| slice die area | at most 19,550 um2 | 19,496.6 um2 (139.644 x 139.616 um) | slice_signoff_5 | a140de2 |
+| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_6 | 91562cc |
+| slice sign-off | SIGNOFF PASS | PASS, 29 passed | slice_signoff_5 | a140de2 |
+| slice setup, routed | at least 0 | +14.2 ps SS, +168.9 ps TT, +217.6 ps FF (func) | slice_signoff_5 | a140de2 |
+| slice hold, routed | at least 0 | +16.8 ps SS, +10.8 ps TT, +4.9 ps FF | slice_signoff_5 | a140de2 |
+| slice insertion delay | 350 ps | 298.8 ps at SS with the port's 9.6 ps, 188.0 ps at FF | slice_freeze_2 (own checks) | afd0260 |
+| slice skew | 80 ps | 67.6 ps at SS, 48.9 ps at FF over the registers | slice_freeze_2 | afd0260 |
+| banks clocked ahead of their registers | 30 to 50 ps | -10.6 to 48.3 ps at SS, -22.0 to 29.4 ps at FF | slice_freeze_2 | afd0260 |
+| slice utilization | 56% | 56.2% routed (53.3% placed), padded 40.0% | slice_freeze_2 | afd0260 |
+| SLVT share | at most 35% | slice 13.2% (slice_freeze_2), top 12.0% (top_freeze_1) | own checks | afd0260, 2e9d168 |
+| hold buffers | under 10% of cell area | slice 6.65% (slice_freeze_2); top 7.81%, 6,329 buffers (top_freeze_1) | own checks | afd0260, 2e9d168 |
+| IR drop | 1.5% a level, 3.0% in all | slice 0.67% VDD, 0.76% VSS (slice_signoff_5); top 1.23% VDD, 0.92% VSS (top_signoff_6); in all 1.90% and 1.68% | slice_signoff_5, top_signoff_6 | a140de2, 91562cc |
+| DRC, LVS | clean | pass at both levels | slice_signoff_5, top_signoff_6 | a140de2, 91562cc |
+| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 49 (47.4 um, slice_freeze_2), top 298 (1,009.2 um, top_freeze_1) | own checks | afd0260, 2e9d168 |
+| channel widths | at most 10 um | 9.192 um | own checks (top_freeze_1) | 2e9d168 |
+| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,988 flops) | own checks (slice_freeze_2, top_freeze_1) | afd0260, 2e9d168 |
+| top setup, routed | at least 0 | -27.0 ps SS (14 endpoints, TNS -169.3 ps), +82.3 ps TT, +124.2 ps FF (func); output setup -34.8 ps SS (11 of 204); shift passes | top_signoff_6 | 91562cc |
+| top port register skew | 45.5 ps | 29.2 ps SS | top_signoff_6 | 91562cc |
+| top hold, routed | at least 0 | +11.1 ps SS, +5.8 ps TT, -0.07 ps FF (1 endpoint, fab_in_data[71]) | top_signoff_6 | 91562cc |
+| top slew and capacitance | 0.32 ns, 46.08 fF | 6 pins over at SS (worst 0.438 ns), 4 at TT, 2 at FF; capacitance passes; clock slew over 60 ps at TT on 13 pins (111.5 ps) | top_signoff_6 | 91562cc |
+| flat timing through the hierarchy | at least 0 | setup -42.6 ps SS, +109.5 ps FF; hold +9.0 ps SS, +4.7 ps FF | own checks (top_freeze_1) | 2e9d168 |
+| flat clock skew and insertion | 100 ps, 595 ps | skew 97.9 ps SS, 75.0 ps FF; insertion 452.8 ps SS | own checks (top_freeze_1) | 2e9d168 |
 
-The slice's own checks of run slice_freeze_1 are in
-`runs/own_checks_slice_freeze_1.txt`, and the rest of the own checks
-(`runs/own_checks.txt`) ran on the routed slice of run slice_signoff_2 and
-the routed top of run top_signoff_5, on the smaller outlines. Routed cell
-counts are standard cells without taps, fill and decap. A count in all is
-four slices and the top's own cells.
+The own checks of runs slice_freeze_2 and top_freeze_1 are in
+`runs/own_checks.txt`, and the records of this pass in `runs/tpf_freeze.rst`.
+Routed cell counts are standard cells without taps, fill and decap. A count
+in all is four slices and the top's own cells.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**: the slice is, the top is not.
 
 ### Closed
 
-The slice is built on the outline of RTL freeze (run slice_freeze_1,
-`runs/tpf_closure.rst`): routed with 0 violations, 56.2% utilization, and
-its tree, which starts at a buffer beside the clock pin, meets the 350 ps
-insertion limit with the port (298.8 ps at SS). Its sign-off run
-slice_signoff_3 gave setup +14.2 ps SS, +168.9 ps TT, +217.6 ps FF and
-hold +16.7 ps SS, +10.8 ps TT, +4.8 ps FF in both modes. Its verdict is `SIGNOFF FAIL tpf_slice (not signed off): 27
-passed; failed: electrical, record`. DRC, LVS, IR drop (0.76%), the bench,
-gate-level runs, mutants (30 of 30, 19 of 20) and coverage pass
-(`runs/tpf_slice_signoff.txt`). The record check fails only because the
-core and die areas grew with the outline, and the run was not repeated with
-`--record`.
-Scan shift, four-state, SLVT share, hold buffers (6.65%), padding and
-reserved tracks pass on it.
+`tpf_slice` is signed off on the outline of RTL freeze. Run slice_signoff_5
+(commit a140de2, databases of slice_freeze_2) gave `SIGNOFF PASS tpf_slice:
+29 passed`, with setup +14.2 ps SS, +168.9 ps TT, +217.6 ps FF, hold
++16.8 ps SS, +10.8 ps TT, +4.9 ps FF, no slew over the limit, IR drop 0.76%,
+DRC, LVS, bench, gate-level runs, coverage and mutants (30 of 30, 19 of 20
+by the slice's own bench). The ECO's new slew step cleared the 29 pins that
+failed before.
 
-The slice's RTL findings are settled: `st_busy` is removed, and directed
-runs catch the two slice survivors and the lost reset of `slot_gen`. The
-testbench covers each reset alone in mid-traffic, an access in the first
-cycle after each reset, both resets at minimum length from a random start,
-and a reset in every cycle of a register transfer (`runs/function.rst`).
+`tpf_top` is built on its new outline (run top_freeze_1). Its side ports'
+wires are buffered beside their pins and again in a repeater column across
+each channel, each slice pin has a clock chain of its own, and the top's own
+ECO routes the repaired top again from new guides in place of the
+incremental route that stopped on GRT-0703. Run top_signoff_6 passed DRC,
+LVS, IR drop (1.23% VDD, 0.92% VSS), port register skew (29.2 ps), the
+register comparison with the RTL, the bench and mutants. The flat skew
+(97.9 ps), flat hold and the top's hold buffers (7.81%) now pass.
 
-On `tpf_top`, run top_signoff_5 (commit cd336f8, smaller outline) passed
-DRC, LVS, IR drop (1.21% VDD, 1.20% VSS), port register skew and the
-register comparison with the RTL.
+`make handoff` ran in one piece on these databases (run handoff_2).
 
 ### Open
 
-- `tpf_top` has not been built on the new outline in the build folder. Its
-  last sign-off is run top_signoff_5 on the smaller outline: `SIGNOFF OPEN
-  tpf_top (not signed off): 26 passed; open: slack, clocks, electrical`.
-- In the trials of the new floorplan (top_trial_2) the side ports' buffers
-  stand beside their pins, but the fabric budgets are still short after
-  repair on the global routes (`fab_out_ready` -142.4 ps, `fab_in_data`
-  -87.8 ps with placement parasitics), and the slices hang on the top's
-  tree 86 to 92 ps later than their target. The fixes (the link's port
-  registers in the port rows, and a branch of its own to each slice pin)
-  are described in `runs/tpf_closure.rst` and not made yet.
-- The slice misses the slew limit at 29 pins (worst 0.364 ns at SS), and
-  its banks lead the registers by -10.6 to 48.3 ps against 30 to 50 ps.
-- Clock trunk segments off their layers: slice 49 (47.3 um), top 250.
-- The top's ECO stage has not run on a routed top in its working order,
-  whose incremental route stopped there on GRT-0703 before.
-- Flat timing, flat skew and the top's hold buffers (10.22%) stand at
-  their top_signoff_5 figures.
+- `SIGNOFF OPEN tpf_top (not signed off): 26 passed; open: slack, clocks,
+  electrical` (run top_signoff_6): setup -27.0 ps SS on 14 endpoints and
+  output setup -34.8 ps on 11, all fabric paths through the link's buffers;
+  hold -0.07 ps at FF on `fab_in_data[71]`; slew at 6 pins; clock slew at
+  TT on 13 register clock pins.
+- Flat setup -42.6 ps at SS. Clock trunk segments off their layers: slice
+  49 (47.4 um), top 298 (1,009.2 um), grown by the slice clock chains'
+  first nets on M5. The slice's banks lead its registers by -10.6 to
+  48.3 ps against 30 to 50 ps.
+- `make handoff-check` fails on the top's port timing at each corner for 36
+  entries of `csr_addr` and `csr_wdata` (INF in the model, 0 in the netlist
+  with its SPEF); the cause is not found.
 - Known weaknesses: the slice's fast timing model gives outputs their
   longest clock-to-output, so the top reads hold from a slice up to 16.0 ps
-  optimistic (run handoff_1, `doc/integration.rst`); and the slice's own
-  bench alone catches 56.7% of the slice's mutant draw, which is what
-  counts at a release, while the top's bench catches all 30.
+  optimistic (run handoff_1, `doc/integration.rst`); mutant 97 of the slice
+  survives and is argued unreachable in the built configuration
+  (`runs/function.rst`); `flow/tpf_top/eco.tcl` and
+  `flow/tpf_top/cts_post.tcl` repeat parts of `flow/common/eco.tcl` and
+  `flow/common/clock_balance.tcl`, which are inputs of the slice's built
+  stages and were left as they were.
+- No release 1.0: the release run (a clean `make signoff` of the release
+  commit) has not been made.
 - Every miss stands in `signoff/pending` with its figure and run.
 
 ### Size
@@ -154,10 +144,9 @@ slice core of 137.5 x 137.4 um (die 139.6 x 139.6 um) and a top die of
 375.2 x 298.7 um, derived in `doc/plan.rst` ("Outline at RTL freeze") from
 the routed slice of commit 8282fcf (`runs/tpf_slice_route.rst`). The
 floorplans use them from commits 2e51116 (slice die 139.644 x 139.616 um)
-and 1083c58 (top die 375.246 x 298.62 um). The runs slice_freeze_1,
-slice_signoff_3 and the top trials are on the new outlines, and every
-other layout run in the table above was built on the smaller outlines of
-136.2 x 136.4 um and 368.3 x 292.2 um.
+and 1083c58 (top die 375.246 x 298.62 um). Every layout figure in the table above
+is on these outlines, except the routed cell counts of slice_signoff_2,
+which was built on the smaller slice outline of 136.2 x 136.4 um.
 
 ## Building and testing
 
