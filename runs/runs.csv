@@ -58,7 +58,7 @@ top_trial_2,tpf_top,clock tree and global route with repair on the routed slice'
 ci_run_1,both,.ci/run on a clean clone with an empty HOME passed in about 42 minutes on a loaded machine,,,,,,,6538894
 slice_signoff_3,tpf_slice,sign-off FAIL: 27 passed; failed electrical (slew over 0.32 ns at 29 pins) and record (areas of the new outline),14.2,0,4.8,,0,4916.6,c856200
 slice_freeze_2,tpf_slice,ECO rebuilt with the extraction-based slew step (11 cells; 18 nets routed again),13.8,0,5.2,,0,4916.8,afd0260
-slice_signoff_4,tpf_slice,sign-off FAIL: 27 passed; electrical and record pass but their pending rows were still listed,14.2,0,4.9,,0,4916.8,11077bc
+slice_signoff_4,tpf_slice,sign-off FAIL: 27 passed; electrical and record pass but their pending rows were still listed,14.2,0,4.9,,0,4916.8,5576f19
 slice_signoff_5,tpf_slice,sign-off PASS: 29 passed,14.2,0,4.9,,0,4916.8,a140de2
 top_trial_3,tpf_top,clock tree and global route with repair on slice_freeze_1's views (scratch folder),-18.8,-406.1,12.0,0,,,e498a06
 top_freeze_1,tpf_top,global route with repair,-38.7,-136.3,11.7,0,,,e498a06

@@ -21,16 +21,16 @@ slice_freeze_1 is drawn in `runs/tpf_slice_route.png`.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| testbench on the RTL | every run passes | 12 runs, 16 of 16 items pass | ci_run_1 (runs/function.rst) | 6538894 |
+| testbench on the RTL | every run passes | 12 runs, 16 of 16 items pass | top_signoff_6 | 91562cc |
 | sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_6 | 91562cc |
 | throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_6 | 91562cc |
 | update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_6 | 91562cc |
-| line and branch coverage, top | at least 90% | 99.7% of lines, 99.4% of branches | runs/function.rst | c4c07c2 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | runs/function.rst | c4c07c2 |
+| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | top_signoff_6 | 91562cc |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | top_signoff_6 | 91562cc |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, by the slice's own bench of twelve runs | slice_signoff_5 | a140de2 |
-| cells per slice | about 22,000 (estimate) | 30,769 synthesized (LANES 4), 36,043 routed | slice_signoff_2 | e4f8cf6 |
+| cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 36,588 routed | slice_signoff_5, slice_freeze_2 | a140de2, afd0260 |
 | top's own cells | about 15,000 (estimate) | 30,349 synthesized, 39,935 routed | top_signoff_6 | 91562cc |
-| cells in all | about 103,000 (estimate) | 153,425 synthesized, 185,906 routed | slice_signoff_2, top_signoff_5 | e4f8cf6, cd336f8 |
+| cells in all | about 103,000 (estimate) | 153,221 synthesized, 186,287 routed | slice_signoff_5, top_signoff_6 | a140de2, 91562cc |
 | slice die area | at most 19,550 um2 | 19,496.6 um2 (139.644 x 139.616 um) | slice_signoff_5 | a140de2 |
 | top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_6 | 91562cc |
 | slice sign-off | SIGNOFF PASS | PASS, 29 passed | slice_signoff_5 | a140de2 |
@@ -82,6 +82,12 @@ LVS, IR drop (1.23% VDD, 0.92% VSS), port register skew (29.2 ps), the
 register comparison with the RTL, the bench and mutants. The flat skew
 (97.9 ps), flat hold and the top's hold buffers (7.81%) now pass.
 
+The slice's RTL findings are settled: `st_busy` is removed, and directed
+runs catch the two slice survivors and the lost reset of `slot_gen`. The
+testbench covers each reset alone in mid-traffic, an access in the first
+cycle after each reset, both resets at minimum length from a random start,
+and a reset in every cycle of a register transfer (`runs/function.rst`).
+
 `make handoff` ran in one piece on these databases (run handoff_2).
 
 ### Open
@@ -113,11 +119,11 @@ register comparison with the RTL, the bench and mutants. The flat skew
 ### Size
 
 Both levels are larger than the requirements' estimates. A slice synthesizes
-to 30,769 cells against about 22,000 (run slice_signoff_2), the top's own
-logic to 30,349 against about 15,000 (run top_signoff_5), and the fuser
-(four slices and the top) to 153,425 against about 103,000. The routed
-layouts hold 36,043, 41,734 and 185,906 cells, the clock trees, hold buffers
-and repairs included. No logic was added or removed to move these counts.
+to 30,718 cells against about 22,000 (run slice_signoff_5), the top's own
+logic to 30,349 against about 15,000 (run top_signoff_6), and the fuser
+(four slices and the top) to 153,221 against about 103,000. The routed
+layouts (runs slice_freeze_2 and top_freeze_1) hold 36,588, 39,935 and
+186,287 cells, the clock trees, hold buffers and repairs included. No logic was added or removed to move these counts.
 `LANES` stays at 4, because with 2 lanes a slice cannot sustain one
 four-voxel half-row update per cycle, and trial synthesis showed that 2
 lanes save only 16% of the slice's cells (`runs/trial_synthesis.rst`). The
@@ -145,8 +151,7 @@ slice core of 137.5 x 137.4 um (die 139.6 x 139.6 um) and a top die of
 the routed slice of commit 8282fcf (`runs/tpf_slice_route.rst`). The
 floorplans use them from commits 2e51116 (slice die 139.644 x 139.616 um)
 and 1083c58 (top die 375.246 x 298.62 um). Every layout figure in the table above
-is on these outlines, except the routed cell counts of slice_signoff_2,
-which was built on the smaller slice outline of 136.2 x 136.4 um.
+is on these outlines.
 
 ## Building and testing
 
