@@ -108,11 +108,28 @@ proc tpf_pick {iterm target candidates} {
   return $best
 }
 
-proc tpf_hang_macros {held lead buffer_cell} {
+# mean clock arrival of every register, gated ones included
+proc tpf_register_mean {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $::env(TPF_CLOCK_PORT)] -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![tpf_is_gate $inst]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [tpf_mean $arrivals]
+}
+
+# REFERENCE is free for the mean of the free registers, or all for that of
+# every register
+proc tpf_hang_macros {held lead buffer_cell {reference free}} {
   estimate_parasitics -placement
   lassign [tpf_free_nets] candidates mean
+  if {$reference eq "all"} {
+    set mean [tpf_register_mean]
+  }
   set target [expr {$mean - $lead}]
-  utl::info FLW 961 [format "free registers' mean clock arrival %.1f ps, macro target %.1f ps" $mean $target]
+  utl::info FLW 961 [format "%s registers' mean clock arrival %.1f ps, macro target %.1f ps" $reference $mean $target]
 
   # first guess with 25 ps for the buffer
   foreach iterm $held {

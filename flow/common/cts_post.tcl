@@ -13,7 +13,8 @@ tpf_size_gates
 tpf_balance_gates
 
 # macros
-# memories lead the registers by TPF_MACRO_LEAD ps. A slice leads them by
+# memories lead the mean of every register by TPF_MACRO_LEAD ps, since most
+# of the registers that drive the banks are gated. A slice leads them by
 # its own registers' clock latency, so that its registers and the top's are
 # clocked together, and the top's tree is first made that long.
 set memories {}
@@ -32,7 +33,7 @@ if {[llength $slices] > 0} {
   tpf_delay_root [expr {$slice_latency + $::env(TPF_SLICE_PIN_DELAY)}] $::env(TPF_MACRO_CLOCK_BUFFER)
   tpf_hang_macros $slices $slice_latency $::env(TPF_MACRO_CLOCK_BUFFER)
 }
-tpf_hang_macros $memories $::env(TPF_MACRO_LEAD) $::env(TPF_MACRO_CLOCK_BUFFER)
+tpf_hang_macros $memories $::env(TPF_MACRO_LEAD) $::env(TPF_MACRO_CLOCK_BUFFER) all
 tpf_mark_clock_nets
 tpf_clock_summary
 report_clock_skew

@@ -19,3 +19,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set middle [tpf_um [expr {($die_y0 + $die_y1) / 2}]]
 tpf_place_edge_pins $pins right M4 $middle [expr {[tpf_um $core_y0] + 1.0}]
+
+# clock pin
+# the pin reaches across the core margin to the port buffer, so that the
+# clock's M4 wire from the die edge lies within the pin.
+set clock_box [[[ord::get_db_block] findBTerm clk] getBBox]
+set clock_y [tpf_um [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
+set clock_depth [expr {[tpf_um [expr {$die_x1 - $core_x1}]] + 0.12}]
+set m4_width [tpf_um [[[ord::get_db_tech] findLayer M4] getWidth]]
+place_pin -pin_name clk -layer M4 -location [list [expr {[tpf_um $die_x1] - $clock_depth / 2}] $clock_y] \
+  -pin_size [list $clock_depth $m4_width]

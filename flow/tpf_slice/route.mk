@@ -17,7 +17,11 @@ export TPF_MACRO_LEAD = 40
 # the tree is built of SLVT buffers to shorten the insertion delay.
 export TPF_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
 export TPF_PORT_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# the clock nets take no double-spacing rule. On the routed slice of run
+# slice_freeze_2, 28 of the 88 trunk nets with the rule left M5 and M6 near
+# their pins, against 3 of the 32 without it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(TPF_ROOT)/flow/common/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TPF_ROOT)/flow/common/cts_post.tcl

@@ -222,17 +222,6 @@ proc tpf_port_registers {} {
   return [dict keys $found]
 }
 
-proc tpf_register_mean {} {
-  set arrivals {}
-  foreach pin [all_registers -clock [get_clocks $::env(TPF_CLOCK_PORT)] -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![tpf_is_gate $inst]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  return [tpf_mean $arrivals]
-}
-
 proc tpf_is_leaf {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "INPUT" && [tpf_is_buffer [$iterm getInst]]} {
