@@ -180,11 +180,16 @@ handoff-check:
 # sign-off
 # every level is rebuilt as far as its GDS, then judged by the sign-off
 # command and the project's own checks. -k lets every check run when one
-# fails, and make still fails at the end.
+# fails, and make still fails at the end. The slice's sign-off runs beside
+# the top's flow, as a make of its own, because the flow's stage targets
+# cannot take -j.
 SIGNOFF_JOBS ?= 4
 
 signoff:
-	$(MAKE) -k signoff-slice signoff-top; status=$$?; \
+	$(MAKE) slice-views
+	$(MAKE) -k signoff-slice & slice=$$!; \
+	$(MAKE) -k signoff-top; status=$$?; \
+	wait $$slice || status=1; \
 	$(MAKE) -k own-checks && exit $$status
 
 signoff-slice: slice-views
