@@ -89,10 +89,20 @@ slice-route: slice-grt
 # step. Extraction runs in a session of its own (flow/README.rst).
 orfs_run = $(call orfs_route,$(1),$(2),$(3),run,RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=$(5) $(6))
 
+ECO_TCL := $(addprefix flow/common/,eco_load.tcl eco_procs.tcl)
+
+# extract LEVEL STAMP INPUT ODB SPEF LOG
+extract = $(call orfs_run,$(1),$(2),$(3) flow/$(1)/route.mk flow/common/extract.tcl,flow/common/extract.tcl,$(6),\
+  TPF_EXTRACT_ODB=$(CURDIR)/$(call results,$(1))/$(4) TPF_EXTRACT_SPEF=$(CURDIR)/$(call results,$(1))/$(5))
+
+# ECO's database and parasitics: eco_env LEVEL ODB SPEF
+eco_env = TPF_ECO_ODB=$(CURDIR)/$(call results,$(1))/$(2) \
+  TPF_ECO_SPEF_SLOW=$(CURDIR)/$(call results,$(1))/$(3) TPF_ECO_SPEF_FAST=$(CURDIR)/$(call results,$(1))/$(3)
+
 slice-eco: slice-route
-	$(call orfs_run,tpf_slice,extract,$(BUILD)/flow/tpf_slice/stamps/route flow/tpf_slice/route.mk flow/common/extract.tcl,flow/common/extract.tcl,5_4_extract)
-	$(call orfs_run,tpf_slice,eco,$(BUILD)/flow/tpf_slice/stamps/extract $(SLICE_ROUTE_INPUTS) flow/common/eco.tcl,flow/common/eco.tcl,5_5_eco,\
-	  TPF_ECO_SPEF_SLOW=$(CURDIR)/$(call results,tpf_slice)/5_route.spef TPF_ECO_SPEF_FAST=$(CURDIR)/$(call results,tpf_slice)/5_route.spef)
+	$(call extract,tpf_slice,extract,$(BUILD)/flow/tpf_slice/stamps/route,5_route.odb,5_route.spef,5_4_extract)
+	$(call orfs_run,tpf_slice,eco,$(BUILD)/flow/tpf_slice/stamps/extract $(SLICE_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl,flow/common/eco.tcl,5_5_eco,\
+	  $(call eco_env,tpf_slice,5_route.odb,5_route.spef))
 
 slice-final: slice-eco
 	$(call orfs_route,tpf_slice,final,$(BUILD)/flow/tpf_slice/stamps/eco $(SLICE_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds)
@@ -124,7 +134,7 @@ top-floorplan: top-synth slice-views
 	$(call sdc_names,$(call logs,tpf_top)/2_1_floorplan.log)
 
 top-place: top-floorplan
-	$(call orfs,tpf_top,place,$(BUILD)/flow/tpf_top/stamps/floorplan flow/tpf_top/port_cells.tcl,do-place)
+	$(call orfs,tpf_top,place,$(BUILD)/flow/tpf_top/stamps/floorplan flow/tpf_top/port_cells.tcl flow/tpf_top/port_procs.tcl,do-place)
 
 top-check: top-place
 	TPF_LEVEL=tpf_top TPF_ODB=$(call results,tpf_top)/3_place.odb openroad -exit -no_splash scripts/check_floorplan.tcl
@@ -150,17 +160,18 @@ top-route: top-grt
 # (flow/README.rst, Global route of the top).
 # ECO on the routed top, which is then routed again from new guides
 top-eco: top-route
-	$(call orfs_run,tpf_top,extract,$(BUILD)/flow/tpf_top/stamps/route flow/tpf_top/route.mk flow/common/extract.tcl,flow/common/extract.tcl,5_4_extract)
-	$(call orfs_run,tpf_top,eco,$(BUILD)/flow/tpf_top/stamps/extract $(TOP_ROUTE_INPUTS) flow/tpf_top/eco.tcl,flow/tpf_top/eco.tcl,5_5_eco,\
-	  TPF_ECO_SPEF_SLOW=$(CURDIR)/$(call results,tpf_top)/5_route.spef TPF_ECO_SPEF_FAST=$(CURDIR)/$(call results,tpf_top)/5_route.spef)
+	$(call extract,tpf_top,extract,$(BUILD)/flow/tpf_top/stamps/route,5_route.odb,5_route.spef,5_4_extract)
+	$(call orfs_run,tpf_top,eco,$(BUILD)/flow/tpf_top/stamps/extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/port_procs.tcl flow/tpf_top/eco.tcl,flow/tpf_top/eco.tcl,5_5_eco,\
+	  $(call eco_env,tpf_top,5_route.odb,5_route.spef))
 
 # SLVT swaps on the ECO's routed top, which need no new wire. The ECO's
 # database is kept as 5_5_eco.odb, since the swaps write 6_1_fill.odb again.
 top-swap: top-eco
 	scripts/stage $(BUILD)/flow/tpf_top/stamps/eco_copy $(BUILD)/flow/tpf_top/stamps/eco -- \
 	  cp $(call results,tpf_top)/6_1_fill.odb $(call results,tpf_top)/5_5_eco.odb
-	$(call orfs_run,tpf_top,eco_extract,$(BUILD)/flow/tpf_top/stamps/eco_copy flow/tpf_top/route.mk flow/tpf_top/swap.tcl,flow/tpf_top/swap.tcl,5_6_extract,TPF_SWAP_STEP=extract)
-	$(call orfs_run,tpf_top,swap,$(BUILD)/flow/tpf_top/stamps/eco_extract $(TOP_ROUTE_INPUTS) flow/tpf_top/swap.tcl,flow/tpf_top/swap.tcl,5_6_swap,TPF_SWAP_STEP=swap)
+	$(call extract,tpf_top,eco_extract,$(BUILD)/flow/tpf_top/stamps/eco_copy,5_5_eco.odb,5_5_eco.spef,5_6_extract)
+	$(call orfs_run,tpf_top,swap,$(BUILD)/flow/tpf_top/stamps/eco_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/swap.tcl,flow/tpf_top/swap.tcl,5_6_swap,\
+	  $(call eco_env,tpf_top,5_5_eco.odb,5_5_eco.spef))
 
 top-final: top-swap
 	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/swap $(TOP_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds,\

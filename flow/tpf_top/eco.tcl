@@ -1,74 +1,10 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-
-# routed database at both corners
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# parasitics
-# Nets keep their extracted values until the repair changes them. read_spef
-# leaves the resizer without an estimate source, and it would then time the
-# changed nets with wire load models, which the kit lacks (EST-0027), so
-# the changed nets are estimated from placement instead.
-read_spef -corner slow $::env(TPF_ECO_SPEF_SLOW)
-read_spef -corner fast $::env(TPF_ECO_SPEF_FAST)
-est::set_parasitics_src placement
-
-# constraints
-# port budgets follow the built tree
-set ::clock_tree_built 1
-source $::env(TPF_FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TPF_ROOT)/flow/common/eco_load.tcl
+source $::env(TPF_ROOT)/flow/tpf_top/port_procs.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-
-proc tpf_eco_report {stage} {
-  utl::info FLW 980 "$stage"
-  report_worst_slack -max -digits 2
-  report_worst_slack -min -digits 2
-  report_tns -digits 2
-  report_check_types -max_slew -max_capacitance -violators
-  report_checks -path_delay max -group_path_count 12 -format end
-}
 tpf_eco_report "before the ECO"
 
-# clock cells
-# the tree must come out of the ECO as it went in
 set block [ord::get_db_block]
-proc tpf_clock_cells {block} {
-  set cells {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set inst [$iterm getInst]
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-      }
-    }
-  }
-  return [lsort -stride 2 -index 0 $cells]
-}
-proc tpf_tree_cells {block} {
-  set cells {}
-  foreach {name entry} [tpf_clock_cells $block] {
-    if {![string match tpf_clock_split_* $name] && ![string match tpf_clock_skew_* $name]} {
-      lappend cells $name $entry
-    }
-  }
-  return $cells
-}
 set clock_cells [tpf_tree_cells $block]
-
-# netlist before the repair
-proc tpf_masters {block} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
 set masters [tpf_masters $block]
 remove_fillers
 
@@ -100,12 +36,8 @@ proc tpf_restore_repeaters {block master} {
     } else {
       continue
     }
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
+    set buffer [tpf_port_buffer_of $bterm]
+    if {$buffer eq "NULL"} {
       continue
     }
     if {[$bterm getIoType] eq "INPUT"} {
@@ -163,59 +95,6 @@ tpf_restore_repeaters $block BUFx4_ASAP7_75t_R
 # The margins are small, since the parasitics are extracted ones and only
 # the changed nets are estimates.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-
-# loads over the slew limit by extraction
-# repair_design judges a net by its own estimate from placement, which reads
-# the far loads of a long, heavily loaded net faster than extraction does: in
-# run slice_freeze_1, net6189 (a BUFx10 driving 65 loads) was left at 382 ps
-# at SS against the limit of 320 ps. Each such net's loads over the limit get
-# a buffer of their own at their centroid. Clock nets are left alone.
-proc tpf_slew_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -no_line_splits
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-proc tpf_split_slew_loads {block buffer} {
-  set loads {}
-  foreach name [tpf_slew_pins] {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    dict lappend loads [$net getName] $iterm
-  }
-  set count 0
-  dict for {net iterms} $loads {
-    set x 0
-    set y 0
-    set pins {}
-    foreach iterm $iterms {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    set n [llength $iterms]
-    set um [[$block getDb] getDbuPerMicron]
-    insert_buffer -buffer_cell $buffer -net $net -load_pins $pins \
-      -location [list [expr {$x / $n / $um}] [expr {$y / $n / $um}]] \
-      -buffer_name tpf_slew_buffer_$count -net_name tpf_slew_net_$count
-    utl::info FLW 985 "net $net: $n loads over the slew limit moved to tpf_slew_buffer_$count"
-    incr count
-  }
-  return $count
-}
 tpf_split_slew_loads $block BUFx4f_ASAP7_75t_R
 
 # register clock pins far from their leaf buffer
@@ -266,22 +145,9 @@ proc tpf_split_clock_loads {block buffer limit distance reach} {
         }
       }
       set iterms $rest
-      set x 0
-      set y 0
-      set pins {}
-      foreach iterm $group {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-      set n [llength $group]
-      set name tpf_clock_split_$count
-      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer -net $net -load_pins $pins \
-        -location [list [expr {$x / $n / $um}] [expr {$y / $n / $um}]] \
-        -buffer_name $name -net_name ${name}_net]]
+      set inst [tpf_centroid_buffer $net $group $buffer tpf_clock_split_$count]
       [[$inst findITerm Y] getNet] setSigType CLOCK
-      utl::info FLW 986 "net $net: $n clock pins over $limit ps moved to [$inst getName]"
+      utl::info FLW 986 "net $net: [llength $group] clock pins over $limit ps moved to [$inst getName]"
       incr count
     }
   }
@@ -296,7 +162,6 @@ tpf_split_clock_loads $block $::env(TPF_MACRO_CLOCK_BUFFER) 50 60 20
 # group of them gets a clock buffer of its own, which moves them about
 # 20 ps later at SS, within the port register skew of 45.5 ps.
 proc tpf_delay_clock_pins {block buffer pattern} {
-  set um [[$block getDb] getDbuPerMicron]
   set groups {}
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} {
@@ -309,21 +174,9 @@ proc tpf_delay_clock_pins {block buffer pattern} {
   }
   set count 0
   dict for {net iterms} $groups {
-    set x 0
-    set y 0
-    set pins {}
-    foreach iterm $iterms {
-      set box [[$iterm getInst] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
-    }
-    set n [llength $iterms]
-    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer -net $net -load_pins $pins \
-      -location [list [expr {$x / $n / $um}] [expr {$y / $n / $um}]] \
-      -buffer_name tpf_clock_skew_$count -net_name tpf_clock_skew_${count}_net]]
+    set inst [tpf_centroid_buffer $net $iterms $buffer tpf_clock_skew_$count]
     [[$inst findITerm Y] getNet] setSigType CLOCK
-    utl::info FLW 988 "net $net: $n clock pins moved to [$inst getName]"
+    utl::info FLW 988 "net $net: [llength $iterms] clock pins moved to [$inst getName]"
     incr count
   }
   return $count
@@ -334,34 +187,6 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
 tpf_eco_report "after the repair"
 
-# legal placement of new and resized cells alone
-# Every other cell is locked around detailed_placement and placed again after
-# it, so that the placer moves no cell that the repair left alone.
-proc tpf_legalize_changed {block masters clock_cells} {
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    }
-  }
-  utl::info FLW 981 "[llength $changed] new or resized cells"
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  if {[tpf_tree_cells $block] ne $clock_cells} {
-    utl::error FLW 982 "the ECO moved or resized a clock cell"
-  }
-}
 tpf_legalize_changed $block $masters $clock_cells
 
 # route again
@@ -395,23 +220,4 @@ global_route -end_incremental -resistance_aware -allow_congestion \
 estimate_parasitics -global_routing
 tpf_eco_report "after the repair on the global routes"
 
-set arguments {}
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  {*}$arguments -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 984 "unrouted nets after the ECO"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# fill and supply
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+tpf_eco_finish

@@ -1,7 +1,8 @@
 source $::env(TPF_ROOT)/flow/common/padding.tcl
+source $::env(TPF_ROOT)/flow/tpf_top/port_procs.tcl
 
 # port buffers
-# each side port's buffer is fixed in the port row beside its pin and sized
+# each side port's buffer is placed in the port row beside its pin and sized
 # to drive the wire to the spine. The port net keeps its one wire from the
 # pin to the buffer. The rows' blockages then give way to an exclusive
 # region of the port buffers, since the placer's row check fails every
@@ -43,22 +44,6 @@ foreach inst [$block getInsts] {
       dict set rows $name [list $row $x0 $y0 $x1 $taken]
     }
   }
-}
-
-proc tpf_port_buffer_of {bterm} {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    return NULL
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1} {
-    return NULL
-  }
-  set inst [[lindex $iterms 0] getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return NULL
-  }
-  return $inst
 }
 
 # first free x of WIDTH in the row's span, from the pin's end

@@ -1,40 +1,6 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-
-# parasitics of the repaired top
-# Extraction rewrites the wires, so it runs in a session of its own. The
-# technology LEF gives the cuts no resistance, so the platform's values are
-# set first.
-if {$::env(TPF_SWAP_STEP) eq "extract"} {
-  read_db $::env(RESULTS_DIR)/5_5_eco.odb
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_5_eco.spef
-  exit
-}
-
-# routed top at both corners
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_5_eco.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef -corner slow $::env(RESULTS_DIR)/5_5_eco.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_5_eco.spef
-est::set_parasitics_src placement
-set ::clock_tree_built 1
-source $::env(TPF_FLOW_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-
-proc tpf_swap_report {stage} {
-  utl::info FLW 990 "$stage"
-  report_worst_slack -max -digits 2
-  report_worst_slack -min -digits 2
-  report_tns -digits 2
-  report_check_types -max_slew -max_capacitance -violators
-}
-tpf_swap_report "before the swaps"
+source $::env(TPF_ROOT)/flow/common/eco_load.tcl
+tpf_eco_report "before the swaps"
+set hold_before [sta::format_time [sta::worst_slack_cmd min] 3]
 
 # SLVT on paths under 20 ps of setup slack
 # The ECO's last repair ran on global routes, and the detailed route read up
@@ -90,15 +56,20 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# drivers of pins over the slew limit
-sta::redirect_string_begin
-report_check_types -max_slew -violators -no_line_splits
-set text [sta::redirect_string_end]
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    continue
+# drivers of pins and ports over the slew limit
+proc tpf_net_of {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    return [get_nets -of_objects $pin]
   }
-  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"] {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 995 "slew report names $name, which is neither a pin nor a connected port"
+  }
+  return [get_nets [[$bterm getNet] getName]]
+}
+foreach name [tpf_slew_pins] {
+  foreach driver [get_pins -of_objects [tpf_net_of $name] -filter "direction == output"] {
     set inst [[sta::sta_to_db_pin $driver] getInst]
     set master [tpf_slvt_master [$inst getMaster]]
     if {$master ne "NULL"} {
@@ -109,6 +80,12 @@ foreach line [split $text \n] {
   }
 }
 utl::info FLW 993 "$swapped cells to SLVT"
-tpf_swap_report "after the swaps"
+tpf_eco_report "after the swaps"
+
+# a swap speeds up its cell's hold paths too
+set hold_after [sta::format_time [sta::worst_slack_cmd min] 3]
+if {$hold_after < 0 || $hold_after < $hold_before - 1.0} {
+  utl::error FLW 994 [format "worst hold slack %.2f ps after the swaps, %.2f ps before" $hold_after $hold_before]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
