@@ -22,6 +22,15 @@ MEMORY_LINE_COLOUR = 0x4A5262
 LINE_COLOUR = 0x303030
 BACKGROUND = 0xFFFFFF
 
+# share of white mixed into a partition's unit colours
+PARTITION_TINT = 0.6
+
+# odb orientation as KLayout rotation and x-axis mirror
+ORIENTATIONS = {
+    "R0": (0, False), "R90": (1, False), "R180": (2, False), "R270": (3, False),
+    "MX": (0, True), "MXR90": (1, True), "MY": (2, True), "MYR90": (3, True),
+}
+
 PHYSICAL = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
 
 # nets wider than this (resets, enables, selects) would carry one unit's
@@ -55,6 +64,33 @@ def read_block(path):
     if chip is None or chip.getBlock() is None:
         fail(f"{path} holds no design")
     return chip.getBlock()
+
+
+def lighten(colour):
+    channels = [(colour >> shift) & 0xFF for shift in (16, 8, 0)]
+    channels = [round(channel + (255 - channel) * PARTITION_TINT) for channel in channels]
+    return (channels[0] << 16) | (channels[1] << 8) | channels[2]
+
+
+def read_insts(block, path):
+    cells = []
+    memories = []
+    partitions = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            if master.getName().startswith("fakeram"):
+                memories.append(inst)
+            else:
+                partitions.append(inst)
+        elif master.isCore() and not master.isFiller() and not master.getType().startswith(PHYSICAL):
+            cells.append(inst)
+    if not cells:
+        fail(f"{path} holds no standard cells")
+    unplaced = sum(not cell.isPlaced() for cell in cells)
+    if unplaced:
+        fail(f"{path} has {unplaced} of {len(cells)} cells not placed")
+    return cells, memories, partitions
 
 
 def spread_units(cells, units, fanout_limit):
@@ -91,36 +127,7 @@ def spread_units(cells, units, fanout_limit):
         waiting = [number for number in waiting if number not in found]
 
 
-def box(rect):
-    return db.Box(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
-
-
-def main():
-    if len(sys.argv) != 3:
-        fail("usage: picture ODB PNG")
-    path, png = sys.argv[1], sys.argv[2]
-    block = read_block(path)
-    name = block.getName()
-
-    cells = []
-    memories = []
-    partitions = []
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
-            if master.getName().startswith("fakeram"):
-                memories.append(inst)
-            else:
-                partitions.append(inst)
-        elif master.isCore() and not master.isFiller() and not master.getType().startswith(PHYSICAL):
-            cells.append(inst)
-    if not cells:
-        fail(f"{path} holds no standard cells")
-    unplaced = sum(not cell.isPlaced() for cell in cells)
-    if unplaced:
-        fail(f"{path} has {unplaced} of {len(cells)} cells not placed")
-
-    # units
+def assign_units(cells, name):
     # the clock tree builder names its buffers after the nets that they
     # drive, so only a prefix that some register carries counts as a unit
     own = f"{name} itself"
@@ -147,6 +154,62 @@ def main():
     colours = {unit: UNIT_COLOURS[number % len(UNIT_COLOURS)] for number, unit in enumerate(sorted(order))}
     colours["clock tree"] = CLOCK_COLOUR
     colours["other"] = OTHER_COLOUR
+    return units, counts, order, colours
+
+
+def box(rect):
+    return db.Box(rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+def placement(inst, die):
+    transform = inst.getTransform()
+    rotation, mirror = ORIENTATIONS[transform.getOrient()]
+    x, y = transform.getOffset()
+    # the abstract's origin is the lower left corner of the partition's die
+    return db.Trans(rotation, mirror, db.Vector(x, y)) * db.Trans(db.Vector(-die.left, -die.bottom))
+
+
+def read_partition(path, top_block, partitions):
+    block = read_block(path)
+    name = block.getName()
+    die = box(block.getDieArea())
+    dbu = top_block.getDbUnitsPerMicron()
+    if block.getDbUnitsPerMicron() != dbu:
+        fail(f"{path} has {block.getDbUnitsPerMicron()} units per micron, {top_block.getName()} has {dbu}")
+
+    def size(width, height):
+        return f"{width / dbu:.3f} x {height / dbu:.3f} um"
+
+    filled = [
+        partition for partition in partitions
+        if partition.getMaster().getName() == name
+        and (partition.getMaster().getWidth(), partition.getMaster().getHeight()) == (die.width(), die.height())
+    ]
+    if not filled:
+        masters = sorted({partition.getMaster().getName(): partition.getMaster() for partition in partitions}.items())
+        found = ", ".join(f"{master_name} {size(master.getWidth(), master.getHeight())}" for master_name, master in masters)
+        fail(f"{path} holds {name} on a {size(die.width(), die.height())} die, "
+             f"which matches no partition of {top_block.getName()} ({found or 'none'})")
+    return block, die, filled
+
+
+def main():
+    if len(sys.argv) not in (3, 4):
+        fail("usage: picture ODB PNG [PARTITION_ODB]")
+    path, png = sys.argv[1], sys.argv[2]
+    block = read_block(path)
+    name = block.getName()
+    cells, memories, partitions = read_insts(block, path)
+    units, counts, order, colours = assign_units(cells, name)
+
+    # partition contents
+    filled = []
+    if len(sys.argv) == 4:
+        inner_path = sys.argv[3]
+        inner_block, inner_die, filled = read_partition(inner_path, block, partitions)
+        inner_name = inner_block.getName()
+        inner_cells, inner_memories, _ = read_insts(inner_block, inner_path)
+        inner_units, inner_counts, inner_order, inner_colours = assign_units(inner_cells, inner_name)
 
     # layers
     layout = db.Layout()
@@ -160,6 +223,8 @@ def main():
 
     rows = layer(ROW_COLOUR, ROW_COLOUR)
     port_rows = layer(PORT_ROW_COLOUR, PORT_ROW_COLOUR)
+    if filled:
+        inner_shapes = {unit: layer(lighten(inner_colours[unit]), lighten(inner_colours[unit])) for unit in inner_order}
     shapes = {unit: layer(colours[unit], colours[unit]) for unit in order}
     memory_shapes = layer(MEMORY_LINE_COLOUR, MEMORY_COLOUR)
     outlines = layer(LINE_COLOUR, None)
@@ -190,6 +255,12 @@ def main():
         shapes[unit].insert(box(cell.getBBox()))
     for memory in memories:
         memory_shapes.insert(box(memory.getBBox()))
+    for partition in filled:
+        trans = placement(partition, inner_die)
+        for cell, unit in zip(inner_cells, inner_units):
+            inner_shapes[unit].insert(box(cell.getBBox()).transformed(trans))
+        for memory in inner_memories:
+            memory_shapes.insert(box(memory.getBBox()).transformed(trans))
     for partition in partitions:
         outline = box(partition.getBBox())
         outlines.insert(outline)
@@ -204,11 +275,22 @@ def main():
     if not side_rows.is_empty():
         entries.append((port_rows, "port rows"))
     memory_counts = collections.Counter(memory.getMaster().getName() for memory in memories)
+    if filled:
+        for memory in inner_memories:
+            memory_counts[memory.getMaster().getName()] += len(filled)
     for master, count in sorted(memory_counts.items()):
         entries.append((memory_shapes, f"{master}  {count}"))
+    if filled:
+        entries.append((None, f"{inner_name}, {len(inner_cells):,} cells each"))
+        entries += [(inner_shapes[unit], f"{unit}  {inner_counts[unit]:,}") for unit in inner_order]
     text(f"{name}, {len(cells):,} cells", x, y)
     y -= step * 3 // 2
     for target, string in entries:
+        if target is None:
+            y -= step // 2
+            text(string, x, y)
+            y -= step * 3 // 2
+            continue
         target.insert(db.Box(x, y, x + text_size, y + text_size))
         text(string, x + text_size * 8 // 5, y)
         y -= step
@@ -239,6 +321,9 @@ def main():
     if not os.path.isfile(png) or os.path.getsize(png) == 0:
         fail(f"{png} was not written")
     print(f"picture: {png}: {len(cells)} cells; " + ", ".join(f"{unit} {counts[unit]}" for unit in order))
+    if filled:
+        print(f"picture: {len(inner_cells)} cells and {len(inner_memories)} banks of {inner_name} in "
+              + ", ".join(f"{partition.getName()} {partition.getOrient()}" for partition in filled))
 
 
 main()
