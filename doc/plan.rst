@@ -111,7 +111,9 @@ one slice register latency after the latest slice pin. The earlier chains
 then start from a later net near the root, so that every slice's registers
 are clocked with the top's. The macros
 lead the mean of all registers, gated ones too, since most of the registers
-that drive the banks are gated.
+that drive the banks are gated. The slice's ECO corrects each bank's lead by
+the extracted arrivals of the routed slice, since routing moves the banks'
+clocks by up to 50 ps against the tree's estimate.
 
 Floorplan
 ---------
@@ -256,7 +258,11 @@ static IR drop                  1.5% of the supply  1.5% to the slice pins, 3% i
 macro power assumed             3 mW each           5 mW each
 =============================== =================== ============================
 
-The slice's clock pin sits in the middle of its pin edge. The top's trunk
+The slice's clock pin sits in the middle of its pin edge, and its M4 shape
+reaches 1.2 um into the slice, across the core margin to the port buffer, so
+that the clock's first wire lies within the pin. The slice's clock nets take
+no double-spacing rule, as the top's do not, because trunk nets with the
+rule left M5 and M6 near their pins about three times as often. The top's trunk
 reaches the four slice clock pins, the two lookup ways and the top's own
 registers, and the top's registers are balanced to the slices' registers
 through the latency in the slice's timing view. The IR-drop limit of 3% per

@@ -11,9 +11,10 @@ partitions, 32 `fakeram_256x64` banks in the slices and two
 
 ![tpf_top after routing](runs/tpf_top_route.png)
 
-The routed top of run top_swap_2 (commit b9a8bc5), drawn by
-`scripts/picture` with each cell shaded by the unit in its instance name:
-the four slices around the spine, the two lookup ways, the port rows on the
+The routed top of run top_swap_2 (commit b9a8bc5) with the routed slice of
+run slice_freeze_2 in each slice, drawn by `scripts/picture` with each cell
+shaded by the unit in its instance name: the four mirrored slices around the
+spine with their eight banks each, the two lookup ways, the port rows on the
 side edges and the repeater columns in the channels. The routed slice of run
 slice_freeze_1 is drawn in `runs/tpf_slice_route.png`.
 
@@ -189,8 +190,11 @@ runs slice_signoff_2 and top_signoff_3. The top of later commits was built
 by the same targets on that slice. `flow/README.rst` lists every stage
 target.
 
-`scripts/picture ODB PNG` draws any placed or routed database of either
-level. It fails when the database can't be read or holds no placed cells.
+`scripts/picture ODB PNG [SLICE_ODB]` draws any placed or routed database of
+either level, and with the slice's database it draws the slice's banks and
+cells inside each slice of the top. It fails when a database can't be read,
+holds no placed cells, or when the slice's die matches no partition of the
+top.
 
 Tools needed, all on the machine: the sign-off command `signoff` (the
 project's sign-off, and only `SIGNOFF PASS` counts as signed off), OpenROAD
