@@ -24,6 +24,11 @@ foreach net [$block getNets] {
   }
 }
 
+# the incremental route is opened ahead of every change, so that the router
+# takes each net that a change touches for one to route again
+remove_fillers
+global_route -start_incremental
+
 # bank clocks
 # The routed banks lead the registers' mean by other amounts than the tree's
 # estimate gave (-10.6 to 48.3 ps at SS in run slice_freeze_2, against an aim
@@ -95,9 +100,6 @@ foreach pair [tpf_macro_leads] {
   lassign $pair clock now
   utl::info FLW 988 [format "%s leads by %.1f ps, by the estimate of its new wire" [$clock getName] $now]
 }
-
-remove_fillers
-global_route -start_incremental
 
 # slew, capacitance and setup, then hold
 # The margins are small, since the parasitics are extracted ones and only
