@@ -99,13 +99,21 @@ extract = $(call orfs_run,$(1),$(2),$(3) flow/$(1)/route.mk flow/common/extract.
 eco_env = TPF_ECO_ODB=$(CURDIR)/$(call results,$(1))/$(2) \
   TPF_ECO_SPEF_SLOW=$(CURDIR)/$(call results,$(1))/$(3) TPF_ECO_SPEF_FAST=$(CURDIR)/$(call results,$(1))/$(3)
 
+# The ECO runs twice, the second time on the first one's routed and extracted
+# result, since the nets that the first one changes are only estimated
+# while it repairs.
 slice-eco: slice-route
 	$(call extract,tpf_slice,extract,$(BUILD)/flow/tpf_slice/stamps/route,5_route.odb,5_route.spef,5_4_extract)
 	$(call orfs_run,tpf_slice,eco,$(BUILD)/flow/tpf_slice/stamps/extract $(SLICE_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl,flow/common/eco.tcl,5_5_eco,\
 	  $(call eco_env,tpf_slice,5_route.odb,5_route.spef))
+	scripts/stage $(BUILD)/flow/tpf_slice/stamps/eco_copy $(BUILD)/flow/tpf_slice/stamps/eco -- \
+	  cp $(call results,tpf_slice)/6_1_fill.odb $(call results,tpf_slice)/5_5_eco.odb
+	$(call extract,tpf_slice,eco_extract,$(BUILD)/flow/tpf_slice/stamps/eco_copy,5_5_eco.odb,5_5_eco.spef,5_6_extract)
+	$(call orfs_run,tpf_slice,eco_second,$(BUILD)/flow/tpf_slice/stamps/eco_extract $(SLICE_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl,flow/common/eco.tcl,5_6_eco,\
+	  $(call eco_env,tpf_slice,5_5_eco.odb,5_5_eco.spef))
 
 slice-final: slice-eco
-	$(call orfs_route,tpf_slice,final,$(BUILD)/flow/tpf_slice/stamps/eco $(SLICE_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds)
+	$(call orfs_route,tpf_slice,final,$(BUILD)/flow/tpf_slice/stamps/eco_second $(SLICE_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds)
 
 # hand-off views of the routed slice, one session a corner
 slice-views: slice-final

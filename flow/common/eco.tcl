@@ -30,75 +30,13 @@ remove_fillers
 global_route -start_incremental
 
 # bank clocks
-# The routed banks lead the registers' mean by other amounts than the tree's
-# estimate gave (-10.6 to 48.3 ps at SS in run slice_freeze_2, against an aim
-# of 40). A bank more than 6 ps off TPF_MACRO_LEAD has its clock buffer
-# moved to the free tree net that corrects it, by the extracted arrivals.
-# Macro clock nets are no candidates.
-proc tpf_macro_leads {} {
-  set mean [tpf_register_mean]
-  set leads {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set clock [$inst findITerm clk]
-    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-      lappend leads [list $clock [expr {$mean - [tpf_arrival $clock]}]]
-    }
+# each bank's lead on the registers' mean, by the extracted arrivals
+set mean [tpf_register_mean]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm clk]
+  if {[[$inst getMaster] isBlock] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    utl::info FLW 986 [format "%s leads by %.1f ps" [$clock getName] [expr {$mean - [tpf_arrival $clock]}]]
   }
-  return $leads
-}
-
-proc tpf_correct_macro_leads {lead tolerance} {
-  lassign [tpf_free_nets] all_candidates
-  set candidates {}
-  foreach candidate $all_candidates {
-    set macro_net 0
-    foreach iterm [[lindex $candidate 0] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set macro_net 1
-      }
-    }
-    if {!$macro_net} {
-      lappend candidates $candidate
-    }
-  }
-
-  # later rounds correct each aim by the bank's own error
-  set aims {}
-  foreach round {1 2 3 4} {
-    set moved 0
-    foreach pair [tpf_macro_leads] {
-      lassign $pair clock now
-      set error [expr {$now - $lead}]
-      if {abs($error) <= $tolerance} {
-        continue
-      }
-      set buffer [[[$clock getNet] getFirstOutput] getInst]
-      set input [$buffer findITerm A]
-      set name [$clock getName]
-      set aim [expr {([dict exists $aims $name] ? [dict get $aims $name] : [tpf_arrival $input]) + $error}]
-      dict set aims $name $aim
-      set from [[$input getNet] getName]
-      set net [tpf_pick $input $aim $candidates]
-      if {$net ne [$input getNet]} {
-        $input disconnect
-        $input connect $net
-        incr moved
-        utl::info FLW 987 [format "round %d: %s leads by %.1f ps, its buffer %s moves from %s to %s" \
-          $round $name $now [$buffer getName] $from [$net getName]]
-      }
-    }
-    if {$moved == 0} {
-      break
-    }
-  }
-}
-tpf_correct_macro_leads $::env(TPF_MACRO_LEAD) 6
-foreach pair [tpf_macro_leads] {
-  lassign $pair clock now
-  utl::info FLW 988 [format "%s leads by %.1f ps, by the estimate of its new wire" [$clock getName] $now]
 }
 
 # slew, capacitance and setup, then hold
