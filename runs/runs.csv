@@ -80,3 +80,12 @@ top_swap_2,tpf_top,251 cells to SLVT on paths under 20 ps of setup slack: setup 
 top_signoff_9,tpf_top,sign-off PASS: 29 passed (recorded); setup +17.3 ps SS; output +20.6 ps; hold +5.8 ps FF,17.3,0,5.8,,0,5933.6,b9a8bc5
 handoff_4,both,make handoff from slice_freeze_2 and top_swap_2; handoff-check PASS,,,,,,,b9a8bc5
 ci_run_3,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 30 minutes,,,,,,,b9a8bc5
+slice_release_1,tpf_slice,clean clone of ffe239a: clock tree with the banks aimed at every register's mean and no spacing rule on clock nets; routed in 28 min 49 s with 0 violations; 19 trunk segments off M5-M6 before the ECO,7.9,,12.0,,0,,ffe239a
+slice_release_1,tpf_slice,ECO stopped on unrouted nets (FLW-0984): bank clock buffers moved before the incremental route was opened,,,,,,,d4e59cd
+slice_release_1,tpf_slice,ECO with the bank moves ahead of the repair (leads 28.8 to 41.0 ps by estimate; -9.5 to 52.4 ps extracted),8.0,,5.2,,0,,5ed06a6
+slice_signoff_6,tpf_slice,sign-off FAIL: setup -39.3 ps into u_bank6 (32 endpoints); hold -3.5 ps (1); 32 slew pins at 0.349 ns; record,-39.3,-373.7,-3.5,,0,4842.1,5ed06a6
+slice_release_2,tpf_slice,ECO twice without bank moves: first pass +7.13 ps by estimate and -22.50 ps extracted; second pass 2 cells to +7.37 ps; banks 32.5 to 81.2 ps ahead at SS; 19 trunk segments (14.2 um),7.4,,6.4,,0,4842.3,3ed9a4e
+slice_signoff_7,tpf_slice,sign-off FAIL only on record (wire length 288390 um against 297320 recorded): 28 passed; setup +7.2 ps; hold +6.4 ps,7.2,0,6.4,,0,4842.3,3ed9a4e
+ci_run_4,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,975c161
+ci_run_5,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,3ed9a4e
+slice_signoff_8,tpf_slice,sign-off PASS: 28 passed (recorded); setup +7.2 ps SS; hold +6.4 ps FF; IR 0.74%,7.2,0,6.4,,0,4842.3,3ed9a4e

@@ -1,0 +1,172 @@
+Release run and the third attempts on the slice's clock
+=======================================================
+
+The release run is ``make signoff`` in a clean clone of the repository
+with an empty build folder. It rebuilds the slice with the third attempts
+on the two classes still open after runs slice_freeze_2 and top_swap_2:
+clock trunk segments off M5 and M6, and the banks' clock lead of 30 to
+50 ps on the registers. The first attempts are in ``runs/tpf_slice_clock.rst``
+and the second ones in ``runs/tpf_closure.rst``.
+
+Changes
+-------
+
+* The clock nets take no double-spacing rule (``-apply_ndr none``, as at
+  the top). On the routed slice of slice_freeze_2, 28 of the 88 trunk nets
+  with the rule left M5 and M6 near their pins, against 3 of the 32 without
+  it.
+* The slice's clock pin reaches 1.2 um into the slice, across the 1.08 um
+  core margin to the port buffer. The clock's M4 wire from the die edge to
+  the buffer was an offender of its own, since the buffer cannot stand
+  within 1 um of a pin on the die edge.
+* The tree aims the banks at the mean of every register, gated ones
+  included, as the plan states, instead of the free registers' mean.
+* Every extraction sets the platform's via resistances, so the ECO repairs
+  on what sign-off extracts.
+* The ECO moved each bank's clock buffer to the tree net that corrects its
+  lead, by the extracted arrivals (commit d4e59cd). This was taken out
+  again (commit 3ed9a4e), as described below, and the ECO now runs twice.
+
+Make restarts
+-------------
+
+The run was started at commit ffe239a and resumed three times in the same
+clone, each time after ``git pull``. Every stage is keyed by the content of
+its inputs (``scripts/stage``), so the stages that had finished were reused
+only where their inputs had not changed.
+
+1. Extraction stopped at once, because the running make still held the
+   Makefile from before commit 0164c58, which passes the extraction its
+   database by variable.
+2. The first ECO stopped with ``[ERROR FLW-0984] unrouted nets after the
+   ECO``. It moved the bank clock buffers before opening the incremental
+   route, so the router took none of the reconnected nets for one to route
+   again, which is the fault recorded in ``runs/tpf_closure.rst`` (ECO
+   order). Commit 5ed06a6 opens the route first.
+3. With the ECO through, the slice failed sign-off (run slice_signoff_6),
+   and commit 3ed9a4e takes the bank moves out.
+
+Clock trunk
+-----------
+
+Detailed routing without the spacing rule took 28 min 49 s on eight
+threads (0 violations), against 1 h 31 min for slice_freeze_1. On
+``5_route.odb``, before the ECO, 19 segments of 15 trunk nets were off M5
+and M6, against 27 on slice_freeze_1. The clock port's wire is no longer
+among them. After the ECO (``scripts/check_routed.tcl`` on the slice of
+slice_signoff_6)::
+
+    FAIL  rules/clock_trunk  20 of 2746 segments of 117 trunk nets (513 leaf nets) off M5-M6, 17.7 um long, pin access within 1.0 um left aside
+
+The remaining segments are M2 to M4 jogs of 0.1 to 2.8 um beside clock
+buffer pins, 0.02 to 2.8 um beyond the 1 um pin allowance, and the M2 wire
+of 1.2 to 1.4 um on nets from a clock gate to the buffer next to it. The
+class misses zero after three attempts.
+
+Bank lead
+---------
+
+Aimed at the mean of every register, the tree's estimate put the banks
+2.0 to 66.6 ps ahead of it (``FLW-0962``), a wider spread than the 34.1 to
+45.6 ps of the aim at the free registers, because the target lies 40 ps
+earlier in the tree, where few nets pass near the banks::
+
+    [INFO FLW-0961] all registers' mean clock arrival 266.4 ps, macro target 226.4 ps
+    [INFO FLW-0962] u_bank3.u_ram/clk at 263.4 ps, 3.0 ps ahead of the mean
+    [INFO FLW-0962] u_bank2.u_ram/clk at 199.8 ps, 66.6 ps ahead of the mean
+
+The ECO's correction then moved five banks in four rounds until its
+estimate read 28.8 to 41.0 ps. After routing and extraction they led by
+-9.5 to 52.4 ps at SS (own check), because the moved buffers' new wires
+and the leaf nets that they joined read up to 50 ps off their estimates.
+Sign-off of that slice (run slice_signoff_6, commit 5ed06a6)::
+
+    SIGNOFF FAIL tpf_slice (not signed off): 26 passed; failed: slack, electrical, record
+    fail setup/func/SS: -0.039258 ns (at least 0), u_ops.beat_index[0]$_DFF_P_/QN to u_bank6.u_ram/wd_in[29]; 32 of 8920 endpoints miss
+    fail hold/func/FF: -0.003319 ns (at least 0), g_queue[3].u_queue.entry_valid[3]$_SDFF_PN0_/QN to g_queue[3].u_queue.g_entry[0].address_q[5]$_DFF_P_/SI
+    fail slew/func/SS: 32 pins over; worst _43492_/C 0.3488 ns (at most 0.32)
+
+The setup misses are the paths into u_bank6, which the correction had
+clocked 16 ps earlier than its estimate. The slew misses are the 61 loads
+of a BUFx16f that the ECO's own repair inserted, whose net was an estimate
+when the slew was checked. The bank moves were taken out, and the ECO runs
+a second time on its routed and extracted result.
+
+Second ECO pass
+---------------
+
+Without the bank moves, the first pass repaired the routed slice to +7.13 ps
+of setup and +6.06 ps of hold by its estimate (15 cells, 18 nets routed
+again). Extracted once more, that result read otherwise, and the second
+pass (``5_6_eco.log``, commit 3ed9a4e) found and repaired it::
+
+    [INFO FLW-0980] before the ECO
+    worst slack max -22.50
+    worst slack min 6.39
+    [INFO FLW-0985] net net11569: 49 loads over the slew limit moved to tpf_slew_buffer_011581
+    [INFO FLW-0980] after the repair
+    worst slack max 7.37
+    [INFO FLW-0981] 2 new or resized cells
+    [INFO FLW-0983] 3 nets to route again
+
+Own checks of the rebuilt slice (run slice_release_2)::
+
+    pass  insertion/max  278.2 ps at g_fifo[0].u_fifo.head_data[19]$_DFFE_PP_/CLK (at most 350)
+    pass  skew  59.2 ps over the registers (at most 80)
+    info  macros/lead  32.5 to 81.2 ps ahead of the registers' mean of 257.5 ps
+    info  macros/lead  21.3 to 47.5 ps ahead of the registers' mean of 161.1 ps
+    FAIL  rules/clock_trunk  19 of 2751 segments of 117 trunk nets (513 leaf nets) off M5-M6, 14.2 um long, pin access within 1.0 um left aside
+    pass  hold/buffers  3493 hold buffers, 254.6 of 4842.3 um2 standard-cell area (5.26%, under 10%)
+    pass  utilization  55.8% of the core (cells, taps and macros), padded cell density 39.4% of the free core, target 56.0 +- 2
+
+======================================== ====================== ======================
+figure                                   slice_freeze_2         slice_release_2
+======================================== ====================== ======================
+trunk segments off M5 and M6             49 (47.4 um)           19 (14.2 um)
+banks ahead of the registers, SS         -10.6 to 48.3 ps       32.5 to 81.2 ps
+banks ahead of the registers, FF         -22.0 to 29.4 ps       21.3 to 47.5 ps
+skew over the registers, SS              67.6 ps                59.2 ps
+insertion delay at SS                    289.2 ps               278.2 ps
+hold buffers                             6.65%                  5.26%
+detailed route                           1 h 31 min             28 min 49 s
+======================================== ====================== ======================
+
+Aimed at the mean of every register, the banks now lead by too much at SS,
+where the spread of 49 ps that the tree leaves between them is wider than
+the plan's band of 20 ps. Neither attempt moved that spread: it was 59 ps
+before. The bank lead stays open after three attempts, and so does the
+trunk rule.
+
+Slice sign-off
+--------------
+
+Run slice_signoff_7 (commit 3ed9a4e) passed every check but ``record``,
+since the new slice's wire length lies 3% under the recorded one. The same
+databases were judged again with ``--record`` (run slice_signoff_8,
+``runs/tpf_slice_signoff_release.txt``)::
+
+    SIGNOFF PASS tpf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+======================================== ====================== ======================
+figure                                   slice_signoff_5        slice_signoff_8
+======================================== ====================== ======================
+setup, func, SS / TT / FF                +14.2 / +168.9 / +217.6 +7.2 / +229.9 / +341.4 ps
+hold, SS / TT / FF                       +16.8 / +10.8 / +4.9   +26.5 / +14.1 / +6.4 ps
+cell area                                4,916.8 um2            4,842.3 um2
+wire length                              297,324 um             288,391 um
+IR drop                                  0.76%                  0.74%
+mutants, all and control                 30 of 30, 19 of 20     30 of 30, 19 of 20
+======================================== ====================== ======================
+
+The worst setup path now ends at a bank's write data (u_bank5), since the
+banks lead the registers by more than before.
+
+Not done in this run
+--------------------
+
+The top was being rebuilt on the new slice's views when the session's runs
+ended: its detailed route had finished and its ECO was running. There is
+therefore no top sign-off, no flat timing, no flat skew and no hand-off
+view from this slice yet, and the README's top figures are those of
+top_swap_2, built on the slice of slice_freeze_2. The release run is not
+complete, so no release was made.

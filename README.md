@@ -67,7 +67,29 @@ in all is four slices and the top's own cells.
 
 The design is **not signed off** as a whole. Each level passes the
 sign-off command (`SIGNOFF PASS`), but not yet in one clean `make signoff`,
-and two of the project's own checks still fail.
+and two of the project's own checks still fail after three attempts each.
+
+### Release run
+
+`make signoff` runs in a clean clone with an empty build folder. It has
+rebuilt the slice with the third attempts on its clock trunk segments and
+bank lead (`runs/tpf_release.rst`), and the rebuilt slice passes sign-off:
+run slice_signoff_8 (commit 3ed9a4e, with `--record`) gave `SIGNOFF PASS
+tpf_slice: 28 passed`, with setup +7.2 ps SS, +229.9 ps TT, +341.4 ps FF,
+hold +26.5 ps SS, +14.1 ps TT, +6.4 ps FF and IR drop 0.74%
+(`runs/tpf_slice_signoff_release.txt`). The top is being rebuilt on it and
+has no sign-off yet, so the table above keeps the signed-off pair of
+slice_freeze_2 and top_swap_2.
+
+| target | limit | rebuilt slice (slice_release_2, commit 3ed9a4e) |
+|---|---|---|
+| slice insertion delay | 350 ps | 278.2 ps SS, 178.8 ps FF |
+| slice skew | 80 ps | 59.2 ps SS, 45.8 ps FF |
+| banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps SS, 21.3 to 47.5 ps FF |
+| clock trunk segments off M5 and M6 | 0 | 19 (14.2 um) |
+| hold buffers | under 10% | 5.26% |
+| utilization | 56% | 55.8% |
+| detailed route | | 28 min 49 s on eight threads, 0 violations |
 
 ### Closed
 
@@ -109,23 +131,26 @@ untimed (commit bb31283, `runs/handoff.rst`).
 
 ### Open
 
-- The fuser is not yet signed off as a whole. Both levels pass the
-  sign-off command, but on runs of the built stages, not on one clean
-  `make signoff`, and two of the project's own checks fail: clock trunk
-  segments off their layers (slice 49, 47.4 um; top 207, 308.8 um, among
-  them the slice clock chains' first nets on M5) and the slice's bank lead
-  (-10.6 to 48.3 ps against 30 to 50 ps). Both need a slice rebuild.
+- The fuser is not yet signed off as a whole. The top has not been signed
+  off on the rebuilt slice, and no clean `make signoff` has finished.
+- Two of the project's own checks fail after three attempts each, and stay
+  in `signoff/pending` with their best figures and causes: clock trunk
+  segments off their layers (slice 19, 14.2 um, slice_release_2; top 207,
+  308.8 um, top_swap_2), which are detailed routing's jogs beside clock
+  buffer pins beyond the 1 um pin allowance, and the slice's bank lead
+  (32.5 to 81.2 ps at SS against 30 to 50 ps), since the tree leaves about
+  50 ps between the banks. An ECO that moved the banks' clock buffers by
+  extracted arrivals read up to 50 ps off its estimates after routing and
+  was taken out (run slice_signoff_6).
 - Known weaknesses: the slice's fast timing model gives outputs their
   longest clock-to-output, so the top reads hold from a slice up to 16.0 ps
   optimistic (run handoff_1, `doc/integration.rst`); mutant 97 of the slice
   survives and is argued unreachable in the built configuration
-  (`runs/function.rst`); `flow/tpf_top/eco.tcl` and
-  `flow/tpf_top/cts_post.tcl` repeat parts of `flow/common/eco.tcl` and
-  `flow/common/clock_balance.tcl`, which are inputs of the slice's built
-  stages and were left as they were. The top's flat port inputs keep only
-  1.2 ps at SS, and its slew is 0.319 ns at worst against 0.32 ns.
-- No release 1.0: the release run (a clean `make signoff` of the release
-  commit) has not been made.
+  (`runs/function.rst`); `flow/tpf_top/cts_post.tcl` repeats parts of
+  `flow/common/clock_balance.tcl`. The top of top_swap_2 keeps only 1.2 ps
+  at SS on its flat port inputs, and its slew is 0.319 ns at worst against
+  0.32 ns. The rebuilt slice keeps 7.2 ps of setup at SS.
+- No release 1.0: the release run has not finished.
 - Every miss stands in `signoff/pending` with its figure and run.
 
 ### Size
@@ -183,11 +208,12 @@ supply.
 | `make handoff` | the views for chip integration |
 | `make model` | the two Murphi protocol models |
 
-`make signoff` runs outside CI. From a clean checkout of commit 5e7fa73 it
-ran in one piece in 245 minutes on eight threads (run clean_signoff_1): the
-slice passed, and the top's and the own checks' figures equalled those of
-runs slice_signoff_2 and top_signoff_3. The top of later commits was built
-by the same targets on that slice. `flow/README.rst` lists every stage
+`make signoff` runs outside CI. It builds the slice to its views first,
+then runs the slice's sign-off beside the top's flow. From a clean checkout
+of commit 5e7fa73 it once ran in one piece in 245 minutes on eight threads
+(run clean_signoff_1). The release run of commit 3ed9a4e has so far taken
+the slice through sign-off in about four hours, restarts included
+(`runs/tpf_release.rst`). `flow/README.rst` lists every stage
 target.
 
 `scripts/picture ODB PNG [SLICE_ODB]` draws any placed or routed database of
