@@ -161,12 +161,26 @@ mutants, all and control                 30 of 30, 19 of 20     30 of 30, 19 of 
 The worst setup path now ends at a bank's write data (u_bank5), since the
 banks lead the registers by more than before.
 
-Not done in this run
---------------------
+Top on the rebuilt slice
+------------------------
 
-The top was being rebuilt on the new slice's views when the session's runs
-ended: its detailed route had finished and its ECO was running. There is
-therefore no top sign-off, no flat timing, no flat skew and no hand-off
-view from this slice yet, and the README's top figures are those of
-top_swap_2, built on the slice of slice_freeze_2. The release run is not
-complete, so no release was made.
+The top was rebuilt on the new slice's views in the same clone. Global
+route with repair read -19.0 ps of setup (top_freeze_1: -38.7 ps), and the
+ECO repaired to +1.33 ps on its new global routes and routed with 0
+violations. Extracted again, the ECO's result read setup -18.37 ps and hold
+-0.51 ps, and the swap stage stopped on its new hold check after moving 304
+cells to SLVT (``5_6_swap.log``, run top_release_1)::
+
+    [INFO FLW-0980] before the swaps
+    worst slack max -18.37
+    worst slack min -0.51
+    [INFO FLW-0993] 304 cells to SLVT
+    worst slack max 4.11
+    [ERROR FLW-0994] worst hold slack -0.51 ps after the swaps, -0.51 ps before
+
+The top therefore has no sign-off, flat timing, flat skew or hand-off view
+on the new slice, and the README's top figures remain those of top_swap_2,
+built on the slice of slice_freeze_2. Like the slice, the top's ECO repairs
+on estimates and reads worse once extracted, so the next step is a second
+ECO pass on its extracted result. The release run is not complete, and no
+release was made.
