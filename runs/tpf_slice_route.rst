@@ -89,4 +89,5 @@ trunk segments off their layers, 47.8 um belong to one net,
 ``clknet_leaf_0_clk``, which the tree builder made a leaf net and which only
 drives a bank's clock buffer and a delay buffer once the banks hang on the
 tree. The rest are short runs on M2 to M4 beside buffer pins and jogs of
-0.03 to 0.5 um. ``runs/tpf_slice_route.png`` is the routed slice.
+0.03 to 0.5 um. ``runs/tpf_slice_route.png`` has since been drawn again
+from the rebuilt slice of run slice_release_2.

@@ -15,8 +15,9 @@ The routed top of run top_swap_2 (commit b9a8bc5) with the routed slice of
 run slice_freeze_2 in each slice, drawn by `scripts/picture` with each cell
 shaded by the unit in its instance name: the four mirrored slices around the
 spine with their eight banks each, the two lookup ways, the port rows on the
-side edges and the repeater columns in the channels. The routed slice of run
-slice_freeze_1 is drawn in `runs/tpf_slice_route.png`.
+side edges and the repeater columns in the channels. The rebuilt slice of
+run slice_release_2 (commit 3ed9a4e), which signs off on its own but has no
+signed-off top yet, is drawn in `runs/tpf_slice_route.png`.
 
 ## Targets and measured results
 
