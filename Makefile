@@ -95,6 +95,11 @@ ECO_TCL := $(addprefix flow/common/,eco_load.tcl eco_procs.tcl)
 extract = $(call orfs_run,$(1),$(2),$(3) flow/$(1)/route.mk flow/common/extract.tcl,flow/common/extract.tcl,$(6),\
   TPF_EXTRACT_ODB=$(CURDIR)/$(call results,$(1))/$(4) TPF_EXTRACT_SPEF=$(CURDIR)/$(call results,$(1))/$(5))
 
+# the ECO's result is kept as 5_5_eco.odb, since the next stage writes
+# 6_1_fill.odb again: keep_eco LEVEL
+keep_eco = scripts/stage $(BUILD)/flow/$(1)/stamps/eco_copy $(BUILD)/flow/$(1)/stamps/eco -- \
+  cp $(call results,$(1))/6_1_fill.odb $(call results,$(1))/5_5_eco.odb
+
 # ECO's database and parasitics: eco_env LEVEL ODB SPEF
 eco_env = TPF_ECO_ODB=$(CURDIR)/$(call results,$(1))/$(2) \
   TPF_ECO_SPEF_SLOW=$(CURDIR)/$(call results,$(1))/$(3) TPF_ECO_SPEF_FAST=$(CURDIR)/$(call results,$(1))/$(3)
@@ -106,8 +111,7 @@ slice-eco: slice-route
 	$(call extract,tpf_slice,extract,$(BUILD)/flow/tpf_slice/stamps/route,5_route.odb,5_route.spef,5_4_extract)
 	$(call orfs_run,tpf_slice,eco,$(BUILD)/flow/tpf_slice/stamps/extract $(SLICE_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl,flow/common/eco.tcl,5_5_eco,\
 	  $(call eco_env,tpf_slice,5_route.odb,5_route.spef))
-	scripts/stage $(BUILD)/flow/tpf_slice/stamps/eco_copy $(BUILD)/flow/tpf_slice/stamps/eco -- \
-	  cp $(call results,tpf_slice)/6_1_fill.odb $(call results,tpf_slice)/5_5_eco.odb
+	$(call keep_eco,tpf_slice)
 	$(call extract,tpf_slice,eco_extract,$(BUILD)/flow/tpf_slice/stamps/eco_copy,5_5_eco.odb,5_5_eco.spef,5_6_extract)
 	$(call orfs_run,tpf_slice,eco_second,$(BUILD)/flow/tpf_slice/stamps/eco_extract $(SLICE_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl,flow/common/eco.tcl,5_6_eco,\
 	  $(call eco_env,tpf_slice,5_5_eco.odb,5_5_eco.spef))
@@ -175,8 +179,7 @@ top-eco: top-route
 # SLVT swaps on the ECO's routed top, which need no new wire. The ECO's
 # database is kept as 5_5_eco.odb, since the swaps write 6_1_fill.odb again.
 top-swap: top-eco
-	scripts/stage $(BUILD)/flow/tpf_top/stamps/eco_copy $(BUILD)/flow/tpf_top/stamps/eco -- \
-	  cp $(call results,tpf_top)/6_1_fill.odb $(call results,tpf_top)/5_5_eco.odb
+	$(call keep_eco,tpf_top)
 	$(call extract,tpf_top,eco_extract,$(BUILD)/flow/tpf_top/stamps/eco_copy,5_5_eco.odb,5_5_eco.spef,5_6_extract)
 	$(call orfs_run,tpf_top,swap,$(BUILD)/flow/tpf_top/stamps/eco_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/swap.tcl,flow/tpf_top/swap.tcl,5_6_swap,\
 	  $(call eco_env,tpf_top,5_5_eco.odb,5_5_eco.spef))
