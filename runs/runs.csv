@@ -89,4 +89,4 @@ slice_signoff_7,tpf_slice,sign-off FAIL only on record (wire length 288390 um ag
 ci_run_4,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,975c161
 ci_run_5,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,3ed9a4e
 slice_signoff_8,tpf_slice,sign-off PASS: 28 passed (recorded); setup +7.2 ps SS; hold +6.4 ps FF; IR 0.74%,7.2,0,6.4,,0,4842.3,3ed9a4e
-top_release_1,tpf_top,rebuilt on the slice of slice_release_2: global route -19.0 ps; ECO +1.33 ps at its global routes and 0 DRC; extracted -18.37 ps and hold -0.51 ps; swap stage stopped on its hold check after 304 cells (setup +4.11 ps),-18.4,-406.3,-0.5,,0,,660b287
+top_release_1,tpf_top,rebuilt on the slice of slice_release_2: global route -19.0 ps; ECO +1.33 ps at its global routes and 0 DRC; extracted -18.37 ps and hold -0.51 ps; swap stage stopped on its hold check after 304 cells (setup +4.11 ps),-18.4,-406.3,-0.5,,0,,3ed9a4e

@@ -79,7 +79,7 @@ run slice_signoff_8 (commit 3ed9a4e, with `--record`) gave `SIGNOFF PASS
 tpf_slice: 28 passed`, with setup +7.2 ps SS, +229.9 ps TT, +341.4 ps FF,
 hold +26.5 ps SS, +14.1 ps TT, +6.4 ps FF and IR drop 0.74%
 (`runs/tpf_slice_signoff_release.txt`). The top rebuilt on it (run
-top_release_1) reads setup -18.37 ps and hold -0.51 ps at SS after its ECO
+top_release_1, commit 3ed9a4e) reads setup -18.37 ps and hold -0.51 ps at SS after its ECO
 once extracted, and its swap stage stops on the hold miss, so it has no
 sign-off yet. The table above keeps the signed-off pair of slice_freeze_2
 and top_swap_2.
@@ -136,7 +136,7 @@ untimed (commit bb31283, `runs/handoff.rst`).
 
 - The fuser is not yet signed off as a whole. The top rebuilt on the new
   slice misses setup by 18.37 ps and hold by 0.51 ps after its ECO
-  (top_release_1), and no clean `make signoff` has finished.
+  (top_release_1, commit 3ed9a4e), and no clean `make signoff` has finished.
 - Two of the project's own checks fail after three attempts each, and stay
   in `signoff/pending` with their best figures and causes: clock trunk
   segments off their layers (slice 19, 14.2 um, slice_release_2; top 207,
