@@ -45,7 +45,7 @@ include model/model.mk
 
 .PHONY: ci function slice slice-synth slice-floorplan slice-place slice-check slice-place-views slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-early \
         slice-picture top top-synth top-floorplan top-place top-check top-early top-picture \
-        top-cts top-grt top-route top-eco top-swap top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
+        top-cts top-grt top-route top-eco top-swap top-eco-second top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
 
 ci: function slice-check slice-early top-early
 
@@ -95,10 +95,11 @@ ECO_TCL := $(addprefix flow/common/,eco_load.tcl eco_procs.tcl)
 extract = $(call orfs_run,$(1),$(2),$(3) flow/$(1)/route.mk flow/common/extract.tcl,flow/common/extract.tcl,$(6),\
   TPF_EXTRACT_ODB=$(CURDIR)/$(call results,$(1))/$(4) TPF_EXTRACT_SPEF=$(CURDIR)/$(call results,$(1))/$(5))
 
-# the ECO's result is kept as 5_5_eco.odb, since the next stage writes
-# 6_1_fill.odb again: keep_eco LEVEL
-keep_eco = scripts/stage $(BUILD)/flow/$(1)/stamps/eco_copy $(BUILD)/flow/$(1)/stamps/eco -- \
-  cp $(call results,$(1))/6_1_fill.odb $(call results,$(1))/5_5_eco.odb
+# a stage's 6_1_fill.odb is kept under a name of its own, since the next
+# stage writes 6_1_fill.odb again: keep LEVEL STAMP FROM ODB
+keep = scripts/stage $(BUILD)/flow/$(1)/stamps/$(2) $(BUILD)/flow/$(1)/stamps/$(3) -- \
+  cp $(call results,$(1))/6_1_fill.odb $(call results,$(1))/$(4)
+keep_eco = $(call keep,$(1),eco_copy,eco,5_5_eco.odb)
 
 # ECO's database and parasitics: eco_env LEVEL ODB SPEF
 eco_env = TPF_ECO_ODB=$(CURDIR)/$(call results,$(1))/$(2) \
@@ -184,8 +185,16 @@ top-swap: top-eco
 	$(call orfs_run,tpf_top,swap,$(BUILD)/flow/tpf_top/stamps/eco_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/swap.tcl,flow/tpf_top/swap.tcl,5_6_swap,\
 	  $(call eco_env,tpf_top,5_5_eco.odb,5_5_eco.spef))
 
-top-final: top-swap
-	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/swap $(TOP_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds,\
+# second ECO pass on the swapped top, as the slice's second pass
+# (flow/tpf_top/eco_second.tcl)
+top-eco-second: top-swap
+	$(call keep,tpf_top,swap_copy,swap,5_7_swap.odb)
+	$(call extract,tpf_top,swap_extract,$(BUILD)/flow/tpf_top/stamps/swap_copy,5_7_swap.odb,5_7_swap.spef,5_7_extract)
+	$(call orfs_run,tpf_top,eco_second,$(BUILD)/flow/tpf_top/stamps/swap_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl flow/tpf_top/eco_second.tcl,flow/tpf_top/eco_second.tcl,5_8_eco,\
+	  $(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef))
+
+top-final: top-eco-second
+	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/eco_second $(TOP_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds,\
 	  GDS_ALLOW_EMPTY='fakeram.*|tpf_slice')
 	scripts/stage $(BUILD)/flow/tpf_top/stamps/gds $(BUILD)/flow/tpf_top/stamps/final $(BUILD)/flow/tpf_slice/stamps/final scripts/gds_merge -- \
 	  scripts/gds_merge $(call results,tpf_top)/6_1_merged.gds $(call results,tpf_slice)/6_final.gds tpf_slice $(call results,tpf_top)/6_final.gds

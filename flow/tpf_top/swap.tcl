@@ -82,9 +82,11 @@ foreach name [tpf_slew_pins] {
 utl::info FLW 993 "$swapped cells to SLVT"
 tpf_eco_report "after the swaps"
 
-# a swap speeds up its cell's hold paths too
+# a swap speeds up its cell's hold paths too. The stage fails where the
+# swaps worsen hold by more than 1 ps; a miss that was there before them is
+# left to the second ECO pass (flow/tpf_top/eco_second.tcl).
 set hold_after [sta::format_time [sta::worst_slack_cmd min] 3]
-if {$hold_after < 0 || $hold_after < $hold_before - 1.0} {
+if {$hold_after < $hold_before - 1.0} {
   utl::error FLW 994 [format "worst hold slack %.2f ps after the swaps, %.2f ps before" $hold_after $hold_before]
 }
 
