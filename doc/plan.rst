@@ -111,9 +111,13 @@ one slice register latency after the latest slice pin. The earlier chains
 then start from a later net near the root, so that every slice's registers
 are clocked with the top's. The macros
 lead the mean of all registers, gated ones too, since most of the registers
-that drive the banks are gated. The slice's ECO corrects each bank's lead by
-the extracted arrivals of the routed slice, since routing moves the banks'
-clocks by up to 50 ps against the tree's estimate.
+that drive the banks are gated. The tree sets each bank's lead from its
+estimates, and the slice's ECO only reports each bank's lead by the
+extracted arrivals (FLW-0986). An ECO that moved the banks' clock buffers by
+those arrivals was tried and taken out: the moved buffers' wires read up to
+50 ps off their estimates after routing (runs/tpf_release.rst). The routed
+slice's banks lead by 32.5 to 81.2 ps at SS (run slice_release_2), outside
+the 30 to 50 ps above, and that class is open.
 
 Floorplan
 ---------
