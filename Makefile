@@ -45,7 +45,7 @@ include model/model.mk
 
 .PHONY: ci function slice slice-synth slice-floorplan slice-place slice-check slice-place-views slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-early \
         slice-picture top top-synth top-floorplan top-place top-check top-early top-picture \
-        top-cts top-grt top-route top-eco top-swap top-eco-second top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
+        top-cts top-grt top-route top-eco top-swap top-eco-second top-hold top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
 
 ci: function slice-check slice-early top-early
 
@@ -193,8 +193,16 @@ top-eco-second: top-swap
 	$(call orfs_run,tpf_top,eco_second,$(BUILD)/flow/tpf_top/stamps/swap_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl flow/tpf_top/eco_second.tcl,flow/tpf_top/eco_second.tcl,5_8_eco,\
 	  $(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef))
 
-top-final: top-eco-second
-	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/eco_second $(TOP_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds,\
+# hold at the fast corner alone, as sign-off times it, on the second pass's
+# extracted result (flow/tpf_top/hold_fix.tcl)
+top-hold: top-eco-second
+	$(call keep,tpf_top,eco_second_copy,eco_second,5_9_eco.odb)
+	$(call extract,tpf_top,eco_second_extract,$(BUILD)/flow/tpf_top/stamps/eco_second_copy,5_9_eco.odb,5_9_eco.spef,5_9_extract)
+	$(call orfs_run,tpf_top,hold,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) flow/common/eco_procs.tcl flow/tpf_top/hold_fix.tcl,flow/tpf_top/hold_fix.tcl,5_10_hold,\
+	  $(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
+
+top-final: top-hold
+	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/hold $(TOP_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds,\
 	  GDS_ALLOW_EMPTY='fakeram.*|tpf_slice')
 	scripts/stage $(BUILD)/flow/tpf_top/stamps/gds $(BUILD)/flow/tpf_top/stamps/final $(BUILD)/flow/tpf_slice/stamps/final scripts/gds_merge -- \
 	  scripts/gds_merge $(call results,tpf_top)/6_1_merged.gds $(call results,tpf_slice)/6_final.gds tpf_slice $(call results,tpf_top)/6_final.gds
