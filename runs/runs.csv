@@ -90,3 +90,7 @@ ci_run_4,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,
 ci_run_5,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,3ed9a4e
 slice_signoff_8,tpf_slice,sign-off PASS: 28 passed (recorded); setup +7.2 ps SS; hold +6.4 ps FF; IR 0.74%,7.2,0,6.4,,0,4842.3,3ed9a4e
 top_release_1,tpf_top,rebuilt on the slice of slice_release_2: global route -19.0 ps; ECO +1.33 ps at its global routes and 0 DRC; extracted -18.37 ps and hold -0.51 ps; swap stage stopped on its hold check after 304 cells (setup +4.11 ps),-18.4,-406.3,-0.5,,0,,3ed9a4e
+ci_run_6,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 25 min,,,,,,,e1c7aac
+top_release_2,tpf_top,swaps (304 cells) then second ECO pass: +4.91 ps setup and +6.56 ps hold by its own two-corner estimate; 7 cells; 8 nets routed again with 0 DRC,4.9,,6.6,,0,,8dc3ac3
+slice_signoff_9,tpf_slice,sign-off PASS: 29 passed (record passes) in the make signoff of the release clone,,,,,0,,8dc3ac3
+top_signoff_10,tpf_top,sign-off FAIL on slack only: hold/func/FF and hold/shift/FF -0.43 fs at one scan input; setup +5.6 ps SS; record passes,5.6,,-0.0,,0,5940.5,8dc3ac3

@@ -178,9 +178,73 @@ cells to SLVT (``5_6_swap.log``, run top_release_1)::
     worst slack max 4.11
     [ERROR FLW-0994] worst hold slack -0.51 ps after the swaps, -0.51 ps before
 
-The top therefore has no sign-off, flat timing, flat skew or hand-off view
-on the new slice, and the README's top figures remain those of top_swap_2,
-built on the slice of slice_freeze_2. Like the slice, the top's ECO repairs
-on estimates and reads worse once extracted, so the next step is a second
-ECO pass on its extracted result. The release run is not complete, and no
-release was made.
+The swap stage stopped there, since its check then failed on any hold
+below zero.
+
+Second ECO pass of the top
+--------------------------
+
+The top's first ECO pass reroutes every signal wire, so the nets that it
+changes are only estimated while it repairs. Commit 8dc3ac3 adds a second
+pass after the swaps, as the slice has: the swapped top is kept as
+``5_7_swap.odb``, extracted, and repaired by the slice's incremental ECO
+(``flow/tpf_top/eco_second.tcl``, which adds ``-skip_buffer_removal``). The
+swap stage now fails only where its swaps worsen hold by more than 1 ps.
+In the same clone (run top_release_2, commit 8dc3ac3)::
+
+    [INFO FLW-0993] 304 cells to SLVT                    (5_6_swap.log)
+    worst slack max 4.11
+    worst slack min -0.51
+    [INFO FLW-0980] after the repair                     (5_8_eco.log)
+    worst slack max 4.91
+    worst slack min 6.56
+    [INFO FLW-0981] 7 new or resized cells
+    [INFO FLW-0983] 8 nets to route again
+
+The pass took 10 minutes, its detailed route ended with 0 violations, and
+``top-final`` followed. In the same ``make signoff``, the slice's sign-off
+(run slice_signoff_9) gave ``SIGNOFF PASS tpf_slice: 29 passed``, with
+``record`` passing on the row recorded by slice_signoff_8. The top's
+sign-off (run top_signoff_10, ``runs/tpf_top_signoff_10.txt``) failed on
+one item pair only::
+
+    SIGNOFF FAIL tpf_top (not signed off): 29 passed; failed: slack
+    fail hold/func/FF   -0.000426 ns, u_alloc.coarsen_ok[1]$_DFFE_PP_/QN to
+                        u_slots.g_slot[62].deadline_reg[15]$_DFF_P_/SI
+    fail hold/shift/FF  the same path
+
+Its setup read +5.6 ps SS, +101.9 ps TT, +136.3 ps FF, and every other check
+passed, ``record`` included (18 of 18), as did DRC (0 violations) and LVS.
+
+Hold at the fast corner alone
+-----------------------------
+
+The second pass had read 6.56 ps of hold at worst, with that endpoint
+above its 5 ps margin. OpenSTA sessions on the same databases, each with
+only the fast corner's libraries loaded, as sign-off times, read:
+
+===================================================== ==================
+database, parasitics, Liberty                         hold at the endpoint
+===================================================== ==================
+``5_7_swap.odb``, ``5_7_swap.spef``, the kit's        -0.015 ps
+``6_final.odb``, ``6_final.spef``, the kit's          -0.426 ps
+``6_final.odb``, ``6_final.spef``, sign-off's copies  -0.426 ps
+``6_final.odb``, sign-off's ``FF.spef``, its copies   -0.426 ps
+===================================================== ==================
+
+These were one-off sessions, not kept in the repository.
+The parasitics and the sign-off command's Liberty copies (whose clock-gate
+arcs carry no ``when``) therefore make no difference; the difference lies
+in the ECO's session, which loads the slow and the fast corner together.
+Commit e8dbafc adds the stage ``top-hold`` (``flow/tpf_top/hold_fix.tcl``).
+It keeps the second pass's result as ``5_9_eco.odb``, extracts it, loads
+the fast corner alone, and gives each endpoint under 3 ps of hold a
+BUFx2 beside its pin, driven from the pin's net. It stops on an endpoint
+with under 150 ps of setup slack at FF (FLW-0940), since the slow corner
+is not loaded to judge it, and on any hold miss left (FLW-0944). A scratch
+run on the top of top_release_2 gave the one endpoint a buffer (setup there
+788.6 ps at FF), routed with 0 violations in 13 minutes, and read, once
+extracted, +4.66 ps of hold at FF and +5.56 ps of setup at SS in
+one-corner sessions.
+
+RELEASE_RUN_PLACEHOLDER
