@@ -221,14 +221,18 @@ handoff-check:
 # command and the project's own checks. -k lets every check run when one
 # fails, and make still fails at the end. The slice's sign-off runs beside
 # the top's flow, as a make of its own, because the flow's stage targets
-# cannot take -j.
+# cannot take -j. The top's sign-off starts only once the slice's has ended,
+# since it reads the slice's run for the slice's power and its check
+# levels: started beside it, the top read no slice run, and failed levels
+# and record with 28.74 mW in place of 245 (run top_signoff_11).
 SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) slice-views
 	$(MAKE) -k signoff-slice & slice=$$!; \
-	$(MAKE) -k signoff-top; status=$$?; \
+	$(MAKE) top-final; status=$$?; \
 	wait $$slice || status=1; \
+	$(MAKE) -k signoff-top || status=1; \
 	$(MAKE) -k own-checks && exit $$status
 
 signoff-slice: slice-views
