@@ -98,10 +98,10 @@ M9 from above or along their length, and keep the static drop to them within
 ============ ====================================================== ====================
 rail         figure                                                 run
 ============ ====================================================== ====================
-VDD, VSS     242.1 mW at TT with the testbench workload, about      top_signoff_5
-             346 mA at 0.7 V, slices included
-VDD, VSS     drop from the M9 pins to the slice pins: 1.21%, 1.20%  top_signoff_5
-VDD, VSS     drop inside a slice: 0.61%, 0.56%                      slice_signoff_2
+VDD, VSS     245.2 mW at TT with the testbench workload, about      top_signoff_12
+             350 mA at 0.7 V, slices included
+VDD, VSS     drop from the M9 pins to the slice pins: 1.23%, 0.92%  top_signoff_12
+VDD, VSS     drop inside a slice: 0.65%, 0.74%                      slice_signoff_10
 ============ ====================================================== ====================
 
 Clocks
@@ -111,16 +111,16 @@ Clocks
 enter at the south edge. In the ``shift`` mode both run at 100 MHz. The
 figures below run from the first cell after the clock pin to the register
 clock pins, with the registers of all four slices counted. The wire from the
-pin to that cell adds 21.2 ps at SS and 9.6 ps at FF for ``clk`` (run
-top_swap_2).
+pin to that cell adds 23.5 ps at SS and 10.3 ps at FF for ``clk`` (own
+checks of the release run, top_release_3).
 
 ============ ====== ========================= ====================== =======================================
 clock        corner insertion delay           skew over registers    run
 ============ ====== ========================= ====================== =======================================
-``clk``      SS     454.3 ps (325.0 ps least) 98.9 ps                top_swap_2 (own checks)
-``clk``      FF     291.0 ps (207.7 ps least) 67.4 ps                top_swap_2 (own checks)
-``csr_clk``  SS     116.8 ps (113.5 ps least) 3.3 ps                 top_swap_2 (own checks)
-``csr_clk``  FF     74.5 ps (69.0 ps least)   5.6 ps                 top_swap_2 (own checks)
+``clk``      SS     455.4 ps (323.7 ps least) 91.7 ps                top_release_3 (own checks)
+``clk``      FF     282.3 ps (206.8 ps least) 62.1 ps                top_release_3 (own checks)
+``csr_clk``  SS     118.6 ps (113.8 ps least) 4.8 ps                 top_release_3 (own checks)
+``csr_clk``  FF     74.0 ps (70.0 ps least)   4.0 ps                 top_release_3 (own checks)
 ============ ====== ========================= ====================== =======================================
 
 The least insertion delay of ``clk`` is at a lookup way's clock pin. The chip's tree must
@@ -233,8 +233,8 @@ odd number of inversions.
 chains     clock       through                   flops  inversions
 ========== =========== ========================= ====== ===============
 0 to 15    ``clk``     slice k for 4k to 4k+3    1,036  1,036, even
-16 to 19   ``clk``     the top                   \-     not counted yet
-20         ``csr_clk`` the top                   \-     not counted yet
+16 to 19   ``clk``     the top                   1,836  1,836, even
+20         ``csr_clk`` the top                   68     68, even
 ========== =========== ========================= ====== ===============
 
 The slice figures come from ``scripts/scan_shift`` on the routed slice of
@@ -311,17 +311,21 @@ gate input. The cell names of the kit are set at the top of
 What is not signed off
 ----------------------
 
-Both levels pass the sign-off command: the slice in run slice_signoff_5
-and the top in run top_signoff_9 (commit b9a8bc5), each with SIGNOFF PASS.
-The fuser is still not signed off as a whole, because these runs judged the
-built stages and not one clean ``make signoff``, and because two of the
-project's own checks fail (``runs/own_checks.txt``):
+Both levels pass the sign-off command on the release databases: the
+slice in run slice_signoff_10 and the top in run top_signoff_12 (commit
+0eeb327), each with SIGNOFF PASS. The fuser is still not signed off as a
+whole, because no single clean ``make signoff`` has passed (the top's run
+inside the release make, top_signoff_11, failed ``levels`` and ``record``
+since it started before the slice's run had ended), and because three of
+the project's own checks fail (``runs/own_checks.txt``):
 
-* the clock trunk rule, with 49 segments (47.4 um) off M5 and M6 in the
-  slice and 207 (308.8 um) off M6 and M7 at the top,
-* the banks' lead in the slice, -10.6 to 48.3 ps at SS against 30 to 50 ps.
+* the clock trunk rule, with 19 segments (14.2 um) off M5 and M6 in the
+  slice and 246 (357.1 um) off M6 and M7 at the top,
+* the banks' lead in the slice, 32.5 to 81.2 ps at SS against 30 to 50 ps,
+* flat timing through the hierarchy, with setup at SS 2.3 ps short
+  (TNS -4.8 ps); the top alone keeps 5.6 ps.
 
 Beyond these, the lookup ways and the banks have only a typical timing view,
 so every timing figure that passes through them is an estimate. The
-hand-off views of the top come from the routed top of run top_swap_2 (run
-handoff_4), and their acceptance check passes.
+hand-off views come from the release databases (slice_release_2 and
+top_release_3, run handoff_5), and their acceptance check passes.

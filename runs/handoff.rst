@@ -181,3 +181,13 @@ check read it with ``--levels tpf_top``. Each failed once::
 
     FAIL  timing/tpf_top/slow  1392 port slacks against the netlist with its SPEF and 42 untimed in both, setup at most 0.002 ps off (csr_wdata[1]), hold 0.000 ps (fab_out_data[124]), tolerance 1.0 ps; 2 over: csr_addr[2] setup INF in the model, 10014.810547 in the netlist, csr_addr[2] hold INF in the model, -44.090183 in the netlist
     handoff_check: FAIL, 1 failed
+
+Release databases (run handoff_5)
+---------------------------------
+
+``make handoff`` and ``make handoff-check`` ran in the release clone at
+commit 0eeb327 on the slice of slice_release_2 and the top of
+top_release_3, with the die areas of slice_signoff_10 and of the top's
+run top_signoff_11 (the same outline as top_signoff_12)::
+
+    handoff_check: PASS, 0 failed

@@ -94,3 +94,10 @@ ci_run_6,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in abo
 top_release_2,tpf_top,swaps (304 cells) then second ECO pass: +4.91 ps setup and +6.56 ps hold by its own two-corner estimate; 7 cells; 8 nets routed again with 0 DRC,4.9,,6.6,,0,,8dc3ac3
 slice_signoff_9,tpf_slice,sign-off PASS: 29 passed (record passes) in the make signoff of the release clone,,,,,0,,8dc3ac3
 top_signoff_10,tpf_top,sign-off FAIL on slack only: hold/func/FF and hold/shift/FF -0.43 fs at one scan input; setup +5.6 ps SS; record passes,5.6,,-0.0,,0,5940.5,8dc3ac3
+top_release_3,tpf_top,hold stage at the fast corner alone: 1 buffer; +4.66 ps hold FF and +5.56 ps setup SS by one-corner estimate; 0 DRC; make signoff in the release clone,5.6,,4.7,,0,5940.6,e8dbafc
+slice_signoff_10,tpf_slice,sign-off PASS: 29 passed in the make signoff of the release clone; setup +7.2 ps SS; hold +6.4 ps FF,7.2,0,6.4,,0,4842.3,e8dbafc
+top_signoff_11,tpf_top,sign-off FAIL on levels and record only: started beside the slice's run it read no slice run (power 28.74 mW); every timing DRC and LVS item passed,5.6,0,4.7,,0,5940.6,e8dbafc
+top_signoff_12,tpf_top,sign-off PASS: 30 passed on the same databases after slice_signoff_10; setup +5.6 ps SS; hold +4.7 ps FF; IR 1.23%,5.6,0,4.7,,0,5940.6,0eeb327
+own_release_1,both,own checks of the release run: clock trunk fails at both levels (slice 19 and top 246 segments); flat setup at SS -2.3 ps (TNS -4.8 ps); the rest pass,-2.3,-4.8,9.6,,,,e8dbafc
+handoff_5,tpf_top,make handoff and make handoff-check on the release databases: PASS 0 failed,,,,,,,0eeb327
+ci_run_7,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,0eeb327

@@ -247,4 +247,49 @@ run on the top of top_release_2 gave the one endpoint a buffer (setup there
 extracted, +4.66 ps of hold at FF and +5.56 ps of setup at SS in
 one-corner sessions.
 
-RELEASE_RUN_PLACEHOLDER
+Release run
+-----------
+
+``make signoff`` then ran on in the same clone at commit e8dbafc. The hold
+stage (run top_release_3) read the same endpoint at -0.43 ps with the fast
+corner alone, gave it one buffer (``5_10_hold.log``: FLW-0942, FLW-0943),
+and read +4.66 ps of hold after it. The slice's sign-off (run
+slice_signoff_10) gave ``SIGNOFF PASS tpf_slice: 29 passed``
+(``runs/tpf_slice_signoff_release.txt``).
+
+The top's sign-off in that make (run top_signoff_11,
+``runs/tpf_top_signoff_11.txt``) passed every timing item (setup +5.6 ps
+SS, +104.1 ps TT, +136.3 ps FF; hold +10.1 ps SS, +11.7 ps TT, +4.7 ps FF),
+DRC and LVS, and failed ``levels`` and ``record``::
+
+    fail    tpf_slice   no run of its own has judged this GDS
+    fail    power_mw    28.74, recorded as 245.09 (within 4.9)
+
+The Makefile started the top's sign-off beside the slice's, which had
+emptied its folder and had not ended when the top read it, so the top
+counted no power for the slices. Commit 0eeb327 starts the top's sign-off
+only after the slice's has ended. The top was judged again alone on the same
+databases, after slice_signoff_10 (run top_signoff_12, commit 0eeb327,
+``runs/tpf_top_signoff_release.txt``)::
+
+    SIGNOFF PASS tpf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the same slack as top_signoff_11, power 245.2 mW and IR drop 1.23%.
+
+The own checks of the make (``runs/own_checks.txt``) pass except three:
+
+* ``rules/clock_trunk`` at both levels: slice 19 segments (14.2 um), top
+  246 of 6,215 segments (357.1 um; 207 in top_swap_2);
+* flat timing at SS: setup WNS -2.3 ps, TNS -4.8 ps, with hold +9.6 ps SS
+  and +4.7 ps FF and setup +127.2 ps FF. The top alone keeps 5.6 ps at SS,
+  and the top timed flat with the slices' netlists reads it 7.9 ps worse;
+  the failing paths were not yet read out;
+* ``own-ir`` read the top's report of top_signoff_11, without slice power.
+  Run again by ``scripts/ir_share`` on slice_signoff_10 and top_signoff_12,
+  it passes: 1.88% VDD and 1.67% VSS in all.
+
+``make handoff`` and ``make handoff-check`` on these databases passed with
+0 failed (run handoff_5). So both levels pass the sign-off command on the
+release databases, but not in one ``make signoff``: the top's verdict comes
+from a run started by hand after the make. A clean ``make signoff`` at
+commit 0eeb327 or later has not been run, and no release was made.

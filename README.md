@@ -11,151 +11,122 @@ partitions, 32 `fakeram_256x64` banks in the slices and two
 
 ![tpf_top after routing](runs/tpf_top_route.png)
 
-The routed top of run top_swap_2 (commit b9a8bc5) with the routed slice of
-run slice_freeze_2 in each slice, drawn by `scripts/picture` with each cell
-shaded by the unit in its instance name: the four mirrored slices around the
-spine with their eight banks each, the two lookup ways, the port rows on the
-side edges and the repeater columns in the channels. The rebuilt slice of
-run slice_release_2 (commit 3ed9a4e), which signs off on its own but has no
-signed-off top yet, is drawn in `runs/tpf_slice_route.png`.
+The routed top of the release run (top_release_3, commit e8dbafc) with the
+routed slice of slice_release_2 in each slice, drawn by `scripts/picture`
+with each cell shaded by the unit in its instance name: the four mirrored
+slices around the spine with their eight banks each, the two lookup ways,
+the port rows on the side edges and the repeater columns in the channels.
 
 ## Targets and measured results
 
+Figures of the release run: `make signoff` in a clean clone at commit
+e8dbafc (runs slice_signoff_10 and top_signoff_11), with the top judged
+again alone after the slice's run (top_signoff_12, commit 0eeb327); see
+Status for why.
+
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| testbench on the RTL | every run passes | 12 runs, 16 of 16 items pass | top_signoff_9 | b9a8bc5 |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_9 | b9a8bc5 |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_9 | b9a8bc5 |
-| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_9 | b9a8bc5 |
-| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | top_signoff_9 | b9a8bc5 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | top_signoff_9 | b9a8bc5 |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, by the slice's own bench of twelve runs | slice_signoff_5 | a140de2 |
-| cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 36,588 routed | slice_signoff_5, slice_freeze_2 | a140de2, afd0260 |
-| top's own cells | about 15,000 (estimate) | 30,349 synthesized, 40,196 routed | top_signoff_9 | b9a8bc5 |
-| cells in all | about 103,000 (estimate) | 153,221 synthesized, 186,548 routed | slice_signoff_5, top_signoff_9 | a140de2, b9a8bc5 |
-| slice die area | at most 19,550 um2 | 19,496.6 um2 (139.644 x 139.616 um) | slice_signoff_5 | a140de2 |
-| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_9 | b9a8bc5 |
-| slice sign-off | SIGNOFF PASS | PASS, 29 passed | slice_signoff_5 | a140de2 |
-| top sign-off | SIGNOFF PASS | PASS, 29 passed | top_signoff_9 | b9a8bc5 |
-| slice setup, routed | at least 0 | +14.2 ps SS, +168.9 ps TT, +217.6 ps FF (func) | slice_signoff_5 | a140de2 |
-| slice hold, routed | at least 0 | +16.8 ps SS, +10.8 ps TT, +4.9 ps FF | slice_signoff_5 | a140de2 |
-| slice insertion delay | 350 ps | 298.8 ps at SS with the port's 9.6 ps, 188.0 ps at FF | slice_freeze_2 (own checks) | afd0260 |
-| slice skew | 80 ps | 67.6 ps at SS, 48.9 ps at FF over the registers | slice_freeze_2 | afd0260 |
-| banks clocked ahead of their registers | 30 to 50 ps | -10.6 to 48.3 ps at SS, -22.0 to 29.4 ps at FF | slice_freeze_2 | afd0260 |
-| slice utilization | 56% | 56.2% routed (53.3% placed), padded 40.0% | slice_freeze_2 | afd0260 |
-| SLVT share | at most 35% | slice 13.2% (slice_freeze_2), top 12.9% (top_swap_2) | own checks | afd0260, b9a8bc5 |
-| hold buffers | under 10% of cell area | slice 6.65% (slice_freeze_2); top 7.99%, 6,507 buffers (top_swap_2) | own checks | afd0260, b9a8bc5 |
-| IR drop | 1.5% a level, 3.0% in all | slice 0.67% VDD, 0.76% VSS (slice_signoff_5); top 1.23% VDD, 0.92% VSS (top_signoff_9); in all 1.90% and 1.68% | slice_signoff_5, top_signoff_9 | a140de2, b9a8bc5 |
-| DRC, LVS | clean | pass at both levels | slice_signoff_5, top_signoff_9 | a140de2, b9a8bc5 |
-| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 49 (47.4 um, slice_freeze_2), top 207 (308.8 um, top_swap_2) | own checks | afd0260, b9a8bc5 |
-| channel widths | at most 10 um | 9.192 um | own checks (top_swap_2) | b9a8bc5 |
-| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,988 flops) | own checks (slice_freeze_2, top_swap_2) | afd0260, b9a8bc5 |
-| top setup, routed | at least 0 | +17.3 ps SS, +103.3 ps TT, +147.4 ps FF (func); output setup +20.6 ps SS; shift passes | top_signoff_9 | b9a8bc5 |
-| top port register skew | 45.5 ps | 39.5 ps SS | top_signoff_9 | b9a8bc5 |
-| top hold, routed | at least 0 | +8.3 ps SS, +7.8 ps TT, +5.8 ps FF | top_signoff_9 | b9a8bc5 |
-| top slew and capacitance | 0.32 ns, 46.08 fF | no pin over either limit (worst slew 0.319 ns at SS); clock slew 35.8 ps at TT against 60 ps | top_signoff_9 | b9a8bc5 |
-| flat timing through the hierarchy | at least 0 | setup +1.2 ps SS, +132.2 ps FF; hold +7.4 ps SS, +4.9 ps FF | own checks (top_swap_2) | b9a8bc5 |
-| flat clock skew and insertion | 100 ps, 595 ps | skew 98.9 ps SS, 67.4 ps FF; insertion 454.3 ps SS | own checks (top_swap_2) | b9a8bc5 |
+| testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_12 | 0eeb327 |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_12 | 0eeb327 |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_12 | 0eeb327 |
+| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_12 | 0eeb327 |
+| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | top_signoff_12 | 0eeb327 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | top_signoff_12 | 0eeb327 |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | slice_signoff_10 | e8dbafc |
+| cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 35,551 routed | slice_signoff_10 | e8dbafc |
+| top's own cells | about 15,000 (estimate) | 30,349 synthesized, 40,016 routed | top_signoff_12 | 0eeb327 |
+| cells in all | about 103,000 (estimate) | 153,221 synthesized, 182,220 routed | slice_signoff_10, top_signoff_12 | e8dbafc, 0eeb327 |
+| slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_10 | e8dbafc |
+| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_12 | 0eeb327 |
+| slice sign-off | SIGNOFF PASS | PASS, 29 passed | slice_signoff_10 | e8dbafc |
+| top sign-off | SIGNOFF PASS | PASS, 30 passed (FAIL on levels and record in the make's own run, top_signoff_11) | top_signoff_12 | 0eeb327 |
+| slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func) | slice_signoff_10 | e8dbafc |
+| slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF | slice_signoff_10 | e8dbafc |
+| slice insertion delay | 350 ps | 278.2 ps at SS, 178.8 ps at FF | own checks of the release run | e8dbafc |
+| slice skew | 80 ps | 59.2 ps at SS, 45.8 ps at FF over the registers | own checks of the release run | e8dbafc |
+| banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps at SS, 21.3 to 47.5 ps at FF (open) | own checks of the release run | e8dbafc |
+| slice utilization | 56% | 55.8% routed, padded 39.4% | own checks of the release run | e8dbafc |
+| SLVT share | at most 35% | slice 13.5%, top 13.5% | own checks of the release run | e8dbafc |
+| hold buffers | under 10% of cell area | slice 5.26%; top 7.72%, 6,291 buffers | own checks of the release run | e8dbafc |
+| IR drop | 1.5% a level, 3.0% in all | slice 0.65% VDD, 0.74% VSS; top 1.23% VDD, 0.92% VSS; in all 1.88% and 1.67% | slice_signoff_10, top_signoff_12 (`scripts/ir_share`) | e8dbafc, 0eeb327 |
+| DRC, LVS | clean | pass at both levels | slice_signoff_10, top_signoff_12 | e8dbafc, 0eeb327 |
+| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 19 (14.2 um), top 246 (357.1 um) (open) | own checks of the release run | e8dbafc |
+| channel widths | at most 10 um | 9.192 um | own checks of the release run | e8dbafc |
+| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,988 flops) | own checks of the release run | e8dbafc |
+| top setup, routed | at least 0 | +5.6 ps SS, +104.1 ps TT, +136.3 ps FF (func); output setup +18.9 ps SS | top_signoff_12 | 0eeb327 |
+| top port register skew | 45.5 ps | 32.6 ps SS | top_signoff_12 | 0eeb327 |
+| top hold, routed | at least 0 | +10.1 ps SS, +11.7 ps TT, +4.7 ps FF | top_signoff_12 | 0eeb327 |
+| top clock slew | 60 ps | 34.9 ps at TT | top_signoff_12 | 0eeb327 |
+| flat timing through the hierarchy | at least 0 | setup -2.3 ps SS (TNS -4.8 ps), +127.2 ps FF; hold +9.6 ps SS, +4.7 ps FF (open) | own checks of the release run | e8dbafc |
+| flat clock skew and insertion | 100 ps, 595 ps | skew 91.7 ps SS, 62.1 ps FF; insertion 455.4 ps SS | own checks of the release run | e8dbafc |
 
-The own checks of runs slice_freeze_2 and top_swap_2 are in
-`runs/own_checks.txt`. The records of the outlines are in
-`runs/tpf_freeze.rst`, and those of the top's ECO and swaps in
-`runs/tpf_top_eco.rst`.
+The own checks are in `runs/own_checks.txt`, the sign-off excerpts in
+`runs/tpf_slice_signoff_release.txt` and `runs/tpf_top_signoff_release.txt`,
+and the release run's record in `runs/tpf_release.rst`.
 Routed cell counts are standard cells without taps, fill and decap. A count
 in all is four slices and the top's own cells.
 
 ## Status
 
-The design is **not signed off** as a whole. Each level passes the
-sign-off command (`SIGNOFF PASS`), but not yet in one clean `make signoff`,
-and two of the project's own checks still fail after three attempts each.
+Both levels pass the sign-off command on the release databases, the slice
+in the release run's `make signoff` (slice_signoff_10) and the top in a run
+started alone after it (top_signoff_12). The fuser is **not signed off as a
+whole**: no single clean `make signoff` has passed, and three of the
+project's own checks fail.
 
 ### Release run
 
-`make signoff` runs in a clean clone with an empty build folder. It has
-rebuilt the slice with the third attempts on its clock trunk segments and
-bank lead (`runs/tpf_release.rst`), and the rebuilt slice passes sign-off:
-run slice_signoff_8 (commit 3ed9a4e, with `--record`) gave `SIGNOFF PASS
-tpf_slice: 28 passed`, with setup +7.2 ps SS, +229.9 ps TT, +341.4 ps FF,
-hold +26.5 ps SS, +14.1 ps TT, +6.4 ps FF and IR drop 0.74%
-(`runs/tpf_slice_signoff_release.txt`). The top rebuilt on it (run
-top_release_1, commit 3ed9a4e) reads setup -18.37 ps and hold -0.51 ps at SS after its ECO
-once extracted, and its swap stage stops on the hold miss, so it has no
-sign-off yet. The table above keeps the signed-off pair of slice_freeze_2
-and top_swap_2.
+`make signoff` ran in a clean clone whose build folder was filled by that
+clone alone, resumed after each change since the stages are keyed by the
+content of their inputs (`runs/tpf_release.rst`). The top now has a second
+ECO pass on its extracted result and a hold stage at the fast corner alone
+(`flow/README.rst`). In that make the top's sign-off (top_signoff_11)
+passed every timing, DRC and LVS item but failed `levels` and `record`,
+because the Makefile started it beside the slice's sign-off and it read no
+slice run, so it counted no slice power (28.74 mW against 245). Commit
+0eeb327 starts the top's sign-off after the slice's. The same databases
+then passed alone (top_signoff_12). `make handoff` and `make handoff-check`
+pass on them (run handoff_5).
 
-| target | limit | rebuilt slice (slice_release_2, commit 3ed9a4e) |
-|---|---|---|
-| slice insertion delay | 350 ps | 278.2 ps SS, 178.8 ps FF |
-| slice skew | 80 ps | 59.2 ps SS, 45.8 ps FF |
-| banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps SS, 21.3 to 47.5 ps FF |
-| clock trunk segments off M5 and M6 | 0 | 19 (14.2 um) |
-| hold buffers | under 10% | 5.26% |
-| utilization | 56% | 55.8% |
-| detailed route | | 28 min 49 s on eight threads, 0 violations |
+There is no release 1.0 yet. The release needs a clean `make signoff` at
+the release commit, whose verdicts the README then gives.
 
 ### Closed
 
-`tpf_slice` is signed off on the outline of RTL freeze. Run slice_signoff_5
-(commit a140de2, databases of slice_freeze_2) gave `SIGNOFF PASS tpf_slice:
-29 passed`, with setup +14.2 ps SS, +168.9 ps TT, +217.6 ps FF, hold
-+16.8 ps SS, +10.8 ps TT, +4.9 ps FF, no slew over the limit, IR drop 0.76%,
-DRC, LVS, bench, gate-level runs, coverage and mutants (30 of 30, 19 of 20
-by the slice's own bench). The ECO's new slew step cleared the 29 pins that
-failed before.
-
-`tpf_top` is signed off on its new outline. Run top_signoff_9 (commit
-b9a8bc5, the top of run top_swap_2) gave `SIGNOFF PASS tpf_top: 29
-passed`, with setup +17.3 ps SS, +103.3 ps TT, +147.4 ps FF, output setup
-+20.6 ps SS, hold +8.3 ps SS, +7.8 ps TT, +5.8 ps FF, no slew or
-capacitance over the limit, clock slew 35.8 ps at TT, port register skew
-39.5 ps, IR drop 1.23% VDD and 0.92% VSS, DRC, LVS, bench, coverage and
-mutants. Its side ports' wires are buffered beside their pins and again in
-a repeater column across each channel, and each slice pin has a clock chain
-of its own. The top's ECO routes the repaired top again with
-resistance-aware layer assignment and repairs it once more on those global
-routes, and the new stage `top-swap` then moves 251 cells on paths short of
-slack to their SLVT twins, which needs no new wire (`runs/tpf_top_eco.rst`).
-Flat timing through the hierarchy now passes (setup +1.2 ps SS), as do the
-flat skew (98.9 ps), the top's hold buffers (7.99%) and the drop in all
-(1.90%).
-
-The slice's RTL findings are settled: `st_busy` is removed, and directed
-runs catch the two slice survivors and the lost reset of `slot_gen`. The
-testbench covers each reset alone in mid-traffic, an access in the first
-cycle after each reset, both resets at minimum length from a random start,
-and a reset in every cycle of a register transfer (`runs/function.rst`).
-
-`make handoff` wrote the views from the signed-off slice and the top of
-top_swap_2 (run handoff_4), and `make handoff-check` passes on them. The 36
-port timing entries that failed before belong to `csr_addr[1:0]` and
-`csr_wdata[31:16]`, which no logic reads, so the model rightly leaves them
-untimed (commit bb31283, `runs/handoff.rst`).
+- `tpf_slice` and `tpf_top` each pass `signoff run` on the release
+  databases (slice_signoff_10, top_signoff_12), DRC, LVS, bench, gate-level
+  runs, coverage and mutants included.
+- The hand-off views come from these databases and pass their acceptance
+  check (handoff_5, `doc/integration.rst`).
+- The testbench covers each reset alone in mid-traffic, an access in the
+  first cycle after each reset, both resets at minimum length from a random
+  start, and a reset in every cycle of a register transfer
+  (`runs/function.rst`).
 
 ### Open
 
-- The fuser is not yet signed off as a whole. The top rebuilt on the new
-  slice misses setup by 18.37 ps and hold by 0.51 ps after its ECO
-  (top_release_1, commit 3ed9a4e), and no clean `make signoff` has finished.
-- Two of the project's own checks fail after three attempts each, and stay
-  in `signoff/pending` with their best figures and causes: clock trunk
-  segments off their layers (slice 19, 14.2 um, slice_release_2; top 207,
-  308.8 um, top_swap_2), which are detailed routing's jogs beside clock
-  buffer pins beyond the 1 um pin allowance, and the slice's bank lead
-  (32.5 to 81.2 ps at SS against 30 to 50 ps), since the tree leaves about
-  50 ps between the banks. An ECO that moved the banks' clock buffers by
-  extracted arrivals read up to 50 ps off its estimates after routing and
-  was taken out (run slice_signoff_6).
-- Known weaknesses: the slice's fast timing model gives outputs their
-  longest clock-to-output, so the top reads hold from a slice up to 16.0 ps
-  optimistic (run handoff_1, `doc/integration.rst`); mutant 97 of the slice
-  survives and is argued unreachable in the built configuration
-  (`runs/function.rst`); `flow/tpf_top/cts_post.tcl` repeats parts of
-  `flow/common/clock_balance.tcl`. The top of top_swap_2 keeps only 1.2 ps
-  at SS on its flat port inputs, and its slew is 0.319 ns at worst against
-  0.32 ns. The rebuilt slice keeps 7.2 ps of setup at SS.
-- No release 1.0: the release run has not finished.
-- Every miss stands in `signoff/pending` with its figure and run.
+- No clean `make signoff` has passed in one piece; the race that failed
+  top_signoff_11 is mended in commit 0eeb327 but not yet run.
+- Flat timing through the hierarchy misses setup at SS by 2.3 ps (TNS
+  -4.8 ps). The top alone keeps 5.6 ps at SS; flat, with the slices'
+  netlists and parasitics, it reads 7.9 ps less. The failing paths are not
+  yet read out.
+- Two of the project's own checks fail after three attempts each and stay
+  in `signoff/pending` with their figures and causes: clock trunk segments
+  off their layers (slice 19, 14.2 um; top 246, 357.1 um), which are
+  detailed routing's jogs beside clock buffer pins beyond the 1 um pin
+  allowance, and the slice's bank lead (32.5 to 81.2 ps at SS against 30
+  to 50 ps), since the tree leaves about 50 ps between the banks.
+- Known weaknesses: the ECO passes load both corners in one session, and
+  there read hold at one scan input 5 ps better than sign-off did, so the
+  top needs the hold stage at the fast corner alone; the top's mutant
+  survivors are 26 and 99 (`rtl/slice/tpf_fusion_lane.sv` lines 81 and 94,
+  top_signoff_12); mutant 97 of the slice survives and is argued
+  unreachable (`runs/function.rst`); `flow/tpf_top/cts_post.tcl` repeats
+  parts of `flow/common/clock_balance.tcl`; a comment in
+  `flow/common/eco.tcl` still gives the removed bank moves as the reason
+  for opening the incremental route first.
+- Every miss stands in `signoff/pending` or above with its figure and run.
 
 ### Size
 
@@ -163,8 +134,8 @@ Both levels are larger than the requirements' estimates. A slice synthesizes
 to 30,718 cells against about 22,000 (run slice_signoff_5), the top's own
 logic to 30,349 against about 15,000 (run top_signoff_6), and the fuser
 (four slices and the top) to 153,221 against about 103,000. The routed
-layouts (runs slice_freeze_2 and top_swap_2) hold 36,588, 40,196 and
-186,548 cells, the clock trees, hold buffers and repairs included. No logic was added or removed to move these counts.
+layouts of the release run (slice_release_2 and top_release_3) hold 35,551, 40,016 and
+182,220 cells, the clock trees, hold buffers and repairs included. No logic was added or removed to move these counts.
 `LANES` stays at 4, because with 2 lanes a slice cannot sustain one
 four-voxel half-row update per cycle, and trial synthesis showed that 2
 lanes save only 16% of the slice's cells (`runs/trial_synthesis.rst`). The
@@ -215,9 +186,8 @@ supply.
 `make signoff` runs outside CI. It builds the slice to its views first,
 then runs the slice's sign-off beside the top's flow. From a clean checkout
 of commit 5e7fa73 it once ran in one piece in 245 minutes on eight threads
-(run clean_signoff_1). The release run of commit 3ed9a4e has so far taken
-the slice through sign-off in about four hours, restarts included
-(`runs/tpf_release.rst`). `flow/README.rst` lists every stage
+(run clean_signoff_1). The release run, resumed in one clone from commit
+3ed9a4e to e8dbafc, is recorded in `runs/tpf_release.rst`. `flow/README.rst` lists every stage
 target.
 
 `scripts/picture ODB PNG [SLICE_ODB]` draws any placed or routed database of
