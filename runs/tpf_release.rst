@@ -282,8 +282,11 @@ The own checks of the make (``runs/own_checks.txt``) pass except three:
   246 of 6,215 segments (357.1 um; 207 in top_swap_2);
 * flat timing at SS: setup WNS -2.3 ps, TNS -4.8 ps, with hold +9.6 ps SS
   and +4.7 ps FF and setup +127.2 ps FF. The top alone keeps 5.6 ps at SS,
-  and the top timed flat with the slices' netlists reads it 7.9 ps worse;
-  the failing paths were not yet read out;
+  flat, the worst paths run from the input ``fab_out_ready`` to
+  ``u_link.u_out_buffer.out_data[22]``, ``[28]`` and ``[20]`` (-2.32,
+  -1.61, -0.83 ps). Their input delay of 500 ps counts from the mean clock
+  arrival, which flat timing takes over the slices' registers too
+  (455.0 ps at SS), later than at the top alone;
 * ``own-ir`` read the top's report of top_signoff_11, without slice power.
   Run again by ``scripts/ir_share`` on slice_signoff_10 and top_signoff_12,
   it passes: 1.88% VDD and 1.67% VSS in all.

@@ -108,9 +108,12 @@ the release commit, whose verdicts the README then gives.
 - No clean `make signoff` has passed in one piece; the race that failed
   top_signoff_11 is mended in commit 0eeb327 but not yet run.
 - Flat timing through the hierarchy misses setup at SS by 2.3 ps (TNS
-  -4.8 ps). The top alone keeps 5.6 ps at SS; flat, with the slices'
-  netlists and parasitics, it reads 7.9 ps less. The failing paths are not
-  yet read out.
+  -4.8 ps), on three paths from the input `fab_out_ready` to the link's
+  output buffer (`out_data[22]`, `[28]`, `[20]`). The port budget counts
+  from the mean clock arrival, which flat timing takes over the slices'
+  registers too (455.0 ps at SS), later than at the top alone, so the
+  input's 500 ps external delay starts later. The swaps' 20 ps margin
+  (`flow/tpf_top/swap.tcl`) did not cover it on this top.
 - Two of the project's own checks fail after three attempts each and stay
   in `signoff/pending` with their figures and causes: clock trunk segments
   off their layers (slice 19, 14.2 um; top 246, 357.1 um), which are
