@@ -101,3 +101,4 @@ top_signoff_12,tpf_top,sign-off PASS: 30 passed on the same databases after slic
 own_release_1,both,own checks of the release run: clock trunk fails at both levels (slice 19 and top 246 segments); flat setup at SS -2.3 ps (TNS -4.8 ps); the rest pass,-2.3,-4.8,9.6,,,,e8dbafc
 handoff_5,tpf_top,make handoff and make handoff-check on the release databases: PASS 0 failed,,,,,,,0eeb327
 ci_run_7,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,0eeb327
+ci_run_8,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,08a0249
