@@ -224,15 +224,16 @@ handoff-check:
 # cannot take -j. The top's sign-off starts only once the slice's has ended,
 # since it reads the slice's run for the slice's power and its check
 # levels: started beside it, the top read no slice run, and failed levels
-# and record with 28.74 mW in place of 245 (run top_signoff_11).
+# and record with 28.74 mW in place of 245 (run top_signoff_11). A top
+# that fails to build is not built a second time for its sign-off.
 SIGNOFF_JOBS ?= 4
 
 signoff:
 	$(MAKE) slice-views
 	$(MAKE) -k signoff-slice & slice=$$!; \
-	$(MAKE) top-final; status=$$?; \
+	$(MAKE) top-final; built=$$?; status=$$built; \
 	wait $$slice || status=1; \
-	$(MAKE) -k signoff-top || status=1; \
+	if [ $$built -eq 0 ]; then $(MAKE) -k signoff-top || status=1; fi; \
 	$(MAKE) -k own-checks && exit $$status
 
 signoff-slice: slice-views
