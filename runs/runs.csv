@@ -102,3 +102,4 @@ own_release_1,both,own checks of the release run: clock trunk fails at both leve
 handoff_5,tpf_top,make handoff and make handoff-check on the release databases: PASS 0 failed,,,,,,,0eeb327
 ci_run_7,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,0eeb327
 ci_run_8,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,08a0249
+ci_run_9,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,f8699da
