@@ -186,12 +186,14 @@ top-swap: top-eco
 	  $(call eco_env,tpf_top,5_5_eco.odb,5_5_eco.spef))
 
 # second ECO pass on the swapped top, as the slice's second pass
-# (flow/tpf_top/eco_second.tcl)
+# (flow/tpf_top/eco_second.tcl). Its constraints count the input budgets
+# from the flat clock arrival (constraints/tpf_top_flat_inputs.sdc).
 top-eco-second: top-swap
 	$(call keep,tpf_top,swap_copy,swap,5_7_swap.odb)
 	$(call extract,tpf_top,swap_extract,$(BUILD)/flow/tpf_top/stamps/swap_copy,5_7_swap.odb,5_7_swap.spef,5_7_extract)
-	$(call orfs_run,tpf_top,eco_second,$(BUILD)/flow/tpf_top/stamps/swap_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl flow/tpf_top/eco_second.tcl,flow/tpf_top/eco_second.tcl,5_8_eco,\
-	  $(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef))
+	$(call orfs_run,tpf_top,eco_second,$(BUILD)/flow/tpf_top/stamps/swap_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl flow/tpf_top/eco_second.tcl \
+	  constraints/tpf_top_flat_inputs.sdc,flow/tpf_top/eco_second.tcl,5_8_eco,\
+	  $(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef) TPF_FLOW_SDC=$(CURDIR)/constraints/tpf_top_flat_inputs.sdc)
 
 # hold at the fast corner alone, as sign-off times it, on the second pass's
 # extracted result (flow/tpf_top/hold_fix.tcl)
