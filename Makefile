@@ -45,7 +45,7 @@ include model/model.mk
 
 .PHONY: ci function slice slice-synth slice-floorplan slice-place slice-check slice-place-views slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-early \
         slice-picture top top-synth top-floorplan top-place top-check top-early top-picture \
-        top-cts top-grt top-route top-eco top-swap top-eco-second top-hold top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
+        top-cts top-grt top-route top-eco top-swap top-eco-second top-inputs top-hold top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
 
 ci: function slice-check slice-early top-early
 
@@ -195,13 +195,22 @@ top-eco-second: top-swap
 	  constraints/tpf_top_flat_inputs.sdc,flow/tpf_top/eco_second.tcl,5_8_eco,\
 	  $(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef) TPF_FLOW_SDC=$(CURDIR)/constraints/tpf_top_flat_inputs.sdc)
 
-# hold at the fast corner alone, as sign-off times it, on the second pass's
-# extracted result (flow/tpf_top/hold_fix.tcl)
-top-hold: top-eco-second
+# input-port paths against the flat clock arrival, on the second pass's
+# extracted result (flow/tpf_top/flat_inputs.tcl)
+top-inputs: top-eco-second
 	$(call keep,tpf_top,eco_second_copy,eco_second,5_9_eco.odb)
 	$(call extract,tpf_top,eco_second_extract,$(BUILD)/flow/tpf_top/stamps/eco_second_copy,5_9_eco.odb,5_9_eco.spef,5_9_extract)
-	$(call orfs_run,tpf_top,hold,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) flow/common/eco_procs.tcl flow/tpf_top/hold_fix.tcl,flow/tpf_top/hold_fix.tcl,5_10_hold,\
-	  $(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
+	$(call orfs_run,tpf_top,inputs,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/flat_inputs.tcl \
+	  constraints/tpf_top_flat_inputs.sdc,flow/tpf_top/flat_inputs.tcl,5_10_inputs,\
+	  $(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef) TPF_FLOW_SDC=$(CURDIR)/constraints/tpf_top_flat_inputs.sdc)
+
+# hold at the fast corner alone, as sign-off times it, on the input stage's
+# extracted result (flow/tpf_top/hold_fix.tcl)
+top-hold: top-inputs
+	$(call keep,tpf_top,inputs_copy,inputs,5_11_inputs.odb)
+	$(call extract,tpf_top,inputs_extract,$(BUILD)/flow/tpf_top/stamps/inputs_copy,5_11_inputs.odb,5_11_inputs.spef,5_11_extract)
+	$(call orfs_run,tpf_top,hold,$(BUILD)/flow/tpf_top/stamps/inputs_extract $(TOP_ROUTE_INPUTS) flow/common/eco_procs.tcl flow/tpf_top/hold_fix.tcl,flow/tpf_top/hold_fix.tcl,5_12_hold,\
+	  $(call eco_env,tpf_top,5_11_inputs.odb,5_11_inputs.spef))
 
 top-final: top-hold
 	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/hold $(TOP_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds,\

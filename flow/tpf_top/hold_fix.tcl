@@ -1,4 +1,4 @@
-# hold at the fast corner alone, on the top's second ECO pass
+# hold at the fast corner alone, on the top after its ECO passes and its input stage
 # The ECO passes load both corners in one session. There the scan input of
 # u_slots.g_slot[62].deadline_reg[15] read more than 5 ps of hold slack,
 # and the second pass left it alone, while a session with only the fast
