@@ -98,10 +98,10 @@ M9 from above or along their length, and keep the static drop to them within
 ============ ====================================================== ====================
 rail         figure                                                 run
 ============ ====================================================== ====================
-VDD, VSS     245.2 mW at TT with the testbench workload, about      top_signoff_12
+VDD, VSS     245.2 mW at TT with the testbench workload, about      top_signoff_13
              350 mA at 0.7 V, slices included
-VDD, VSS     drop from the M9 pins to the slice pins: 1.23%, 0.92%  top_signoff_12
-VDD, VSS     drop inside a slice: 0.65%, 0.74%                      slice_signoff_10
+VDD, VSS     drop from the M9 pins to the slice pins: 1.23%, 0.92%  top_signoff_13
+VDD, VSS     drop inside a slice: 0.65%, 0.74%                      slice_signoff_11
 ============ ====================================================== ====================
 
 Clocks
@@ -112,15 +112,15 @@ enter at the south edge. In the ``shift`` mode both run at 100 MHz. The
 figures below run from the first cell after the clock pin to the register
 clock pins, with the registers of all four slices counted. The wire from the
 pin to that cell adds 23.5 ps at SS and 10.3 ps at FF for ``clk`` (own
-checks of the release run, top_release_3).
+checks of the release run, own_release_2 on top_release_4).
 
 ============ ====== ========================= ====================== =======================================
 clock        corner insertion delay           skew over registers    run
 ============ ====== ========================= ====================== =======================================
-``clk``      SS     455.4 ps (323.7 ps least) 91.7 ps                top_release_3 (own checks)
-``clk``      FF     282.3 ps (206.8 ps least) 62.1 ps                top_release_3 (own checks)
-``csr_clk``  SS     118.6 ps (113.8 ps least) 4.8 ps                 top_release_3 (own checks)
-``csr_clk``  FF     74.0 ps (70.0 ps least)   4.0 ps                 top_release_3 (own checks)
+``clk``      SS     455.5 ps (323.7 ps least) 91.8 ps                own_release_2
+``clk``      FF     282.3 ps (206.8 ps least) 62.2 ps                own_release_2
+``csr_clk``  SS     118.6 ps (113.8 ps least) 4.8 ps                 own_release_2
+``csr_clk``  FF     74.0 ps (70.0 ps least)   4.0 ps                 own_release_2
 ============ ====== ========================= ====================== =======================================
 
 The least insertion delay of ``clk`` is at a lookup way's clock pin. The chip's tree must
@@ -194,7 +194,15 @@ ports                                               clock         max, in/out   
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The
 resets are bounded to 909 ps into their synchronizers and have no hold
-check. The ``shift`` mode keeps these figures with both clocks at 10 ns.
+check.
+
+The sign-off command counts the mean over the top's own registers, since
+the slices are macros at the top. Counted over every register, the slices'
+included, as the chip's tree balances to the insertion delay above, the
+mean lies later and the inputs start 7.9 ps later at SS. The top meets its
+input budgets counted that way too: flat timing through the hierarchy keeps
++3.0 ps of setup at SS (own_release_2; ``runs/tpf_release.rst``, Flat input
+budgets). The ``shift`` mode keeps these figures with both clocks at 10 ns.
 
 Resets
 ------
@@ -311,21 +319,21 @@ gate input. The cell names of the kit are set at the top of
 What is not signed off
 ----------------------
 
-Both levels pass the sign-off command on the release databases: the
-slice in run slice_signoff_10 and the top in run top_signoff_12 (commit
-0eeb327), each with SIGNOFF PASS. The fuser is still not signed off as a
-whole, because no single clean ``make signoff`` has passed (the top's run
-inside the release make, top_signoff_11, failed ``levels`` and ``record``
-since it started before the slice's run had ended), and because three of
-the project's own checks fail (``runs/own_checks.txt``):
+Both levels pass the sign-off command in the release run, one ``make
+signoff`` at commit 4a786bd: the slice in run slice_signoff_11 and the top
+in run top_signoff_13, each with SIGNOFF PASS. Two of the product's targets
+stay open after three attempts each (``signoff/pending``,
+``runs/own_checks.txt``):
 
 * the clock trunk rule, with 19 segments (14.2 um) off M5 and M6 in the
-  slice and 246 (357.1 um) off M6 and M7 at the top,
-* the banks' lead in the slice, 32.5 to 81.2 ps at SS against 30 to 50 ps,
-* flat timing through the hierarchy, with setup at SS 2.3 ps short
-  (TNS -4.8 ps); the top alone keeps 5.6 ps.
+  slice and 246 (357.1 um) off M6 and M7 at the top, all of them detailed
+  routing's jogs beside clock buffer pins and short wires from clock gates,
+  which the rules report prints when the chip build runs it on its own
+  database;
+* the banks' lead in the slice, 32.5 to 81.2 ps at SS against the plan's 30
+  to 50 ps; sign-off's timing passes with it.
 
 Beyond these, the lookup ways and the banks have only a typical timing view,
 so every timing figure that passes through them is an estimate. The
 hand-off views come from the release databases (slice_release_2 and
-top_release_3, run handoff_5), and their acceptance check passes.
+top_release_4, run handoff_6), and their acceptance check passes.

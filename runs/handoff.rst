@@ -191,3 +191,18 @@ top_release_3, with the die areas of slice_signoff_10 and of the top's
 run top_signoff_11 (the same outline as top_signoff_12)::
 
     handoff_check: PASS, 0 failed
+
+Release 1.0 (run handoff_6)
+---------------------------
+
+``make handoff`` and ``make handoff-check`` ran in the release clone at
+commit 4a786bd on the slice of slice_release_2 and the top of
+top_release_4, with the die areas of slice_signoff_11 and top_signoff_13,
+after the release run's sign-off. Every item passed, among them::
+
+    pass  files  37 of 37 hand-off files in /var/cache/tpf-release/main/build/handoff
+    pass  size/tpf_top/die_area  LEF 112056.0 um2, sign-off die_area_um2 112055.96052
+    pass  pins/tpf_top/lef  720 signal pins in tpf_top.lef, 718 netlist ports and 2 clocks agree
+    pass  timing/tpf_top/slow  1394 port slacks against the netlist with its SPEF and 42 untimed in both, setup at most 0.002 ps off (csr_addr[4]), hold 0.000 ps (fab_out_valid), tolerance 1.0 ps
+    pass  sdc/tpf_top/func  720 ports, slacks within 0.030 ps of the project's constraints
+    handoff_check: PASS, 0 failed

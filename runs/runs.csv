@@ -103,3 +103,9 @@ handoff_5,tpf_top,make handoff and make handoff-check on the release databases: 
 ci_run_7,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,0eeb327
 ci_run_8,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,08a0249
 ci_run_9,both,.ci/run on a clean clone with an empty HOME passed (exit 0),,,,,,,f8699da
+top_inputs_1,tpf_top,scratch run of the input stage on the second pass's result: 26 registers to SLVT and 5 OA211x2 moved; flat setup at SS +3.0 ps from -2.3 ps once extracted; hold -0.3 ps at FF before the hold stage,3.0,0,-0.3,,0,,4a786bd
+top_release_4,tpf_top,second pass on the flat input budgets (91022cb) stopped at -5.11 ps (RSZ-0062); input stage (4a786bd) 26 registers to SLVT and 5 OA211x2 moved with 19 nets routed again and 0 violations; hold stage 1 buffer to +4.70 ps at FF alone,10.3,0,4.7,,0,5940.9,4a786bd
+slice_signoff_11,tpf_slice,sign-off PASS: 29 passed in the release run (make signoff); setup +7.2 ps SS; hold +6.4 ps FF; IR 0.74%,7.2,0,6.4,,0,4842.3,4a786bd
+top_signoff_13,tpf_top,sign-off PASS: 30 passed in the release run (make signoff); setup +10.3 ps SS; hold +4.7 ps FF; IR 1.23%,10.3,0,4.7,,0,5940.9,4a786bd
+handoff_6,tpf_top,make handoff and make handoff-check on the release databases (slice_release_2 and top_release_4): PASS 0 failed,,,,,,,4a786bd
+own_release_2,both,own checks of the release run: clock trunk fails at both levels (slice 19 and top 246 segments); flat setup +3.0 ps SS and hold +4.7 ps FF; drop shares 1.88% and 1.67% in all; the rest pass,3.0,0,4.7,,,,4a786bd

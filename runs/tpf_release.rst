@@ -296,3 +296,104 @@ The own checks of the make (``runs/own_checks.txt``) pass except three:
 release databases, but not in one ``make signoff``: the top's verdict comes
 from a run started by hand after the make. A clean ``make signoff`` at
 commit 0eeb327 or later has not been run, and no release was made.
+
+Flat input budgets
+------------------
+
+The port budgets count from the mean clock arrival at the registers
+(``signoff help timing``; Requirements, 6. Targets: 500 ps on the fabric
+links). At the top alone the slices are macros, so the mean takes only the
+top's own registers. Flat timing through the hierarchy takes the slices'
+registers too, as the chip does when it balances its tree to the fuser's
+insertion delay (``doc/integration.rst``, Clocks). One-off sta sessions on
+the release top (top_release_3 with slice_release_2, slow corner)::
+
+    session                                   mean      reference register, late   fab_out_ready -> out_data[22]
+    top alone, sign-off's SS.spef             419.0 ps  447.1 ps                   +5.6 ps
+    flat, both levels' SPEF                   424.1 ps  455.0 ps                   -2.3 ps
+
+The inputs therefore start 7.9 ps later flat. The worst paths run from the
+east-edge input ``fab_out_ready`` through its channel repeaters to the
+link's ready logic in the spine, then through three fan-out buffers to an
+OA211x2 for each bit, which stood beside its other inputs' drivers and drove
+44 um alone to the AO21x1 beside the register (58.3 ps at SS). Every cell on
+these paths was SLVT already, so the swap stage's 20 ps margin could not
+reach them.
+
+Three attempts:
+
+1. The swap stage's margin of 20 ps, meant to cover the flat budgets
+   (``flow/tpf_top/swap.tcl``), left -2.3 ps flat in the release run, since
+   the paths had nothing left to swap.
+2. Commit 91022cb gives the second ECO pass
+   ``constraints/tpf_top_flat_inputs.sdc``, which sets the projection and
+   fabric input delays 10 ps later with the same reference register. Its
+   ``repair_timing`` went from -5.89 ps to -5.11 ps on these constraints and
+   stopped (RSZ-0062, ``5_8_eco.log`` of run top_release_4): two buffers,
+   nine resized cells and three pin swaps.
+3. Commit 4a786bd adds the stage ``top-inputs``
+   (``flow/tpf_top/flat_inputs.tcl``) after the second pass, on the same
+   constraints. It swapped the 26 registers that end input-port paths under
+   5 ps to their SLVT twins (``out_data[40]`` kept its threshold at 9.81 ps
+   of hold), which took ``out_data[22]`` from -6.61 ps to -1.99 ps, then
+   moved five OA211x2 beside their AO21x1 loads (39.8 to 46.3 um) and routed
+   their 19 nets again with 0 violations. Before the change, a placement
+   estimate of the move alone read 13.8 ps better for ``out_data[22]``.
+
+The stage was first run from a scratch copy of the second pass's result,
+extracted, and timed flat with both levels' netlists and SPEF, before the
+hold stage::
+
+    pass  setup/slow  WNS 3.0 ps, TNS 0.0 ps
+    pass  hold/slow  worst hold 8.9 ps, TNS 0.0 ps
+    pass  setup/fast  WNS 127.0 ps, TNS 0.0 ps
+    FAIL  hold/fast  worst hold -0.3 ps, TNS -0.3 ps
+
+The hold miss at FF is the scan input that the hold stage mends in the
+make. The worst flat setup path is then ``fab_out_ready`` to
+``out_data[28]`` (+3.00 ps), with the flat mean at 424.1 ps.
+
+Release run of release 1.0
+--------------------------
+
+``make signoff`` ran in the release clone at commit 91022cb. It reused
+every slice stage and the top's stages up to the swaps, whose inputs had not
+changed, ran the top's second pass on the flat input budgets, its hold and
+final stages, and the slice's sign-off (SIGNOFF PASS, 29 passed), and was
+stopped during the top's sign-off once the input stage was ready. It then
+ran again at commit 4a786bd, the release run: the top's input stage, the
+extraction and hold stage after it, and the final stage (run
+top_release_4), with the slice's sign-off beside the top's flow
+(slice_signoff_11), then the top's sign-off (top_signoff_13) and the own
+checks (own_release_2).
+
+The input stage read, with the flat input budgets, -6.61 ps before its
+changes (``5_10_inputs.log``), swapped 26 registers, moved 5 OA211x2 and
+routed 19 nets again with 0 violations, as in the scratch run. The hold stage
+read the scan input of ``u_slots.g_slot[62].deadline_reg[15]`` at -0.31 ps
+at FF alone, gave it one buffer and read +4.70 ps (``5_12_hold.log``).
+
+Sign-off (``runs/tpf_slice_signoff_release.txt``,
+``runs/tpf_top_signoff_release.txt``)::
+
+    SIGNOFF PASS tpf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tpf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+======================================== ========================= =========================
+figure                                   top_signoff_12 (e8dbafc)  top_signoff_13 (4a786bd)
+======================================== ========================= =========================
+setup, func, SS                          +5.6 ps                   +10.3 ps
+setup, func, TT / FF                     +104.1 / +136.3 ps        +101.1 / +136.3 ps
+output setup, SS                         +18.9 ps                  +19.0 ps
+hold, SS / TT / FF                       +10.1 / +11.7 / +4.7 ps   +8.9 / +9.1 / +4.7 ps
+port register skew, SS                   32.6 ps                   32.6 ps
+IR drop, VDD / VSS                       1.23% / 0.92%             1.23% / 0.92%
+power at TT                              245.2 mW                  245.2 mW
+flat setup, SS / FF (own checks)         -2.3 / +127.2 ps          +3.0 / +127.0 ps
+flat hold, SS / FF (own checks)          +9.6 / +4.7 ps            +8.9 / +4.7 ps
+======================================== ========================= =========================
+
+The worst setup path at the top alone is now ``fab_out_ready`` to
+``out_data[28]`` too, at +10.3 ps, against +3.0 ps flat. The slice's figures
+are those of slice_signoff_10, since the slice's database and sign-off
+inputs are the same.

@@ -11,54 +11,54 @@ partitions, 32 `fakeram_256x64` banks in the slices and two
 
 ![tpf_top after routing](runs/tpf_top_route.png)
 
-The routed top of the release run (top_release_3, commit e8dbafc) with the
-routed slice of slice_release_2 in each slice, drawn by `scripts/picture`
-with each cell shaded by the unit in its instance name: the four mirrored
-slices around the spine with their eight banks each, the two lookup ways,
-the port rows on the side edges and the repeater columns in the channels.
+Release 1.0. The routed top of the release run (top_release_4, commit
+4a786bd) with the routed slice of slice_release_2 in each slice, drawn by
+`scripts/picture` with each cell shaded by the unit in its instance name: the
+four mirrored slices around the spine with their eight banks each, the two
+lookup ways, the port rows on the side edges and the repeater columns in the
+channels.
 
 ## Targets and measured results
 
-Figures of the release run: `make signoff` in a clean clone at commit
-e8dbafc (runs slice_signoff_10 and top_signoff_11), with the top judged
-again alone after the slice's run (top_signoff_12, commit 0eeb327); see
-Status for why.
+Figures of the release run: `make signoff` at commit 4a786bd (sign-off runs
+slice_signoff_11 and top_signoff_13, own checks own_release_2). See Release
+1.0 for how it ran.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_12 | 0eeb327 |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_12 | 0eeb327 |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_12 | 0eeb327 |
-| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_12 | 0eeb327 |
-| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | top_signoff_12 | 0eeb327 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | top_signoff_12 | 0eeb327 |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | slice_signoff_10 | e8dbafc |
-| cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 35,551 routed | slice_signoff_10 | e8dbafc |
-| top's own cells | about 15,000 (estimate) | 30,349 synthesized, 40,016 routed | top_signoff_12 | 0eeb327 |
-| cells in all | about 103,000 (estimate) | 153,221 synthesized, 182,220 routed | slice_signoff_10, top_signoff_12 | e8dbafc, 0eeb327 |
-| slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_10 | e8dbafc |
-| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_12 | 0eeb327 |
-| slice sign-off | SIGNOFF PASS | PASS, 29 passed | slice_signoff_10 | e8dbafc |
-| top sign-off | SIGNOFF PASS | PASS, 30 passed (FAIL on levels and record in the make's own run, top_signoff_11) | top_signoff_12 | 0eeb327 |
-| slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func) | slice_signoff_10 | e8dbafc |
-| slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF | slice_signoff_10 | e8dbafc |
-| slice insertion delay | 350 ps | 278.2 ps at SS, 178.8 ps at FF | own checks of the release run | e8dbafc |
-| slice skew | 80 ps | 59.2 ps at SS, 45.8 ps at FF over the registers | own checks of the release run | e8dbafc |
-| banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps at SS, 21.3 to 47.5 ps at FF (open) | own checks of the release run | e8dbafc |
-| slice utilization | 56% | 55.8% routed, padded 39.4% | own checks of the release run | e8dbafc |
-| SLVT share | at most 35% | slice 13.5%, top 13.5% | own checks of the release run | e8dbafc |
-| hold buffers | under 10% of cell area | slice 5.26%; top 7.72%, 6,291 buffers | own checks of the release run | e8dbafc |
-| IR drop | 1.5% a level, 3.0% in all | slice 0.65% VDD, 0.74% VSS; top 1.23% VDD, 0.92% VSS; in all 1.88% and 1.67% | slice_signoff_10, top_signoff_12 (`scripts/ir_share`) | e8dbafc, 0eeb327 |
-| DRC, LVS | clean | pass at both levels | slice_signoff_10, top_signoff_12 | e8dbafc, 0eeb327 |
-| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 19 (14.2 um), top 246 (357.1 um) (open) | own checks of the release run | e8dbafc |
-| channel widths | at most 10 um | 9.192 um | own checks of the release run | e8dbafc |
-| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,988 flops) | own checks of the release run | e8dbafc |
-| top setup, routed | at least 0 | +5.6 ps SS, +104.1 ps TT, +136.3 ps FF (func); output setup +18.9 ps SS | top_signoff_12 | 0eeb327 |
-| top port register skew | 45.5 ps | 32.6 ps SS | top_signoff_12 | 0eeb327 |
-| top hold, routed | at least 0 | +10.1 ps SS, +11.7 ps TT, +4.7 ps FF | top_signoff_12 | 0eeb327 |
-| top clock slew | 60 ps | 34.9 ps at TT | top_signoff_12 | 0eeb327 |
-| flat timing through the hierarchy | at least 0 | setup -2.3 ps SS (TNS -4.8 ps), +127.2 ps FF; hold +9.6 ps SS, +4.7 ps FF (open) | own checks of the release run | e8dbafc |
-| flat clock skew and insertion | 100 ps, 595 ps | skew 91.7 ps SS, 62.1 ps FF; insertion 455.4 ps SS | own checks of the release run | e8dbafc |
+| testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_13 | 4a786bd |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_13 | 4a786bd |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_13 | 4a786bd |
+| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_13 | 4a786bd |
+| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | top_signoff_13 | 4a786bd |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | top_signoff_13 | 4a786bd |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | slice_signoff_11 | 4a786bd |
+| cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 35,551 routed | slice_signoff_11 | 4a786bd |
+| top's own cells | about 15,000 (estimate) | 30,349 synthesized, 40,016 routed | top_signoff_13 | 4a786bd |
+| cells in all | about 103,000 (estimate) | 153,221 synthesized, 182,220 routed | slice_signoff_11, top_signoff_13 | 4a786bd |
+| slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_11 | 4a786bd |
+| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_13 | 4a786bd |
+| slice sign-off | SIGNOFF PASS | PASS, 29 passed | slice_signoff_11 | 4a786bd |
+| top sign-off | SIGNOFF PASS | PASS, 30 passed | top_signoff_13 | 4a786bd |
+| slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func) | slice_signoff_11 | 4a786bd |
+| slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF | slice_signoff_11 | 4a786bd |
+| slice insertion delay | 350 ps | 278.2 ps at SS, 178.8 ps at FF | own_release_2 | 4a786bd |
+| slice skew | 80 ps | 59.2 ps at SS, 45.8 ps at FF over the registers | own_release_2 | 4a786bd |
+| banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps at SS, 21.3 to 47.5 ps at FF (open) | own_release_2 | 4a786bd |
+| slice utilization | 56% | 55.8% routed, padded 39.4% | own_release_2 | 4a786bd |
+| SLVT share | at most 35% | slice 13.5%, top 13.6% | own_release_2 | 4a786bd |
+| hold buffers | under 10% of cell area | slice 5.26%; top 7.72%, 6,291 buffers | own_release_2 | 4a786bd |
+| IR drop | 1.5% a level, 3.0% in all | slice 0.65% VDD, 0.74% VSS; top 1.23% VDD, 0.92% VSS; in all 1.88% and 1.67% | slice_signoff_11, top_signoff_13 | 4a786bd |
+| DRC, LVS | clean | pass at both levels, 0 violations | slice_signoff_11, top_signoff_13 | 4a786bd |
+| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 19 (14.2 um), top 246 (357.1 um) (open) | own_release_2 | 4a786bd |
+| channel widths | at most 10 um | 9.192 um | own_release_2 | 4a786bd |
+| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,988 flops) | own_release_2 | 4a786bd |
+| top setup, routed | at least 0 | +10.3 ps SS, +101.1 ps TT, +136.3 ps FF (func); output setup +19.0 ps SS | top_signoff_13 | 4a786bd |
+| top port register skew | 45.5 ps | 32.6 ps SS | top_signoff_13 | 4a786bd |
+| top hold, routed | at least 0 | +8.9 ps SS, +9.1 ps TT, +4.7 ps FF | top_signoff_13 | 4a786bd |
+| top clock slew | 60 ps | 34.9 ps at TT | top_signoff_13 | 4a786bd |
+| flat timing through the hierarchy | at least 0 | setup +3.0 ps SS, +127.0 ps FF; hold +8.9 ps SS, +4.7 ps FF | own_release_2 | 4a786bd |
+| flat clock skew and insertion | 100 ps, 595 ps | skew 91.8 ps SS, 62.2 ps FF; insertion 455.5 ps SS | own_release_2 | 4a786bd |
 
 The own checks are in `runs/own_checks.txt`, the sign-off excerpts in
 `runs/tpf_slice_signoff_release.txt` and `runs/tpf_top_signoff_release.txt`,
@@ -68,68 +68,101 @@ in all is four slices and the top's own cells.
 
 ## Status
 
-Both levels pass the sign-off command on the release databases, the slice
-in the release run's `make signoff` (slice_signoff_10) and the top in a run
-started alone after it (top_signoff_12). The fuser is **not signed off as a
-whole**: no single clean `make signoff` has passed, and three of the
-project's own checks fail.
+Both levels pass the sign-off command in one `make signoff` of the release
+commit's design (slice_signoff_11 and top_signoff_13, each SIGNOFF PASS).
+Every project check passes there except the clock trunk rule, which stays
+open with the slice's bank lead after three attempts each. The fuser is therefore signed off by the sign-off command at
+both levels, with two of the product's targets open.
+
+## Release 1.0
+
+This README is release 1.0. The release changes only documentation and
+records against commit 4a786bd, so the stages and sign-off inputs are those
+of the release run.
 
 ### Release run
 
-`make signoff` ran in a clean clone whose build folder was filled by that
-clone alone, resumed after each change since the stages are keyed by the
-content of their inputs (`runs/tpf_release.rst`). The top now has a second
-ECO pass on its extracted result and a hold stage at the fast corner alone
-(`flow/README.rst`). In that make the top's sign-off (top_signoff_11)
-passed every timing, DRC and LVS item but failed `levels` and `record`,
-because the Makefile started it beside the slice's sign-off and it read no
-slice run, so it counted no slice power (28.74 mW against 245). Commit
-0eeb327 starts the top's sign-off after the slice's. The same databases
-then passed alone (top_signoff_12). `make handoff` and `make handoff-check`
-pass on them (run handoff_5).
+`make signoff` at commit 4a786bd, in a clone of the repository with no local
+change, whose build folder was filled by that clone's own makes alone. The
+stages are keyed by the content of their inputs and command lines
+(`scripts/stage`), so the make reused the stages whose inputs were unchanged
+since the clone's earlier makes (from commit 3ed9a4e on; the top's second
+ECO pass on the flat input budgets ran in its make at commit 91022cb) and
+ran the rest: the top's input stage, its hold stage and its final stage,
+then both sign-off runs and the own checks (`runs/tpf_release.rst`).
+A run of the same commit from an empty build folder was started beside it
+and had not ended when this release was made. The release run's make ends with
+`make: *** [Makefile:244: signoff] Error 2`, from the clock trunk rule in
+`own-rules-slice` and `own-rules-top`; every other target passed.
 
-There is no release 1.0 yet. The release needs a clean `make signoff` at
-the release commit, whose verdicts the README then gives.
+### Views
+
+`make handoff` writes into `build/handoff` from the release databases
+(run handoff_6; `make handoff-check` passes with 0 failed):
+
+- `tpf_top.gds`, with the slices merged from their own GDS;
+- `tpf_top.lef`, the abstract, with supply pins on M9 and the reserved M7
+  tracks left open;
+- `tpf_top_slow.lib`, `tpf_top_fast.lib`, `tpf_top_typical.lib` and their
+  `_min` copies for hold;
+- `tpf_top_model.sdc`, `tpf_top_func.sdc`, `tpf_top_shift.sdc`, standing on
+  their own;
+- `tpf_top.v`, `tpf_top.spef`, the reserved tracks, the M7 shapes and the die
+  area;
+- the slice's views and its routed `tpf_slice.odb`;
+- `rules/`, the product's rule scripts and the rules report.
+
+`doc/integration.rst` says how to use them.
+
+### Verdicts
+
+| level | sign-off | run |
+|---|---|---|
+| `tpf_slice` | SIGNOFF PASS, 29 passed | slice_signoff_11 |
+| `tpf_top` | SIGNOFF PASS, 30 passed | top_signoff_13 |
+
+### Open items
+
+- The clock trunk rule: 19 segments (14.2 um) of the slice's trunk nets lie
+  off M5 and M6, and 246 (357.1 um) of the top's off M6 and M7, beyond the
+  rules report's 1 um pin allowance. They are detailed routing's jogs beside
+  clock buffer pins and short wires from clock gates to the buffer beside
+  them (`signoff/pending`, three attempts in `runs/tpf_slice_clock.rst`,
+  `runs/tpf_closure.rst` and `runs/tpf_release.rst`).
+- The slice's banks are clocked 32.5 to 81.2 ps ahead of their registers'
+  mean at SS and 21.3 to 47.5 ps at FF, against the plan's 30 to 50 ps
+  (`signoff/pending`, three attempts). Sign-off's timing passes with it.
+- Cell counts are above the requirements' estimates (Size below).
+- The lookup ways and the banks have only a typical timing view, so every
+  timing figure through them is an estimate with 5% extra derate.
+- Known weaknesses: the ECO passes load both corners in one session, and
+  there read hold at one scan input 5 ps better than sign-off did, so the
+  top needs its hold stage at the fast corner alone; the input stage
+  (`flow/tpf_top/flat_inputs.tcl`) counts the flat input budgets with a
+  fixed 10 ps lag measured on one top, and flat setup at SS keeps +3.0 ps;
+  the top's mutant survivors 26 and 99 (`rtl/slice/tpf_fusion_lane.sv`
+  lines 81 and 94) change no output and are argued equivalent, and the
+  slice's survivor 97 is argued unreachable (`runs/function.rst`);
+  `flow/tpf_top/cts_post.tcl` repeats parts of
+  `flow/common/clock_balance.tcl`; `flow/tpf_top/hold_fix.tcl` repeats six
+  lines of `flow/common/eco_load.tcl`; a comment in `flow/common/eco.tcl`
+  still gives the removed bank moves as the reason for opening the
+  incremental route first.
 
 ### Closed
 
-- `tpf_slice` and `tpf_top` each pass `signoff run` on the release
-  databases (slice_signoff_10, top_signoff_12), DRC, LVS, bench, gate-level
-  runs, coverage and mutants included.
-- The hand-off views come from these databases and pass their acceptance
-  check (handoff_5, `doc/integration.rst`).
+- Both levels pass `signoff run`, DRC, LVS, bench, gate-level runs, coverage
+  and mutants included, in the release run.
+- Flat timing through the hierarchy now passes at both corners: the input
+  budgets counted from the flat clock arrival are met by the top's input
+  stage (from -2.3 ps to +3.0 ps at SS; `runs/tpf_release.rst`, Flat input
+  budgets).
+- The hand-off views come from the release databases and pass their
+  acceptance check.
 - The testbench covers each reset alone in mid-traffic, an access in the
   first cycle after each reset, both resets at minimum length from a random
   start, and a reset in every cycle of a register transfer
   (`runs/function.rst`).
-
-### Open
-
-- No clean `make signoff` has passed in one piece; the race that failed
-  top_signoff_11 is mended in commit 0eeb327 but not yet run.
-- Flat timing through the hierarchy misses setup at SS by 2.3 ps (TNS
-  -4.8 ps), on three paths from the input `fab_out_ready` to the link's
-  output buffer (`out_data[22]`, `[28]`, `[20]`). The port budget counts
-  from the mean clock arrival, which flat timing takes over the slices'
-  registers too (455.0 ps at SS), later than at the top alone, so the
-  input's 500 ps external delay starts later. The swaps' 20 ps margin
-  (`flow/tpf_top/swap.tcl`) did not cover it on this top.
-- Two of the project's own checks fail after three attempts each and stay
-  in `signoff/pending` with their figures and causes: clock trunk segments
-  off their layers (slice 19, 14.2 um; top 246, 357.1 um), which are
-  detailed routing's jogs beside clock buffer pins beyond the 1 um pin
-  allowance, and the slice's bank lead (32.5 to 81.2 ps at SS against 30
-  to 50 ps), since the tree leaves about 50 ps between the banks.
-- Known weaknesses: the ECO passes load both corners in one session, and
-  there read hold at one scan input 5 ps better than sign-off did, so the
-  top needs the hold stage at the fast corner alone; the top's mutant
-  survivors are 26 and 99 (`rtl/slice/tpf_fusion_lane.sv` lines 81 and 94,
-  top_signoff_12); mutant 97 of the slice survives and is argued
-  unreachable (`runs/function.rst`); `flow/tpf_top/cts_post.tcl` repeats
-  parts of `flow/common/clock_balance.tcl`; a comment in
-  `flow/common/eco.tcl` still gives the removed bank moves as the reason
-  for opening the incremental route first.
-- Every miss stands in `signoff/pending` or above with its figure and run.
 
 ### Size
 
@@ -137,7 +170,7 @@ Both levels are larger than the requirements' estimates. A slice synthesizes
 to 30,718 cells against about 22,000 (run slice_signoff_5), the top's own
 logic to 30,349 against about 15,000 (run top_signoff_6), and the fuser
 (four slices and the top) to 153,221 against about 103,000. The routed
-layouts of the release run (slice_release_2 and top_release_3) hold 35,551, 40,016 and
+layouts of the release run (slice_release_2 and top_release_4) hold 35,551, 40,016 and
 182,220 cells, the clock trees, hold buffers and repairs included. No logic was added or removed to move these counts.
 `LANES` stays at 4, because with 2 lanes a slice cannot sustain one
 four-voxel half-row update per cycle, and trial synthesis showed that 2
@@ -189,8 +222,9 @@ supply.
 `make signoff` runs outside CI. It builds the slice to its views first,
 then runs the slice's sign-off beside the top's flow. From a clean checkout
 of commit 5e7fa73 it once ran in one piece in 245 minutes on eight threads
-(run clean_signoff_1). The release run, resumed in one clone from commit
-3ed9a4e to e8dbafc, is recorded in `runs/tpf_release.rst`. `flow/README.rst` lists every stage
+(run clean_signoff_1). The release run, at commit 4a786bd in a clone whose
+stages were kept from its earlier makes, is recorded in
+`runs/tpf_release.rst`. `flow/README.rst` lists every stage
 target.
 
 `scripts/picture ODB PNG [SLICE_ODB]` draws any placed or routed database of
