@@ -109,3 +109,4 @@ slice_signoff_11,tpf_slice,sign-off PASS: 29 passed in the release run (make sig
 top_signoff_13,tpf_top,sign-off PASS: 30 passed in the release run (make signoff); setup +10.3 ps SS; hold +4.7 ps FF; IR 1.23%,10.3,0,4.7,,0,5940.9,4a786bd
 handoff_6,tpf_top,make handoff and make handoff-check on the release databases (slice_release_2 and top_release_4): PASS 0 failed,,,,,,,4a786bd
 own_release_2,both,own checks of the release run: clock trunk fails at both levels (slice 19 and top 246 segments); flat setup +3.0 ps SS and hold +4.7 ps FF; drop shares 1.88% and 1.67% in all; the rest pass,3.0,0,4.7,,,,4a786bd
+ci_run_10,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 27 min on the release 1.0 commit,,,,,,,a7e64f7
