@@ -397,3 +397,22 @@ The worst setup path at the top alone is now ``fab_out_ready`` to
 ``out_data[28]`` too, at +10.3 ps, against +3.0 ps flat. The slice's figures
 are those of slice_signoff_10, since the slice's database and sign-off
 inputs are the same.
+
+Run from an empty build folder
+------------------------------
+
+A second clone of commit 4a786bd ran ``make signoff`` from an empty build
+folder beside the release run, at the lowest priority, and had not ended
+when the release was made. By then it had passed the slice's sign-off
+(``SIGNOFF PASS tpf_slice: 29 passed``) and built the top through its input
+stage. Its results equal the release run's:
+
+* the slice's final netlist ``6_final.v`` is byte for byte the same;
+* the key lines of the top's swap, second pass and input stage logs (every
+  FLW message, slack and violation count) are the same;
+* the extracted SPEF of the top after the second pass (``5_9_eco.spef``) and
+  after the input stage (``5_11_inputs.spef``) differ only in their
+  ``*DATE`` line.
+
+The stages that the release run reused therefore gave what an empty build
+gives. The empty-build run's top sign-off and own checks were not run.

@@ -90,8 +90,10 @@ since the clone's earlier makes (from commit 3ed9a4e on; the top's second
 ECO pass on the flat input budgets ran in its make at commit 91022cb) and
 ran the rest: the top's input stage, its hold stage and its final stage,
 then both sign-off runs and the own checks (`runs/tpf_release.rst`).
-A run of the same commit from an empty build folder was started beside it
-and had not ended when this release was made. The release run's make ends with
+A run of the same commit from an empty build folder was started beside it.
+When this release was made it had passed the slice's sign-off and built the
+top through its input stage, with the same slice netlist and the same
+extracted top as the release run; its top sign-off had not run. The release run's make ends with
 `make: *** [Makefile:244: signoff] Error 2`, from the clock trunk rule in
 `own-rules-slice` and `own-rules-top`; every other target passed.
 
