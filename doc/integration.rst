@@ -199,7 +199,8 @@ check.
 The sign-off command counts the mean over the top's own registers, since
 the slices are macros at the top. Counted over every register, the slices'
 included, as the chip's tree balances to the insertion delay above, the
-mean lies later and the inputs start 7.9 ps later at SS. The top meets its
+mean lies later and the inputs start 7.9 ps later at SS (measured on
+top_release_3). The top meets its
 input budgets counted that way too: flat timing through the hierarchy keeps
 +3.0 ps of setup at SS (own_release_2; ``runs/tpf_release.rst``, Flat input
 budgets). The ``shift`` mode keeps these figures with both clocks at 10 ns.
