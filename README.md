@@ -142,6 +142,11 @@ extracted top as the release run; its top sign-off had not run. The release run'
   top needs its hold stage at the fast corner alone; the input stage
   (`flow/tpf_top/flat_inputs.tcl`) counts the flat input budgets with a
   fixed 10 ps lag measured on one top, and flat setup at SS keeps +3.0 ps;
+  the flat input budgets enter only the top's last ECO stages, not its
+  placement, tree and routing, where the flow's constraints still count
+  from the top's own registers; `flat_inputs.tcl` repeats `swap.tcl`'s
+  SLVT twin lookup (`tpf_slvt_twin`, `tpf_slvt_master`) and keeps an unused
+  variable `um`, both left so as not to change the release run's stages;
   the top's mutant survivors 26 and 99 (`rtl/slice/tpf_fusion_lane.sv`
   lines 81 and 94) change no output and are argued equivalent, and the
   slice's survivor 97 is argued unreachable (`runs/function.rst`);
