@@ -195,17 +195,25 @@ proc tpf_is_gate {inst} {
 # The tree builder hangs the clock gates on a tree of its own, balanced at
 # the gates' clock pins, so each gated branch comes out late or early by the
 # latency below its gate. A gate that is off by more than 8 ps is moved once
-# to the free tree net that corrects it. A second pass is not made, because
-# the moved gates load the free tree and the passes then chase each other.
-proc tpf_balance_gates {} {
+# to the free tree net that PICK finds for it. A second pass is not made,
+# because the moved gates load the free tree and the passes then chase each
+# other. With FREE_ONLY, a gate clocked from another tree stays on it.
+proc tpf_balance_gates {{pick tpf_pick} {free_only 0}} {
   estimate_parasitics -placement
   lassign [tpf_free_nets] candidates free_mean
+  set free_nets {}
+  if {$free_only} {
+    lassign [tpf_tree [tpf_root_net]] free_nets
+  }
   set moves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![tpf_is_gate $inst]} {
       continue
     }
     set clock [$inst findITerm CLK]
+    if {$free_only && [$clock getNet] ni $free_nets} {
+      continue
+    }
     lassign [tpf_tree [[tpf_output $inst] getNet]] nets sinks
     set arrivals {}
     foreach sink $sinks {
@@ -221,11 +229,19 @@ proc tpf_balance_gates {} {
   }
   foreach move $moves {
     lassign $move iterm target
-    set net [tpf_pick $iterm $target $candidates]
+    set net [$pick $iterm $target $candidates]
     $iterm disconnect
     $iterm connect $net
   }
   utl::info FLW 966 "[llength $moves] clock gates moved"
+}
+
+# the slice's mean register clock latency at the slow corner, from its views
+proc tpf_slice_latency {} {
+  set latency_file [open $::env(TPF_SLICE_VIEWS)/tpf_slice_latency_slow.txt]
+  set latency [string trim [read $latency_file]]
+  close $latency_file
+  return $latency
 }
 
 # buffers at the clock root until the free registers' mean arrival reaches
@@ -250,7 +266,7 @@ proc tpf_delay_root {latency buffer_cell} {
   utl::info FLW 969 [format "%d root buffers, free registers' mean arrival %.1f ps" $added $mean]
 }
 
-
+# clock arrivals, skew and slack of the built tree
 proc tpf_clock_summary {} {
   estimate_parasitics -placement
   set registers {}
@@ -274,6 +290,9 @@ proc tpf_clock_summary {} {
     utl::info FLW 965 [format "macros: %d, clock arrival %.1f to %.1f ps" [llength $macros] \
       [lindex $macros 0] [lindex $macros end]]
   }
+  report_clock_skew
+  report_worst_slack -max
+  report_worst_slack -min
 }
 
 # clock port buffer

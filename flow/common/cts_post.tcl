@@ -27,18 +27,13 @@ foreach iterm $::tpf_macro_clocks {
   }
 }
 if {[llength $slices] > 0} {
-  set latency_file [open $::env(TPF_SLICE_VIEWS)/tpf_slice_latency_slow.txt]
-  set slice_latency [string trim [read $latency_file]]
-  close $latency_file
+  set slice_latency [tpf_slice_latency]
   tpf_delay_root [expr {$slice_latency + $::env(TPF_SLICE_PIN_DELAY)}] $::env(TPF_MACRO_CLOCK_BUFFER)
   tpf_hang_macros $slices $slice_latency $::env(TPF_MACRO_CLOCK_BUFFER)
 }
 tpf_hang_macros $memories $::env(TPF_MACRO_LEAD) $::env(TPF_MACRO_CLOCK_BUFFER) all
 tpf_mark_clock_nets
 tpf_clock_summary
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
 
 # timing repair at both corners, then legal cells
 if {[info exists ::env(TPF_SKIP_REPAIR)]} {

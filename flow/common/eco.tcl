@@ -24,8 +24,7 @@ foreach net [$block getNets] {
   }
 }
 
-# the incremental route is opened ahead of every change, so that the router
-# takes each net that a change touches for one to route again
+# incremental route
 remove_fillers
 global_route -start_incremental
 
@@ -46,6 +45,16 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 tpf_split_slew_loads $block BUFx4f_ASAP7_75t_R
 repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# hold by extraction
+# repair_timing leaves the placement estimate on each net where it tried a
+# hold buffer and took it out again. In the second pass of run top_release_4
+# a scan input then read +9.7 ps of hold slack where extraction read
+# -0.02 ps, and sign-off at FF a miss. The nets take their extracted values
+# again, and each endpoint still under the margin gets a buffer beside its
+# pin.
+tpf_read_extracted
+tpf_hold_buffers 3.0 30.0 BUFx2_ASAP7_75t_R tpf_eco_hold
 tpf_eco_report "after the repair"
 set changed [tpf_legalize_changed $block $masters $clock_cells]
 

@@ -38,6 +38,14 @@ proc tpf_masters {block} {
   return $masters
 }
 
+# SLVT twin of an RVT or LVT master, with the same footprint and pins
+proc tpf_slvt_master {master} {
+  if {[regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} {
+    return [[ord::get_db] findMaster $name]
+  }
+  return NULL
+}
+
 # a buffer at the centroid of the ITERMS, which it then drives from NET
 proc tpf_centroid_buffer {net iterms buffer name} {
   set um [[ord::get_db_block] getDbUnitsPerMicron]
@@ -97,6 +105,48 @@ proc tpf_split_slew_loads {block buffer} {
     incr count
   }
   return $count
+}
+
+# hold buffers beside the pins
+# Each endpoint under MARGIN gets a buffer beside its pin, driven from the
+# pin's net, in up to three rounds. An endpoint with under SETUP_FLOOR ps of
+# setup slack is left with a warning, since the buffer would cost it that.
+# The endpoints are read at once, since a change leaves the path ends
+# invalid. Returns the buffers.
+proc tpf_hold_buffers {margin setup_floor buffer prefix} {
+  set count 0
+  set buffers {}
+  set left {}
+  for {set round 0} {$round < 3} {incr round} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_full_name [$end pin]]
+      if {![dict exists $left $pin]} {
+        lappend ends [list $pin [get_property $end slack]]
+      }
+    }
+    if {![llength $ends]} {
+      break
+    }
+    foreach end $ends {
+      lassign $end pin slack
+      set iterm [sta::sta_to_db_pin [get_pins -quiet $pin]]
+      set setup [get_property [get_pins -quiet $pin] slack_max]
+      if {$iterm eq "NULL" || $iterm eq "" || $setup < $setup_floor} {
+        utl::warn FLW 940 [format "%s: hold slack %.2f ps, setup slack %.2f ps, left as it is" $pin $slack $setup]
+        dict set left $pin 1
+        continue
+      }
+      set net [$iterm getNet]
+      set inst [tpf_centroid_buffer [$net getName] [list $iterm] $buffer ${prefix}_$count]
+      utl::info FLW 942 [format "round %d: %s, hold slack %.2f ps, setup %.2f ps: %s" \
+        $round $pin $slack $setup [$inst getName]]
+      lappend buffers $inst
+      incr count
+    }
+  }
+  utl::info FLW 943 "$count hold buffers beside their pins, [dict size $left] endpoints left"
+  return $buffers
 }
 
 # legal placement of new and resized cells alone

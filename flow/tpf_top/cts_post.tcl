@@ -27,40 +27,9 @@ proc tpf_pick_near {iterm target candidates} {
   return $best
 }
 
+# gates of the register clock stay on their own tree
 tpf_size_gates
-estimate_parasitics -placement
-lassign [tpf_free_nets] candidates free_mean
-lassign [tpf_tree [tpf_root_net]] free_nets
-set moves {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![tpf_is_gate $inst]} {
-    continue
-  }
-  # gates of the register clock stay on their own tree
-  set clock [$inst findITerm CLK]
-  if {[$clock getNet] ni $free_nets} {
-    continue
-  }
-  lassign [tpf_tree [[tpf_output $inst] getNet]] nets sinks
-  set arrivals {}
-  foreach sink $sinks {
-    lappend arrivals [tpf_arrival $sink]
-  }
-  if {[llength $arrivals] == 0} {
-    continue
-  }
-  set late [expr {[tpf_mean $arrivals] - $free_mean}]
-  if {abs($late) > 8} {
-    lappend moves [list $clock [expr {[tpf_arrival $clock] - $late}]]
-  }
-}
-foreach move $moves {
-  lassign $move iterm target
-  set net [tpf_pick_near $iterm $target $candidates]
-  $iterm disconnect
-  $iterm connect $net
-}
-utl::info FLW 966 "[llength $moves] clock gates moved"
+tpf_balance_gates tpf_pick_near 1
 
 # slices and lookup ways
 # a slice leads the top's registers by its own registers' clock latency, so
@@ -75,9 +44,7 @@ foreach iterm $::tpf_macro_clocks {
     lappend ways $iterm
   }
 }
-set latency_file [open $::env(TPF_SLICE_VIEWS)/tpf_slice_latency_slow.txt]
-set slice_latency [string trim [read $latency_file]]
-close $latency_file
+set slice_latency [tpf_slice_latency]
 
 # slice branches
 # each slice pin gets a chain of buffers of its own from the clock pin, one
@@ -322,9 +289,6 @@ proc tpf_balance_port_registers {limit} {
 tpf_balance_port_registers $::env(TPF_PORT_SKEW)
 tpf_mark_clock_nets
 tpf_clock_summary
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
 
 # timing repair at both corners, then legal cells
 # the gated registers still spread by about 300 ps, so hold repair needs

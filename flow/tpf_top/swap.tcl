@@ -12,12 +12,6 @@ set hold_before [sta::format_time [sta::worst_slack_cmd min] 3]
 # the mean clock arrival, it lies 12 ps later than at the top alone, and the
 # inputs read down to -11.1 ps flat after the swaps of run top_swap_1. A cell
 # with under 15 ps of hold slack through it keeps its threshold.
-proc tpf_slvt_master {master} {
-  if {[regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} {
-    return [[ord::get_db] findMaster $name]
-  }
-  return NULL
-}
 set swapped 0
 for {set round 0} {$round < 8} {incr round} {
   set candidates {}
