@@ -11,8 +11,9 @@ set_clock_uncertainty -setup 27 [get_clocks {clk csr_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk csr_clk}]
 
 # on-chip variation
+set late_derate 1.05
 set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+set_timing_derate -late $late_derate
 # the lookup ways have only a typical view, so their own delays take 10%.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_2048x39]
@@ -23,11 +24,54 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# projection unit, west edge
+# flat input reference
+# Flat through the hierarchy, the mean clock arrival takes the slices' flops
+# too, so the input budgets start later than at the top alone. The flow
+# counts them from that flat mean at SS. A slice's flops arrive at the pin's
+# arrival plus the slice's own latency at the pin's slew, which its views
+# give without derate. Sign-off at the top alone reads the mode files, and
+# so the mean of the top's own registers.
 set core [at_mean_arrival clk]
+set input_lag 0.0
+if {$flow_only && [llength $core] == 4 && "slow" in [sta::scenes]} {
+  set flop_file [open $::env(TPF_SLICE_VIEWS)/tpf_slice_flops_slow.txt]
+  set slice_latency [lassign [split [string trim [read $flop_file]] \n] slice_flops]
+  close $flop_file
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![regexp {^(fakeram|tpf_slice)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tpf_slice" *] -filter "name == clk"] {
+    set slew [get_property $pin slew_max_rise]
+    set lower {}
+    set upper {}
+    foreach point $slice_latency {
+      if {[lindex $point 0] <= $slew} {
+        set lower $point
+      } elseif {$upper eq {}} {
+        set upper $point
+      }
+    }
+    if {$upper eq {}} {
+      error "slice clock slew of $slew ps at [get_full_name $pin] lies beyond the slice view's table"
+    }
+    lassign $lower lower_slew lower_latency
+    lassign $upper upper_slew upper_latency
+    set latency [expr {$lower_latency + ($upper_latency - $lower_latency) * ($slew - $lower_slew) / ($upper_slew - $lower_slew)}]
+    set total [expr {$total + $slice_flops * ([get_property $pin arrival_max_rise] + $late_derate * $latency)}]
+    incr count $slice_flops
+  }
+  set input_lag [expr {max(0.0, $total / $count - [get_property [lindex $core 3] arrival_max_rise])}]
+}
+
+# projection unit, west edge
 set projection_inputs [get_ports {prj_alloc_valid prj_alloc_data* prj_resp_ready prj_upd_valid* prj_upd_data*}]
 set projection_outputs [get_ports {prj_alloc_ready prj_resp_valid prj_resp_data* prj_upd_ready*}]
-set_input_delay {*}$core -max 365 $projection_inputs
+set_input_delay {*}$core -max [expr {365 + $input_lag}] $projection_inputs
 set_input_delay {*}$core -min 0 $projection_inputs
 set_output_delay {*}$core -max 365 $projection_outputs
 set_output_delay {*}$core -min 0 $projection_outputs
@@ -35,7 +79,7 @@ set_output_delay {*}$core -min 0 $projection_outputs
 # memory fabric, east edge
 set fabric_inputs [get_ports {fab_in_valid fab_in_head fab_in_data* fab_out_ready}]
 set fabric_outputs [get_ports {fab_in_ready fab_out_valid fab_out_head fab_out_data*}]
-set_input_delay {*}$core -max 500 $fabric_inputs
+set_input_delay {*}$core -max [expr {500 + $input_lag}] $fabric_inputs
 set_input_delay {*}$core -min 0 $fabric_inputs
 set_output_delay {*}$core -max 500 $fabric_outputs
 set_output_delay {*}$core -min 0 $fabric_outputs

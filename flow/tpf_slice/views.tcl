@@ -43,6 +43,27 @@ if {[info exists ::env(TPF_SPEF)]} {
   set latency [open $::env(TPF_VIEWS)/tpf_slice_latency_$corner.txt w]
   puts $latency [format %.1f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
   close $latency
+
+  # flops alone, for the top's flat input reference: their count, then their
+  # mean clock arrival at a few slews of the clock pin, with no derate
+  set flops {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend flops $pin
+    }
+  }
+  set flop_file [open $::env(TPF_VIEWS)/tpf_slice_flops_$corner.txt w]
+  puts $flop_file [llength $flops]
+  foreach slew {0 10 20 30 40 60 80} {
+    set_input_transition $slew [get_ports clk]
+    set total 0.0
+    foreach pin $flops {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    puts $flop_file [format "%d %.2f" $slew [expr {$total / [llength $flops]}]]
+  }
+  set_input_transition 0 [get_ports clk]
+  close $flop_file
 }
 
 if {$corner eq "slow"} {

@@ -7,10 +7,6 @@
 # pass repairs what is left, routing again only the nets that it changes.
 # Every repair keeps the existing buffers, as in the first pass, so that the
 # side ports' channel wires keep their repeaters.
-# The make gives this pass constraints/tpf_top_flat_inputs.sdc as the flow's
-# constraints, which count the input budgets from the flat clock arrival: in
-# run top_release_3 three fab_out_ready paths kept +5.6 ps at the top alone
-# and read -2.3 ps flat through the hierarchy.
 rename repair_timing tpf_stock_repair_timing
 proc repair_timing {args} {
   tpf_stock_repair_timing -skip_buffer_removal {*}$args

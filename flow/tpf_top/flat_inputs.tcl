@@ -1,13 +1,10 @@
 # input-port paths against the flat clock arrival, on the second ECO pass's
 # extracted result
-# Flat timing through the hierarchy counts the input budgets from the mean
-# clock arrival over the slices' registers too, 7.9 ps later at SS than at
-# the top alone (run top_release_3), and the make gives this stage
-# constraints/tpf_top_flat_inputs.sdc, which counts them 10 ps later. There
-# the second pass's repair_timing stopped at -5.11 ps on the paths from
-# fab_out_ready to u_link.u_out_buffer.out_data, whose cells are all SLVT
-# already (5_8_eco.log, RSZ-0062). Two changes that repair_timing does not
-# make mend them:
+# The flow's constraints count the input budgets from the flat clock
+# arrival, which takes the slices' flops too. On the release top the second
+# pass's repair_timing stopped at -5.11 ps on the paths from fab_out_ready to
+# u_link.u_out_buffer.out_data, whose cells were all SLVT already (5_8_eco.log,
+# RSZ-0062). Two changes that repair_timing does not make mend such paths:
 # - each register that ends such a path under the margin takes its SLVT
 #   twin, whose setup time is about 4.5 ps shorter at SS and whose
 #   footprint and pins are the same, so no wire changes. A register with
@@ -31,7 +28,6 @@ set hold_floor 10.0
 set move_distance 20.0
 set side_slack 100.0
 set block [ord::get_db_block]
-set um [$block getDbUnitsPerMicron]
 set clock_cells [tpf_tree_cells $block]
 
 # endpoints of input-port paths under the margin, each as its endpoint's
@@ -53,13 +49,6 @@ proc tpf_input_ends {margin} {
 # the database's instance terminal of a pin name, or NULL for a port
 proc tpf_iterm {name} {
   return [sta::sta_to_db_pin [get_pins -quiet $name]]
-}
-
-proc tpf_slvt_twin {master} {
-  if {[regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} {
-    return [[ord::get_db] findMaster $name]
-  }
-  return NULL
 }
 
 proc tpf_min_hold {inst} {
@@ -93,7 +82,7 @@ foreach end [tpf_input_ends $setup_margin] {
     continue
   }
   set inst [[tpf_iterm $endpoint] getInst]
-  set twin [tpf_slvt_twin [$inst getMaster]]
+  set twin [tpf_slvt_master [$inst getMaster]]
   if {![[$inst getMaster] isSequential] || $twin eq "NULL" || [$inst getName] in $swapped} {
     continue
   }
