@@ -35,7 +35,7 @@ sdc_names = ! grep -H 'STA-03[0-9][0-9]\].* not found' $(1)
 
 # hook scripts by the stages that source them
 PLACE_TCL := $(addprefix flow/common/,procs.tcl scan_swap.tcl check_supply.tcl padding.tcl scan_stitch.tcl check_placed.tcl)
-ROUTE_TCL := $(addprefix flow/common/,cts_pre.tcl cts_post.tcl clock_balance.tcl route_pre.tcl)
+ROUTE_TCL := $(addprefix flow/common/,cts_pre.tcl cts_post.tcl clock_balance.tcl route_pre.tcl route_trunks.tcl) scripts/rules/clock_layers.tcl
 SLICE_RTL := $(sort $(wildcard $(RTL)/common/*.sv)) $(sort $(wildcard $(RTL)/slice/*.sv))
 TOP_RTL := $(sort $(wildcard $(RTL)/common/*.sv)) $(sort $(wildcard $(RTL)/top/*.sv))
 
@@ -186,31 +186,28 @@ top-swap: top-eco
 	  $(call eco_env,tpf_top,5_5_eco.odb,5_5_eco.spef))
 
 # second ECO pass on the swapped top, as the slice's second pass
-# (flow/tpf_top/eco_second.tcl). Its constraints count the input budgets
-# from the flat clock arrival (constraints/tpf_top_flat_inputs.sdc).
+# (flow/tpf_top/eco_second.tcl)
 top-eco-second: top-swap
 	$(call keep,tpf_top,swap_copy,swap,5_7_swap.odb)
 	$(call extract,tpf_top,swap_extract,$(BUILD)/flow/tpf_top/stamps/swap_copy,5_7_swap.odb,5_7_swap.spef,5_7_extract)
-	$(call orfs_run,tpf_top,eco_second,$(BUILD)/flow/tpf_top/stamps/swap_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl flow/tpf_top/eco_second.tcl \
-	  constraints/tpf_top_flat_inputs.sdc,flow/tpf_top/eco_second.tcl,5_8_eco,\
-	  $(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef) TPF_FLOW_SDC=$(CURDIR)/constraints/tpf_top_flat_inputs.sdc)
+	$(call orfs_run,tpf_top,eco_second,$(BUILD)/flow/tpf_top/stamps/swap_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl flow/tpf_top/eco_second.tcl,\
+	  flow/tpf_top/eco_second.tcl,5_8_eco,$(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef))
 
 # input-port paths against the flat clock arrival, on the second pass's
 # extracted result (flow/tpf_top/flat_inputs.tcl)
 top-inputs: top-eco-second
 	$(call keep,tpf_top,eco_second_copy,eco_second,5_9_eco.odb)
 	$(call extract,tpf_top,eco_second_extract,$(BUILD)/flow/tpf_top/stamps/eco_second_copy,5_9_eco.odb,5_9_eco.spef,5_9_extract)
-	$(call orfs_run,tpf_top,inputs,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/flat_inputs.tcl \
-	  constraints/tpf_top_flat_inputs.sdc,flow/tpf_top/flat_inputs.tcl,5_10_inputs,\
-	  $(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef) TPF_FLOW_SDC=$(CURDIR)/constraints/tpf_top_flat_inputs.sdc)
+	$(call orfs_run,tpf_top,inputs,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/flat_inputs.tcl,\
+	  flow/tpf_top/flat_inputs.tcl,5_10_inputs,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
 
 # hold at the fast corner alone, as sign-off times it, on the input stage's
 # extracted result (flow/tpf_top/hold_fix.tcl)
 top-hold: top-inputs
 	$(call keep,tpf_top,inputs_copy,inputs,5_11_inputs.odb)
 	$(call extract,tpf_top,inputs_extract,$(BUILD)/flow/tpf_top/stamps/inputs_copy,5_11_inputs.odb,5_11_inputs.spef,5_11_extract)
-	$(call orfs_run,tpf_top,hold,$(BUILD)/flow/tpf_top/stamps/inputs_extract $(TOP_ROUTE_INPUTS) flow/common/eco_procs.tcl flow/tpf_top/hold_fix.tcl,flow/tpf_top/hold_fix.tcl,5_12_hold,\
-	  $(call eco_env,tpf_top,5_11_inputs.odb,5_11_inputs.spef))
+	$(call orfs_run,tpf_top,hold,$(BUILD)/flow/tpf_top/stamps/inputs_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/hold_fix.tcl,flow/tpf_top/hold_fix.tcl,5_12_hold,\
+	  $(call eco_env,tpf_top,5_11_inputs.odb,5_11_inputs.spef) CORNERS=fast)
 
 top-final: top-hold
 	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/hold $(TOP_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds,\
