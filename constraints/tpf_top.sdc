@@ -46,13 +46,20 @@ if {$flow_only && [llength $core] == 4 && "slow" in [sta::scenes]} {
     }
   }
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tpf_slice" *] -filter "name == clk"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival <= 0} {
+      error "slice clock pin [get_full_name $pin] has no clock arrival ($arrival), so the flat reference can't be taken"
+    }
     set slew [get_property $pin slew_max_rise]
     set lower {}
     set upper {}
     foreach point $slice_latency {
-      if {[lindex $point 0] <= $slew} {
+      if {$upper ne {}} {
+        break
+      }
+      if {$lower eq {} || [lindex $point 0] < $slew} {
         set lower $point
-      } elseif {$upper eq {}} {
+      } else {
         set upper $point
       }
     }
@@ -62,7 +69,7 @@ if {$flow_only && [llength $core] == 4 && "slow" in [sta::scenes]} {
     lassign $lower lower_slew lower_latency
     lassign $upper upper_slew upper_latency
     set latency [expr {$lower_latency + ($upper_latency - $lower_latency) * ($slew - $lower_slew) / ($upper_slew - $lower_slew)}]
-    set total [expr {$total + $slice_flops * ([get_property $pin arrival_max_rise] + $late_derate * $latency)}]
+    set total [expr {$total + $slice_flops * ($arrival + $late_derate * $latency)}]
     incr count $slice_flops
   }
   set input_lag [expr {max(0.0, $total / $count - [get_property [lindex $core 3] arrival_max_rise])}]

@@ -1,8 +1,4 @@
 source $::env(TPF_ROOT)/flow/common/clock_balance.tcl
-
-# port budgets follow the built tree
-set ::clock_tree_built 1
-source $::env(TPF_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # gated branches
@@ -288,6 +284,13 @@ proc tpf_balance_port_registers {limit} {
 
 tpf_balance_port_registers $::env(TPF_PORT_SKEW)
 tpf_mark_clock_nets
+
+# port budgets follow the built tree
+# The constraints are read once the slices hang on the tree, since their
+# flat input reference takes the slice pins' arrivals.
+set ::clock_tree_built 1
+source $::env(TPF_FLOW_SDC)
+set_propagated_clock [all_clocks]
 tpf_clock_summary
 
 # timing repair at both corners, then legal cells
