@@ -28,8 +28,6 @@ export POST_CTS_TCL = $(TPF_ROOT)/flow/common/cts_post.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_pre.tcl
-# the trunk nets are routed first, with the layers below the trunk closed
-# to them beyond the rules report's pin allowance (route_trunks.tcl)
+# the trunk nets are routed first and alone (route_trunks.tcl)
 export PRE_DETAIL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_trunks.tcl
-export TPF_TRUNK_CLOSED_LAYERS = M1 M2 M3 M4
 export SKIP_REPORT_METRICS = 1

@@ -42,10 +42,8 @@ export POST_CTS_TCL = $(TPF_ROOT)/flow/tpf_top/cts_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_pre.tcl
-# the trunk nets are routed first, with the layers below the trunk closed
-# to them beyond the rules report's pin allowance (route_trunks.tcl)
+# the trunk nets are routed first and alone (route_trunks.tcl)
 export PRE_DETAIL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_trunks.tcl
-export TPF_TRUNK_CLOSED_LAYERS = M1 M2 M3 M4 M5
 export SKIP_REPORT_METRICS = 1
 
 # finishing
