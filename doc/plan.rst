@@ -252,14 +252,9 @@ report on each routed database counts their violations.
 
 The rules report allows a trunk wire below the trunk layers only within
 1 um of one of the net's pins. Detailed routing therefore takes the trunk
-nets first and alone, with every other net off its pins, and with the layers
-below the trunk layers closed except for a window around each trunk pin.
-Each window reaches half way to the nearest other trunk pin, between 0.3 um
-and 0.9 um from the pin, so that no two windows touch. A trunk net then
-leaves each pin by a via stack within its window and joins its other pins on
-the trunk layers, even where two of its pins stand side by side, as a clock
-gate and the buffer beside it do. The full detailed route starts from these
-routes.
+nets first and alone, with every other net off its pins, so that each trunk
+pin gets its via stack to the trunk layers before signal wires take the room
+around it. The full detailed route starts from these routes.
 
 Clock, power and budgets
 ------------------------
