@@ -167,7 +167,7 @@ top-grt: top-cts
 	$(call orfs_run,tpf_top,grt,$(BUILD)/flow/tpf_top/stamps/cts $(TOP_ROUTE_INPUTS) flow/tpf_top/global_route.tcl,flow/tpf_top/global_route.tcl,5_1_grt)
 
 top-route: top-grt
-	$(call orfs_route,tpf_top,route,$(BUILD)/flow/tpf_top/stamps/grt $(TOP_ROUTE_INPUTS) $(TRUNK_TCL),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs_route,tpf_top,route,$(BUILD)/flow/tpf_top/stamps/grt $(TOP_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # the slices' layout comes from their own GDS. The top is streamed with the
 # slice left empty, and scripts/gds_merge fills it from the slice's GDS

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed three times against the requirements, each time by
+The plan was reviewed four times against the requirements, each time by
 working concrete cases through it. The third review read the port rows and
 the clock structure of the outlines of RTL freeze. Every fault below was shown by a failing case,
 and the fix is part of "Interface of tpf_top", "Interface of tpf_slice" or the implementation plan. The
@@ -113,3 +113,36 @@ T10  minor    The flow notes trail the change, and ``tpf_port_buffer`` has     F
               ``scan_stitch.tcl``.                                             sourced in one session.
 ==== ======== ================================================================ ================================================================ ==================================
 
+Fourth review
+-------------
+
+The clock and constraint changes of release 1.1 were read against the plan
+(Metal and rules, Input budgets through the hierarchy) before the top was
+built on them: the trunk pass, the flat input reference in the flow's
+constraints, the ECO's hold step by extraction and the shared scripts of the
+post-tree step. Probes ran on the release 1.0 databases.
+
+==== ======== ================================================================ ================================================================ ==================================
+id   severity failing case                                                     fix                                                              covered by
+==== ======== ================================================================ ================================================================ ==================================
+U1   serious  The trunk pass stops the top's detailed route: odb refuses to    Each held net's dont_touch is cleared for the pass and set again top_dev_1: route stage
+              disconnect a pin of the 591 side-port nets that the port buffers after it.
+              make dont_touch (ODB-0372 on fab_out_data[77]).
+U2   serious  Windows of trunk pins under 0.7 um apart touch whatever their    Moot: the closed layers were taken out (U3). Batches that kept   slice_trunk_2, slice_trunk_3
+              nets, so the buffer's output pin between a clock gate and the    touching nets apart left 685 violations in their second batch.
+              buffer's input joins their windows, and the gate's M2 link to
+              the buffer stays (g_queue[5].u_queue.g_entry[0].entry_clk).
+U3   serious  The full route does not keep the trunk pass's routes: nets clean The trunk pass keeps no closed layers. The trunk nets are still  slice_dev_1, slice_dev_2,
+              after the pass came out with M4 wires 2.4 um from their pins,    routed first. The segments left stay open (clock_trunk).         runs/tpf_trunk.rst
+              and the full route after the closed-layer pass ran about 30
+              times slower.
+U4   minor    The top's post-tree script read the constraints while the slice  The constraints are read once the slices hang on the tree, and   top_cts_1: lag computed, 0 at CTS
+              pins were held off the tree, so they read 0 ps and the flat lag  they stop on a slice pin with no clock arrival.
+              came out 0 for every stage up to the ECO.
+U5   minor    A slice pin slew of exactly 80 ps, the table's last row, stopped The lookup takes the last row at 80 ps.                          a lookup at 0, 5, 12, 79.9, 80 and
+              the constraints as beyond the table.                                                                                              90 ps
+U6   minor    After the repair, the ECO reads the extraction again, so a net   None in this pass. The error stayed within the 3 ps hold margin  open, listed in the README
+              whose loads moved behind a kept buffer keeps its old wire: on    in four such moves, and the next pass and the hold stage time
+              the release slice a driver read 10.1 ps late and setup at        the routed result.
+              _37747_/B fell from 140.5 to 132.0 ps.
+==== ======== ================================================================ ================================================================ ==================================
