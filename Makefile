@@ -36,7 +36,6 @@ sdc_names = ! grep -H 'STA-03[0-9][0-9]\].* not found' $(1)
 # hook scripts by the stages that source them
 PLACE_TCL := $(addprefix flow/common/,procs.tcl scan_swap.tcl check_supply.tcl padding.tcl scan_stitch.tcl check_placed.tcl)
 ROUTE_TCL := $(addprefix flow/common/,cts_pre.tcl cts_post.tcl clock_balance.tcl route_pre.tcl)
-TRUNK_TCL := flow/common/route_trunks.tcl scripts/rules/clock_layers.tcl
 SLICE_RTL := $(sort $(wildcard $(RTL)/common/*.sv)) $(sort $(wildcard $(RTL)/slice/*.sv))
 TOP_RTL := $(sort $(wildcard $(RTL)/common/*.sv)) $(sort $(wildcard $(RTL)/top/*.sv))
 
@@ -84,7 +83,7 @@ slice-grt: slice-cts
 	$(call orfs_route,tpf_slice,grt,$(BUILD)/flow/tpf_slice/stamps/cts $(SLICE_ROUTE_INPUTS),do-5_1_grt)
 
 slice-route: slice-grt
-	$(call orfs_route,tpf_slice,route,$(BUILD)/flow/tpf_slice/stamps/grt $(SLICE_ROUTE_INPUTS) $(TRUNK_TCL),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs_route,tpf_slice,route,$(BUILD)/flow/tpf_slice/stamps/grt $(SLICE_ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # ECO on the routed slice, which writes 6_1_fill in place of the metal fill
 # step. Extraction runs in a session of its own (flow/README.rst).

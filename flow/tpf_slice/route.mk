@@ -28,6 +28,4 @@ export POST_CTS_TCL = $(TPF_ROOT)/flow/common/cts_post.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_pre.tcl
-# the trunk nets are routed first and alone (route_trunks.tcl)
-export PRE_DETAIL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_trunks.tcl
 export SKIP_REPORT_METRICS = 1

@@ -42,9 +42,6 @@ export POST_CTS_TCL = $(TPF_ROOT)/flow/tpf_top/cts_post.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TPF_ROOT)/flow/common/route_pre.tcl
-# the trunk nets are not routed first, as they are in the slice: on the
-# release top's global route that left 401 trunk segments off M6 and M7
-# after the detailed route, against 363 without it (runs/tpf_trunk.rst)
 export SKIP_REPORT_METRICS = 1
 
 # finishing
