@@ -125,17 +125,17 @@ post-tree step. Probes ran on the release 1.0 databases.
 ==== ======== ================================================================ ================================================================ ==================================
 id   severity failing case                                                     fix                                                              covered by
 ==== ======== ================================================================ ================================================================ ==================================
-U1   serious  The trunk pass stops the top's detailed route: odb refuses to    Each held net's dont_touch is cleared for the pass and set again top_dev_1: route stage
-              disconnect a pin of the 591 side-port nets that the port buffers after it.
+U1   serious  The trunk pass stops the top's detailed route: odb refuses to    Each held net's dont_touch was cleared for the pass and set      top_dev_1: route stage
+              disconnect a pin of the 591 side-port nets that the port buffers again after it. The pass has since left the flow (U3).
               make dont_touch (ODB-0372 on fab_out_data[77]).
-U2   serious  Windows of trunk pins under 0.7 um apart touch whatever their    Moot: the closed layers were taken out (U3). Batches that kept   slice_trunk_2, slice_trunk_3
-              nets, so the buffer's output pin between a clock gate and the    touching nets apart left 685 violations in their second batch.
-              buffer's input joins their windows, and the gate's M2 link to
+U2   serious  Windows of trunk pins under 0.7 um apart touch whatever their    Batches that kept nets with touching windows apart left 685      slice_trunk_2, slice_trunk_3
+              nets, so the buffer's output pin between a clock gate and the    violations in their second batch, and the closed layers were
+              buffer's input joins their windows, and the gate's M2 link to    taken out (U3).
               the buffer stays (g_queue[5].u_queue.g_entry[0].entry_clk).
-U3   serious  The full route does not keep the trunk pass's routes: nets clean The trunk pass keeps no closed layers. The trunk nets are still  slice_dev_1, slice_dev_2,
-              after the pass came out with M4 wires 2.4 um from their pins,    routed first. The segments left stay open (clock_trunk).         runs/tpf_trunk.rst
-              and the full route after the closed-layer pass ran about 30
-              times slower.
+U3   serious  The full route does not keep the trunk pass's routes: nets clean The trunk pass left the flow. Without closed layers it lowered   slice_dev_1, slice_dev_2,
+              after the pass came out with M4 wires 2.4 um from their pins,    the slice's count to 11, but the slice's final netlist read      top_dev_1, runs/tpf_trunk.rst
+              and the full route after the closed-layer pass ran about 30      setup -2.57 ps at SS, and the top's count rose. The rule stays
+              times slower.                                                    open (clock_trunk).
 U4   minor    The top's post-tree script read the constraints while the slice  The constraints are read once the slices hang on the tree, and   top_cts_1: lag computed, 0 at CTS
               pins were held off the tree, so they read 0 ps and the flat lag  they stop on a slice pin with no clock arrival.
               came out 0 for every stage up to the ECO.

@@ -110,3 +110,11 @@ top_signoff_13,tpf_top,sign-off PASS: 30 passed in the release run (make signoff
 handoff_6,tpf_top,make handoff and make handoff-check on the release databases (slice_release_2 and top_release_4): PASS 0 failed,,,,,,,4a786bd
 own_release_2,both,own checks of the release run: clock trunk fails at both levels (slice 19 and top 246 segments); flat setup +3.0 ps SS and hold +4.7 ps FF; drop shares 1.88% and 1.67% in all; the rest pass,3.0,0,4.7,,,,4a786bd
 ci_run_10,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 27 min on the release 1.0 commit,,,,,,,a7e64f7
+hold_probe_1,tpf_top,replay of the second ECO pass of top_release_4 on 5_7_swap: the scan input of u_slots.g_slot[62].deadline_reg[15] reads -0.015 ps until repair_timing -hold and +9.676 ps after it (placement estimate left on a net where a hold buffer was tried and taken out); the same in a fast-only session; -0.015 ps after the extraction is read again,,,,,,,ce7923a
+slice_trunk_1,tpf_slice,detailed route of slice_release_2's global route with the trunk nets routed first and alone (the trunk pass of 708e9cb): 12 trunk segments off M5 and M6 (19 in release 1.0); 26 min; 0 violations,,,,,0,,708e9cb
+slice_trunk_2,tpf_slice,trunk pass alone on slice_release_2's global route with M1 to M4 closed outside windows of 0.3 to 1.0 um around the trunk pins (8abfc4e has 0.9 um at most): 2 trunk segments off M5 and M6; 0 violations,,,,,0,,8abfc4e
+slice_trunk_3,tpf_slice,trunk pass in four batches of nets with touching windows: stopped with 685 violations in the second batch,,,,,,,ec0db36
+slice_dev_1,tpf_slice,the flow from the tree with the closed-layer trunk pass: the full detailed route reached 20% of its first iteration after 45 min (1 min 20 s without the pass); stopped,,,,,,,8abfc4e
+top_cts_1,tpf_top,tree of the release placement with the constraints read after the tree: 113 clock gates moved as in release 1.0; -35.47 ps after repair (release 1.0 -38.52 ps); flat input lag 0 (the top's reference register later than the flat mean),-35.47,,12.0,,,,b12ec7f
+ci_run_11,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 34 min beside two flow runs,,,,,,,4fb1c94
+slice_dev_2,tpf_slice,the flow from the tree to the final stage with the trunk pass of 708e9cb and the ECO's hold step by extraction: 11 trunk segments off M5 and M6 (16.7 um); setup -2.57 ps at SS on the final netlist and SPEF (u_bank6.u_ram/wd_in[35]); hold +25.7 ps SS; skew 58.2 ps; banks 34.8 to 84.9 ps ahead; no sign-off run,-2.57,,25.7,,0,,708e9cb

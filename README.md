@@ -74,6 +74,37 @@ Every project check passes there except the clock trunk rule, which stays
 open with the slice's bank lead after three attempts each. The fuser is therefore signed off by the sign-off command at
 both levels, with two of the product's targets open.
 
+## Toward release 1.1
+
+The table above and the release notes below are those of release 1.0
+(commit 4a786bd). Commits after it change the flow for release 1.1, which is
+made by one `make signoff` from an empty build folder and has not yet run.
+Until then no figure in the table comes from the current flow.
+
+- A fourth attempt on the clock trunk rule routed the trunk nets first and
+  alone. The slice then had 11 trunk segments off M5 and M6 after its
+  detailed route (run slice_dev_2), against 19 in release 1.0, but its final
+  netlist read setup -2.57 ps at SS on two bank write paths, and the top had
+  401 segments after its detailed route, against 363 (run top_dev_1). Both
+  levels therefore route as in release 1.0, and the rule stays open
+  (`runs/tpf_trunk.rst`, `signoff/pending`).
+- The flow's constraints count the input budgets from the flat clock mean
+  once the tree is built, taken from the slice's views
+  (`doc/plan.rst`, Input budgets through the hierarchy), in place of the
+  second ECO pass's fixed 10 ps.
+- The ECO passes read hold from extraction again after `repair_timing`,
+  which leaves a placement estimate on each net where it tried a hold buffer
+  and took it out; that, not the two corners in one session, made the passes
+  read a scan input 5 ps better than sign-off.
+- `tpf_slvt_master`, the gate balancing, the slice latency read and the
+  clock summary each have one definition, `hold_fix.tcl` loads through
+  `eco_load.tcl`, and the unused variable and the stale comment are gone.
+- The fourth review of the plan and these scripts is in
+  `doc/design_review.rst`. Its finding U6 stays open: after the repair,
+  the ECO's second read of the extraction leaves the old wire on a net whose
+  loads moved behind a kept buffer (10.1 ps at one driver of the release
+  slice).
+
 ## Release 1.0
 
 This README is release 1.0. The release changes only documentation and
