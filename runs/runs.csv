@@ -118,3 +118,6 @@ slice_dev_1,tpf_slice,the flow from the tree with the closed-layer trunk pass: t
 top_cts_1,tpf_top,tree of the release placement with the constraints read after the tree: 113 clock gates moved as in release 1.0; -35.47 ps after repair (release 1.0 -38.52 ps); flat input lag 0 (the top's reference register later than the flat mean),-35.47,,12.0,,,,b12ec7f
 ci_run_11,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 34 min beside two flow runs,,,,,,,4fb1c94
 slice_dev_2,tpf_slice,the flow from the tree to the final stage with the trunk pass of 708e9cb and the ECO's hold step by extraction: 11 trunk segments off M5 and M6 (16.7 um); setup -2.57 ps at SS on the final netlist and SPEF (u_bank6.u_ram/wd_in[35]); hold +25.7 ps SS; skew 58.2 ps; banks 34.8 to 84.9 ps ahead; no sign-off run,-2.57,,25.7,,0,,708e9cb
+slice_dev_3,tpf_slice,the flow without the trunk pass from release 1.0's routed slice through both ECO passes (hold step by extraction: 0 buffers in each) and the final stage: final netlist equal to release 1.0's and SPEF equal but for its date; setup +7.21 ps SS and hold +6.39 ps FF by one sta session; no sign-off run,7.21,,6.39,,,,fcc322e
+top_dev_1,tpf_top,the top from the tree on release 1.0's slice with the constraints of b12ec7f and the trunk pass of 708e9cb: 401 trunk segments after routing (363 in release 1.0); flat input lag 10.7 ps on the routed top; first ECO pass -38.8 ps on its global routes (release 1.0 +1.33 ps); -10.3 ps after the swaps (release 1.0 +4.11 ps); stopped in the second ECO pass when this session ended its runs,-10.3,,2.0,,,,708e9cb
+ci_run_12,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 34 min beside two flow runs,,,,,,,f1bb7e4
