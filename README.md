@@ -99,9 +99,9 @@ Until then no figure in the table comes from the current flow.
 - `tpf_slvt_master`, the gate balancing, the slice latency read and the
   clock summary each have one definition, `hold_fix.tcl` loads through
   `eco_load.tcl`, and the unused variable and the stale comment are gone.
-- Run through the current flow from release 1.0's routed slice, both ECO
-  passes and the final stage gave the same netlist and parasitics as
-  release 1.0's slice (run slice_dev_3). The top has not been through the
+- From release 1.0's routed slice, the current flow's two ECO passes and
+  final stage gave the same netlist and parasitics as release 1.0's slice
+  (run slice_dev_3). The top has not been through the
   current flow to its end. On release 1.0's slice, with the trunk pass
   that has since left the flow, it read -10.3 ps after its swaps, where
   the input paths now count a flat lag of 10.7 ps (run top_dev_1, stopped
