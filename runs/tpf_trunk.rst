@@ -95,7 +95,9 @@ Result
 ------
 
 The trunk pass is not part of the flow: it lowered the slice's count from 19
-to 11 but broke the slice's setup, and it raised the top's. Both levels
+to 11 but broke the slice's setup, and it raised the top's. Its script,
+``flow/common/route_trunks.tcl``, stands at commit 708e9cb without the closed
+layers and at 8abfc4e with them. Both levels
 route as in release 1.0, and the rule stays open (``signoff/pending``,
 clock_trunk). The causes left are detailed routing's own choices once the
 signal nets are present: M2 links between two pins of a trunk net that
