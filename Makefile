@@ -190,16 +190,16 @@ top-swap: top-eco
 top-eco-second: top-swap
 	$(call keep,tpf_top,swap_copy,swap,5_7_swap.odb)
 	$(call extract,tpf_top,swap_extract,$(BUILD)/flow/tpf_top/stamps/swap_copy,5_7_swap.odb,5_7_swap.spef,5_7_extract)
-	$(call orfs_run,tpf_top,eco_second,$(BUILD)/flow/tpf_top/stamps/swap_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl flow/tpf_top/eco_second.tcl,\
-	  flow/tpf_top/eco_second.tcl,5_8_eco,$(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef))
+	$(call orfs_run,tpf_top,eco_second,$(BUILD)/flow/tpf_top/stamps/swap_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl \
+	  flow/tpf_top/eco_second.tcl,flow/tpf_top/eco_second.tcl,5_8_eco,$(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef))
 
 # input-port paths against the flat clock arrival, on the second pass's
 # extracted result (flow/tpf_top/flat_inputs.tcl)
 top-inputs: top-eco-second
 	$(call keep,tpf_top,eco_second_copy,eco_second,5_9_eco.odb)
 	$(call extract,tpf_top,eco_second_extract,$(BUILD)/flow/tpf_top/stamps/eco_second_copy,5_9_eco.odb,5_9_eco.spef,5_9_extract)
-	$(call orfs_run,tpf_top,inputs,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/flat_inputs.tcl,\
-	  flow/tpf_top/flat_inputs.tcl,5_10_inputs,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
+	$(call orfs_run,tpf_top,inputs,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) \
+	  flow/tpf_top/flat_inputs.tcl,flow/tpf_top/flat_inputs.tcl,5_10_inputs,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
 
 # hold at the fast corner alone, as sign-off times it, on the input stage's
 # extracted result (flow/tpf_top/hold_fix.tcl)
