@@ -104,8 +104,9 @@ Until then no figure in the table comes from the current flow.
   (run slice_dev_3). The top has not been through the
   current flow to its end. On release 1.0's slice, with the trunk pass
   that has since left the flow, it read -10.3 ps after its swaps, where
-  the input paths now count a flat lag of 10.7 ps (run top_dev_1, stopped
-  in the second ECO pass).
+  the input paths now count a flat lag of 10.7 ps, and its second ECO pass
+  left those paths at -10.26 ps for the input stage, which did not run
+  (run top_dev_1).
 - The fourth review of the plan and these scripts is in
   `doc/design_review.rst`. Its finding U6 stays open: after the repair,
   the ECO's second read of the extraction leaves the old wire on a net whose
