@@ -121,3 +121,4 @@ slice_dev_2,tpf_slice,the flow from the tree to the final stage with the trunk p
 slice_dev_3,tpf_slice,the flow without the trunk pass from release 1.0's routed slice through both ECO passes (hold step by extraction: 0 buffers in each) and the final stage: final netlist equal to release 1.0's and SPEF equal but for its date; setup +7.21 ps SS and hold +6.39 ps FF by one sta session; no sign-off run,7.21,,6.39,,,,fcc322e
 top_dev_1,tpf_top,the top from the tree on release 1.0's slice with the constraints of b12ec7f and the trunk pass of 708e9cb: 401 trunk segments after routing (363 in release 1.0); flat input lag 10.7 ps on the routed top; first ECO pass -38.8 ps on its global routes (release 1.0 +1.33 ps); -10.3 ps after the swaps (release 1.0 +4.11 ps); the second ECO pass (after the Makefile fix of 2bbdae9) left setup at -10.26 ps on the input paths from fab_out_ready and brought hold from +2.01 to +6.51 ps with 0 buffers from the hold step; the input stage and later stages not run,-10.26,,6.51,,,,2bbdae9
 ci_run_12,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 34 min beside two flow runs,,,,,,,f1bb7e4
+ci_run_13,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 31 min after the Makefile fix of the second ECO pass's run script,,,,,,,2bbdae9
