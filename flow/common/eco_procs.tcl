@@ -112,7 +112,7 @@ proc tpf_split_slew_loads {block buffer} {
 # pin's net, in up to three rounds. An endpoint with under SETUP_FLOOR ps of
 # setup slack is left with a warning, since the buffer would cost it that.
 # The endpoints are read at once, since a change leaves the path ends
-# invalid. Returns the buffers.
+# invalid. Returns the buffers and the endpoints left.
 proc tpf_hold_buffers {margin setup_floor buffer prefix} {
   set count 0
   set buffers {}
@@ -146,7 +146,7 @@ proc tpf_hold_buffers {margin setup_floor buffer prefix} {
     }
   }
   utl::info FLW 943 "$count hold buffers beside their pins, [dict size $left] endpoints left"
-  return $buffers
+  return [list $buffers [dict keys $left]]
 }
 
 # legal placement of new and resized cells alone

@@ -1,8 +1,8 @@
 # hold at the fast corner alone, on the top after its ECO passes and its
 # input stage, with the extracted parasitics of the input stage's result.
 # The make loads the fast corner alone, as sign-off times hold. Setup is
-# not judged at the slow corner here, so an endpoint with under 150 ps of
-# setup slack at FF keeps its miss, and the stage stops on any miss left.
+# not judged at the slow corner here, so the stage stops on an endpoint
+# with under 150 ps of setup slack at FF, and on any hold miss left.
 source $::env(TPF_ROOT)/flow/common/eco_load.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 tpf_eco_report "fast corner alone, before the hold repair"
@@ -13,7 +13,10 @@ set masters [tpf_masters $block]
 remove_fillers
 global_route -start_incremental
 
-set buffers [tpf_hold_buffers 3.0 150.0 BUFx2_ASAP7_75t_R tpf_hold_fast]
+lassign [tpf_hold_buffers 3.0 150.0 BUFx2_ASAP7_75t_R tpf_hold_fast] buffers left
+if {[llength $left]} {
+  utl::error FLW 945 "[llength $left] endpoints under the hold margin with under 150 ps of setup slack at FF: [lrange $left 0 4]"
+}
 tpf_eco_report "fast corner alone, after the hold repair"
 set hold [sta::format_time [sta::worst_slack_cmd min] 3]
 if {$hold < 0} {

@@ -176,7 +176,9 @@ extracted top as the release run; its top sign-off had not run. The release run'
 - Cell counts are above the requirements' estimates (Size below).
 - The lookup ways and the banks have only a typical timing view, so every
   timing figure through them is an estimate with 5% extra derate.
-- Known weaknesses: the ECO passes load both corners in one session, and
+- Known weaknesses of this release (all but the mutant survivors are
+  mended on main since, as "Toward release 1.1" says): the ECO passes
+  load both corners in one session, and
   there read hold at one scan input 5 ps better than sign-off did, so the
   top needs its hold stage at the fast corner alone; the input stage
   (`flow/tpf_top/flat_inputs.tcl`) counts the flat input budgets with a
