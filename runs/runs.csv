@@ -44,7 +44,7 @@ top_layout_4,tpf_top,global route (0 overflow) and repair on the global routes,-
 top_layout_4,tpf_top,detailed route,,,,,0,,703cf23
 top_layout_4,tpf_top,ECO with the slice's eco.tcl on the routed top stopped in its incremental route (GRT-0703); the target was not kept,,,,,,,703cf23
 top_signoff_4,tpf_top,sign-off FAIL: 23 passed; rows of passing items still pending (SS setup; FF hold),-77.7,-7780,-17.4,,0,6084.5,703cf23
-top_signoff_5,tpf_top,sign-off OPEN: 26 passed; open slack, clocks, electrical (SS setup; FF hold),-77.7,-7780,-17.4,,0,6084.5,cd336f8
+top_signoff_5,tpf_top,sign-off OPEN: 26 passed; open slack and clocks and electrical (SS setup; FF hold),-77.7,-7780,-17.4,,0,6084.5,cd336f8
 clean_signoff_1,both,make signoff from a clean checkout in one piece (244.6 min on eight cores; slice PASS 28; top OPEN 24; own checks as in runs slice_signoff_2 and top_signoff_3),-1098.5,-152600,-46.9,,0,6186.6,5e7fa73
 slice_freeze_1,tpf_slice,placement on the outline of RTL freeze (53.3% of the core),,,,,,,c856200
 slice_freeze_1,tpf_slice,clock tree (SLVT buffers from a port buffer) and repair,10.1,,12.0,,,,c856200
@@ -122,3 +122,10 @@ slice_dev_3,tpf_slice,the flow without the trunk pass from release 1.0's routed 
 top_dev_1,tpf_top,the top from the tree on release 1.0's slice with the constraints of b12ec7f and the trunk pass of 708e9cb: 401 trunk segments after routing (363 in release 1.0); flat input lag 10.7 ps on the routed top; first ECO pass -38.8 ps on its global routes (release 1.0 +1.33 ps); -10.3 ps after the swaps (release 1.0 +4.11 ps); the second ECO pass (after the Makefile fix of 2bbdae9) left setup at -10.26 ps on the input paths from fab_out_ready and brought hold from +2.01 to +6.51 ps with 0 buffers from the hold step; the input stage and later stages not run,-10.26,,6.51,,,,2bbdae9
 ci_run_12,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 34 min beside two flow runs,,,,,,,f1bb7e4
 ci_run_13,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 31 min after the Makefile fix of the second ECO pass's run script,,,,,,,2bbdae9
+top_dev_2,tpf_top,the input stage and the hold stage of 72c8210 on the second ECO pass of top_dev_1: before the stage -20.12 ps against the flat input budgets on the extracted top (lag 7.05 ps; the pass itself had read -10.26 ps); 44 registers to SLVT and 15 gates moved beside their loads; after routing the top alone read setup +0.84 ps SS and hold +6.48 ps FF; flat timing with release 1.0's slice read setup -6.43 ps SS (out_data[51] and out_data[18]); the hold stage added 0 buffers; one moved OA211x2 loaded the buffer ahead of out_data[51]'s gate with 10 fF more (+10.8 ps),0.84,,6.48,,,,72c8210
+top_dev_3,tpf_top,as top_dev_2 with each move timed by placement estimates on the moved gate's nets and kept only where the summed shortfall of the input paths fell (script not in the repository): 13 of 15 moves kept; the estimate read -2.01 ps against the flat budgets after the moves; after routing the top alone read setup -4.56 ps SS and flat timing -13.69 ps SS at out_data[72] whose gate had stayed; the estimates of the moved nets missed the routed result by up to 12 ps; so the check is not in the flow,-4.56,,6.49,,,,72c8210
+top_dev_4,tpf_top,the first ECO pass on the extracted route of clean_signoff_2 with 37 input-path gates moved beside their loads before its repair and placement estimates on their nets (script not in the repository): -8.84 ps after the repair (clean_signoff_2: -28.52 ps); -159.23 ps on the new global routes at the link's input buffer registers; -44.92 ps after the repair on them (clean_signoff_2: -38.18 ps) at out_data[26] [17] [18] and [21]; stopped before its detailed route,-44.92,-3917.9,12.02,,,,72c8210
+slice_signoff_12,tpf_slice,sign-off PASS: 28 passed; not applicable: lock (no locked copies beside the clone) frozen antenna rebuilt levels faults; final netlist equal to release 1.0's,7.2,0,6.4,,0,4842.3,72c8210
+slice_lock_1,tpf_slice,the lock check alone (--only lock) in the clone of clean_signoff_2 with the locked copies beside it: 2 of 2 items passed,,,,,,,72c8210
+top_dev_5,tpf_top,the second ECO pass of clean_signoff_2 again on its swapped top with a retry on DRT-1231 that took the wires off the 110 signal nets of the cells within 2 um of the pin and ran detailed_route again in the same session: the same stop at the same pin; the second route began with 13890 violations and was stopped in its first iteration; not in the flow,-5.38,,5.36,,,,72c8210
+clean_signoff_2,both,make signoff of 72c8210 in a clone with an empty build folder beside trial runs: slice views at 1 h 18 min; slice sign-off PASS (slice_signoff_12) with a final netlist equal to release 1.0's; top first ECO pass at 3 h 42 min (-38.18 ps on its global routes; -29.79 ps and TNS -120.8 ps extracted); swaps extracted -5.41 ps; the second ECO pass stopped at 4 h 03 min with DRT-1231 at u_link.u_in_buffer.tail[123]/SI; make stopped at 4 h 07 min before the top's sign-off and the own checks,,,,,,,72c8210

@@ -78,9 +78,36 @@ both levels, with two of the product's targets open.
 
 The table above and the release notes below are those of release 1.0
 (commit 4a786bd). Commits after it change the flow for release 1.1, which is
-made by one `make signoff` from an empty build folder and has not yet run.
-Until then no figure in the table comes from the current flow.
+made by one `make signoff` from an empty build folder. Its first attempt
+(run clean_signoff_2, commit 72c8210, `runs/tpf_release_1_1.rst`) did not
+reach the top's sign-off: the top's second ECO pass stopped in its detailed
+route with DRT-1231, no access point at the scan input of
+`u_link.u_in_buffer.tail[123]`, which the ECO procedures do not handle. No
+figure in the table comes from the current flow yet.
 
+- The slice of that run is release 1.0's: the same final netlist, the same
+  parasitics but for their date, the same views, and SIGNOFF PASS with
+  release 1.0's figures (run slice_signoff_12, 28 passed).
+- At the top, the flow's constraints now count the input budgets from the
+  flat clock mean once the tree is built, taken from the slice's views
+  (`doc/plan.rst`, Input budgets through the hierarchy), in place of the
+  second ECO pass's fixed 10 ps. On the run's routed top the first ECO
+  pass read -38.18 ps on its own global routes (release 1.0: +1.33 ps), but
+  its extracted result read -5.41 ps after the swaps (release 1.0:
+  +4.11 ps, counted from the top's own registers), on the input paths from
+  `fab_out_ready` to the link's output buffer. On a trial top the later
+  stages left those paths at +0.84 ps at the top alone and -6.43 ps in flat
+  timing (run top_dev_2). This is the open fault that release 1.1 waits
+  on: the inputs cross from the east edge to the spine, and the
+  multiplexers' gates stand up to 46 um from the gates beside the
+  registers.
+- The input stage's moves of those gates had no timing feedback: moving a
+  cell leaves its nets on their extracted parasitics. Timing each move with
+  placement estimates (run top_dev_3), or making the moves in the first ECO
+  pass (run top_dev_4), read better before routing and worse after it, so
+  neither is in the flow.
+- The hold stage at the fast corner alone added no buffer on the trial top
+  (run top_dev_2); it stays until a release run shows the same.
 - A fourth attempt on the clock trunk rule routed the trunk nets first and
   alone. The slice then had 11 trunk segments off M5 and M6 after its
   detailed route (run slice_dev_2), against 19 in release 1.0, but its final
@@ -88,10 +115,6 @@ Until then no figure in the table comes from the current flow.
   401 segments after its detailed route, against 363 (run top_dev_1). Both
   levels therefore route as in release 1.0, and the rule stays open
   (`runs/tpf_trunk.rst`, `signoff/pending`).
-- The flow's constraints count the input budgets from the flat clock mean
-  once the tree is built, taken from the slice's views
-  (`doc/plan.rst`, Input budgets through the hierarchy), in place of the
-  second ECO pass's fixed 10 ps.
 - The ECO passes read hold from extraction again after `repair_timing`,
   which leaves a placement estimate on each net where it tried a hold buffer
   and took it out; that, not the two corners in one session, made the passes
@@ -99,19 +122,14 @@ Until then no figure in the table comes from the current flow.
 - `tpf_slvt_master`, the gate balancing, the slice latency read and the
   clock summary each have one definition, `hold_fix.tcl` loads through
   `eco_load.tcl`, and the unused variable and the stale comment are gone.
-- From release 1.0's routed slice, the current flow's two ECO passes and
-  final stage gave the same netlist and parasitics as release 1.0's slice
-  (run slice_dev_3). The top has not been through the
-  current flow to its end. On release 1.0's slice, with the trunk pass
-  that has since left the flow, it read -10.3 ps after its swaps, where
-  the input paths now count a flat lag of 10.7 ps, and its second ECO pass
-  left those paths at -10.26 ps for the input stage, which did not run
-  (run top_dev_1).
 - The fourth review of the plan and these scripts is in
   `doc/design_review.rst`. Its finding U6 stays open: after the repair,
   the ECO's second read of the extraction leaves the old wire on a net whose
   loads moved behind a kept buffer (10.1 ps at one driver of the release
   slice).
+- With trial runs beside it, this attempt reached the top's first ECO pass
+  at 2 h 48 min; release 1.0's run from an empty build folder took
+  183 minutes in all.
 
 ## Release 1.0
 
