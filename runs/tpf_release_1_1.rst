@@ -146,6 +146,15 @@ second route with 13,890 violations, of which 10,222 were left 30% into
 its first iteration, when it was stopped (run top_dev_5). It is not in the
 flow.
 
+A second change (run top_dev_6) took the wires off every signal net of the
+cells within 0.5 um of each pin of the nets to be routed before the route,
+clock nets aside: 1,464 nets beside 165 pins. The route then read 3,473
+violations after its first iteration and 227 after its second, and stopped
+in its third with DRT-1231 at the same pin. So the stop does not come from
+the neighbours' wires. What stands at that pin after the pass's placement
+was not read, since the pass writes no database before its route; the
+next step is to write one there and look. Neither change is in the flow.
+
 Trial runs of the top's input stage and first pass
 --------------------------------------------------
 

@@ -82,8 +82,10 @@ made by one `make signoff` from an empty build folder. Its first attempt
 (run clean_signoff_2, commit 72c8210, `runs/tpf_release_1_1.rst`) did not
 reach the top's sign-off: the top's second ECO pass stopped in its detailed
 route with DRT-1231, no access point at the scan input of
-`u_link.u_in_buffer.tail[123]`, which the ECO procedures do not handle. No
-figure in the table comes from the current flow yet.
+`u_link.u_in_buffer.tail[123]`, which the ECO procedures do not handle, and
+neither a retry of the route nor rerouting the neighbours' nets cleared it
+(runs top_dev_5 and top_dev_6). No figure in the table comes from the
+current flow yet.
 
 - The slice of that run is release 1.0's: the same final netlist, the same
   parasitics but for their date, the same views, and SIGNOFF PASS with
@@ -97,7 +99,7 @@ figure in the table comes from the current flow yet.
   +4.11 ps, counted from the top's own registers), on the input paths from
   `fab_out_ready` to the link's output buffer. On a trial top the later
   stages left those paths at +0.84 ps at the top alone and -6.43 ps in flat
-  timing (run top_dev_2). This is the open fault that release 1.1 waits
+  timing (run top_dev_2). This is the second fault that release 1.1 waits
   on: the inputs cross from the east edge to the spine, and the
   multiplexers' gates stand up to 46 um from the gates beside the
   registers.
