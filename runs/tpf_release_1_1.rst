@@ -136,8 +136,8 @@ none from the step by extraction. Six cells were new or resized and 16 nets
 were to be routed again. The detailed route left 9 violations after its
 second iteration (7 minutes) and stopped in its third with DRT-1231 at the
 scan input of ``u_link.u_in_buffer.tail[123]``, a register of the link's
-input buffer. The ECO procedures had no answer to that error, which the
-flow had not met before.
+input buffer. The ECO procedures had no answer to that error, which no
+earlier run in ``runs/`` records.
 
 A retry inside the pass, which took the wires off the 110 signal nets
 of the cells within 2 um of that pin and ran ``detailed_route`` again in the
@@ -199,6 +199,11 @@ detailed route, and the moves are not in the repository.
 
 What this leaves
 ----------------
+
+Release 1.1 waits on two faults. First, the top's second ECO pass stops on
+DRT-1231 at the scan input of ``u_link.u_in_buffer.tail[123]``, and neither
+change tried here clears it; its cause at that pin is not yet read.
+Second, the input paths below.
 
 Counted from the flat mean, the input paths from ``fab_out_ready`` to the
 link's output buffer are the top's worst paths after the swaps, 9.5 ps

@@ -73,6 +73,9 @@ commit's design (slice_signoff_11 and top_signoff_13, each SIGNOFF PASS).
 Every project check passes there except the clock trunk rule, which stays
 open with the slice's bank lead after three attempts each. The fuser is therefore signed off by the sign-off command at
 both levels, with two of the product's targets open.
+The flow on main does not yet rebuild the top to its end: release 1.1's
+first run stopped in the top's second ECO pass (run clean_signoff_2, see
+Toward release 1.1), so release 1.0 stays the signed-off release.
 
 ## Toward release 1.1
 
