@@ -131,3 +131,4 @@ top_dev_5,tpf_top,the second ECO pass of clean_signoff_2 again on its swapped to
 top_dev_6,tpf_top,the second ECO pass of clean_signoff_2 again on its swapped top after taking the wires off the 1464 signal nets of the cells within 0.5 um of the 165 pins of the nets to be routed (clock nets aside): 3473 violations after the first route iteration and 227 after the second; stopped in the third with DRT-1231 at the same pin u_link.u_in_buffer.tail[123]/SI; not in the flow,-5.38,,5.36,,,,72c8210
 clean_signoff_2,both,make signoff of 72c8210 in a clone with an empty build folder beside trial runs: slice views at 1 h 18 min; slice sign-off PASS (slice_signoff_12) with a final netlist equal to release 1.0's; top first ECO pass at 3 h 42 min (-38.18 ps on its global routes; -29.79 ps and TNS -120.8 ps extracted); swaps extracted -5.41 ps; the second ECO pass stopped at 4 h 03 min with DRT-1231 at u_link.u_in_buffer.tail[123]/SI; make stopped at 4 h 07 min before the top's sign-off and the own checks,,,,,,,72c8210
 ci_run_14,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 25 min beside a trial ECO run,,,,,,,298bdb2
+ci_run_15,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 22 min,,,,,,,e206d0c
