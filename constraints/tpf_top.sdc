@@ -107,8 +107,8 @@ set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 # scan_en changes only in shift mode, whose clock is 11 times slower, so the
 # flow gives its paths that many periods rather than buffer 7,500 scan
-# enables for 1.1 GHz. The hold check stays on the launch edge. Sign-off
-# times scan_en in shift mode at the shift period.
+# enables for 1.1 GHz. The hold check stays on the launch edge. The shift
+# mode leaves scan_en free and times it at the shift period.
 if {$flow_only} {
   set_multicycle_path 11 -setup -from [get_ports scan_en]
   set_multicycle_path 10 -hold -from [get_ports scan_en]

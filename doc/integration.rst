@@ -194,7 +194,10 @@ ports                                               clock         max, in/out   
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. The
 resets are bounded to 909 ps into their synchronizers and have no hold
-check.
+check. The ``shift`` constraints leave ``scan_en`` free, so its paths to the
+scan enables are timed for setup and hold at the shift period. There it is
+also counted against ``csr_clk`` with the same budget, for the scan enables
+of chain 20, and its paths to either clock are bounded by one shift period.
 
 The sign-off command counts the mean over the top's own registers, since
 the slices are macros at the top. Counted over every register, the slices'

@@ -79,8 +79,8 @@ clock gates to a port, and a chain must shift on the rising edge of one
 clock. The number of inversions of a chain is its flops plus its inverters,
 and the chain inverts when that number is odd.
 
-The testbench holds every input that the shift constraints set by case
-analysis (``scan_en`` 1 and the resets released), runs each clock at its
+The testbench holds ``scan_en`` at 1 and every input that the shift
+constraints set by case analysis (the resets released), runs each clock at its
 period in those constraints (10 ns), and holds every other input at X, so
 a chain that depends on functional data fails. Each chain of length ``L``
 is shifted for ``L`` plus the margin in cycles with this pattern:

@@ -82,8 +82,10 @@ clock            period             use
 ================ ================== ==========================================
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-100 MHz, ``scan_en`` is 1 and both resets are held inactive. Each scan chain
-holds registers of one clock domain only. Flip-flops use synchronous resets,
+100 MHz, ``scan_en`` is 1 and both resets are held inactive. The ``shift``
+constraints leave ``scan_en`` free, so that its paths to every scan enable
+are timed at the shift period, while the flow gives them 11 core periods.
+Each scan chain holds registers of one clock domain only. Flip-flops use synchronous resets,
 because no ASAP7 scan flip-flop has an asynchronous one. Both resets are
 asserted asynchronously and released through two-stage synchronizers, which
 are the only registers left off the chains. The register port crosses into

@@ -67,10 +67,6 @@ what = "unread_input"
 names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "register addresses are word addresses with bits 1:0 ignored, and no writable register field lies above bit 15 (doc/interface.rst, Registers)"
 
-[[retimed]]
-registers = ["seq_cmd_live", "u_sequencer.live"]
-reason = "both are only ever loaded with 1 and have no reset, so synthesis replaces them by a constant 1; their only reader, bit 0 of the generation beat's slice mask, is issued only for a command that has been taken"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_csr_port.request_forward"]

@@ -80,7 +80,8 @@ module tpf_alloc (
   output logic [2:0]   seq_cmd_face,
   output logic [2:0]   seq_cmd_gen,
   output logic         seq_cmd_live,
-  input  logic         seq_busy
+  input  logic         seq_busy,
+  input  logic         out_pending
 );
 
   localparam logic [2:0] LOOKUP_READ = 3'd0;
@@ -111,6 +112,7 @@ module tpf_alloc (
   localparam logic [3:0] SLOT_FREE = 4'd6;
   localparam logic [3:0] SLOT_FREE_SPENT = 4'd7;
   localparam logic [3:0] SLOT_GRANT = 4'd8;
+  localparam logic [3:0] SLOT_RETIRE = 4'd9;
 
   localparam logic [3:0] STATUS_PRESENT = 4'd0;
   localparam logic [3:0] STATUS_COARSER = 4'd2;
@@ -143,6 +145,7 @@ module tpf_alloc (
     S_FILL_ANSWER,
     S_FILL_DECIDE,
     S_UP_CHECK,
+    S_UP_RETIRE,
     S_UP_COMMAND,
     S_UP_ISSUE,
     S_UP_NEXT,
@@ -150,6 +153,8 @@ module tpf_alloc (
     S_DOWN_ANSWER,
     S_DOWN_DATA,
     S_DOWN_NEXT,
+    S_DOWN_RETIRE,
+    S_DOWN_RETIRE_NEXT,
     S_DOWN_COMMAND,
     S_DOWN_FREE,
     S_DOWN_FREE_NEXT,
@@ -162,6 +167,7 @@ module tpf_alloc (
     S_SEAM_ISSUE,
     S_SEAM_NEXT,
     S_RENEW,
+    S_RETIRE,
     S_DROP_READ,
     S_DROP_RELEASE,
     S_DROP_EVICT,
@@ -605,7 +611,7 @@ module tpf_alloc (
           end else begin
             index <= 3'd0;
             case (flow)
-              FLOW_UP: state <= S_UP_COMMAND;
+              FLOW_UP: state <= S_UP_RETIRE;
               FLOW_DOWN: state <= S_DOWN_FILL;
               default: state <= S_FILL_HEADER;
             endcase
@@ -661,7 +667,14 @@ module tpf_alloc (
           end
         end
 
-        // the parent's own slot gets its new generation only after its last read
+        // the parent is retired before its first read
+        S_UP_RETIRE: begin
+          target <= source;
+          call_return <= S_UP_COMMAND;
+          state <= S_RETIRE;
+        end
+
+        // a last child in the parent's slot gets a generation of its own
         S_UP_COMMAND: begin
           target <= source;
           if (index == 3'd7 && plan_slot[7] == source) begin
@@ -715,11 +728,28 @@ module tpf_alloc (
           state <= S_WAIT_SEQ;
         end
 
-        // the parent takes the first child's slot, with a new generation before any write
         S_DOWN_NEXT: begin
           if (index != 3'd7) begin
             index <= index + 3'd1;
             state <= S_DOWN_FILL;
+          end else begin
+            index <= 3'd1;
+            state <= S_DOWN_RETIRE;
+          end
+        end
+
+        // every child slot but the first is retired before its first read
+        S_DOWN_RETIRE: begin
+          target <= plan_slot[index];
+          call_return <= S_DOWN_RETIRE_NEXT;
+          state <= S_RETIRE;
+        end
+
+        // the parent takes the first child's slot, with a new generation before any read
+        S_DOWN_RETIRE_NEXT: begin
+          if (index != 3'd7) begin
+            index <= index + 3'd1;
+            state <= S_DOWN_RETIRE;
           end else begin
             index <= 3'd0;
             target <= plan_slot[0];
@@ -874,6 +904,15 @@ module tpf_alloc (
           end
         end
 
+        // gen with the next generation and the slot no longer live
+        S_RETIRE: begin
+          command_issue(CMD_GEN, target, 6'd0, 3'd0, 3'd0);
+          seq_cmd_live <= 1'b0;
+          slot_issue(SLOT_RETIRE, target);
+          resume <= call_return;
+          state <= S_WAIT_SEQ;
+        end
+
         // drop a brick from its entry
         S_DROP_READ: begin
           lookup_issue(LOOKUP_READ_SET, 36'd0, 2'd0, read_set, read_way, 6'd0);
@@ -1000,8 +1039,9 @@ module tpf_alloc (
           end
         end
 
+        // done once the last beat has left on fab_out
         S_FLUSH_FINISH: begin
-          if (seq_cmd_ready && !seq_busy) begin
+          if (seq_cmd_ready && !seq_busy && !out_pending) begin
             flushing <= 1'b0;
             state <= S_IDLE;
           end

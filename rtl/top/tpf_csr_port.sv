@@ -27,6 +27,8 @@ module tpf_csr_port (
 
   port_state_t state;
   logic        request_reg;
+  logic        in_reset;
+  logic        request_low;
   logic        request_forward;
   logic        ack_reg;
   logic        ack_seen;
@@ -49,6 +51,22 @@ module tpf_csr_port (
       request_reg <= 1'b0;
     end else begin
       request_reg <= csr_req;
+    end
+  end
+
+  // A request held across a port reset must not be taken again, so after the
+  // reset a request is forwarded only once csr_req has been low at an edge.
+  // The reset's own edges count, so that a request raised in the first cycle
+  // after the release is still served.
+  always_ff @(posedge csr_clk) begin
+    in_reset <= !port_rst_n;
+  end
+
+  always_ff @(posedge csr_clk) begin
+    if (!port_rst_n) begin
+      request_low <= (request_low && in_reset) || !csr_req;
+    end else if (!request_reg) begin
+      request_low <= 1'b1;
     end
   end
 
@@ -92,7 +110,7 @@ module tpf_csr_port (
     end else begin
       case (state)
         PORT_IDLE: begin
-          if (request_reg && !ack_seen) begin
+          if (request_reg && request_low && !ack_seen) begin
             if (core_reset_seen) begin
               ack_reg <= 1'b1;
               csr_rdata <= 32'd0;

@@ -35,6 +35,7 @@ module tpf_slots (
   localparam logic [3:0] SLOT_FREE = 4'd6;
   localparam logic [3:0] SLOT_FREE_SPENT = 4'd7;
   localparam logic [3:0] SLOT_GRANT = 4'd8;
+  localparam logic [3:0] SLOT_RETIRE = 4'd9;
 
   logic [63:0] allocated;
   logic [63:0] fresh;
@@ -141,6 +142,10 @@ module tpf_slots (
             end
             SLOT_FREE_SPENT: begin
               allocated[slot] <= 1'b0;
+              fresh[slot] <= 1'b0;
+            end
+            SLOT_RETIRE: begin
+              generation[slot] <= generation[slot] + 3'd1;
               fresh[slot] <= 1'b0;
             end
             default: ;

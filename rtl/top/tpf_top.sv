@@ -380,7 +380,8 @@ module tpf_top (
     .seq_cmd_face(seq_cmd_face),
     .seq_cmd_gen(seq_cmd_gen),
     .seq_cmd_live(seq_cmd_live),
-    .seq_busy(seq_busy)
+    .seq_busy(seq_busy),
+    .out_pending(fab_out_valid)
   );
 
   tpf_link u_link (
