@@ -1,5 +1,6 @@
 source $::env(TPF_ROOT)/flow/common/eco_load.tcl
 source $::env(TPF_ROOT)/flow/tpf_top/port_procs.tcl
+source $::env(TPF_ROOT)/flow/tpf_top/route_retry.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 tpf_eco_report "before the ECO"
 

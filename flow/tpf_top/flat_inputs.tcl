@@ -20,6 +20,7 @@
 #   better by placement estimates.
 # Only the moved cells' nets are routed again.
 source $::env(TPF_ROOT)/flow/common/eco_load.tcl
+source $::env(TPF_ROOT)/flow/tpf_top/route_retry.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 tpf_eco_report "before the input-path repair"
 

@@ -4,6 +4,7 @@
 # not judged at the slow corner here, so the stage stops on an endpoint
 # with under 150 ps of setup slack at FF, and on any hold miss left.
 source $::env(TPF_ROOT)/flow/common/eco_load.tcl
+source $::env(TPF_ROOT)/flow/tpf_top/route_retry.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 tpf_eco_report "fast corner alone, before the hold repair"
 
