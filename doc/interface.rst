@@ -132,6 +132,8 @@ bits     header field
 127:56   0
 ======== ===========================================
 
+Status and the level named by it are 0 in headers on ``fab_out``.
+
 Headers on ``fab_out``:
 
 ======= ========= ============= ===============================================
@@ -188,13 +190,19 @@ The projection unit sends an allocation request for each brick that it is
 about to fuse into. The level asked for is 0 if the distance is below
 ``THRESH0``, 1 if it is below ``THRESH1``, and 2 otherwise. Requests are
 answered one at a time, in order. The response grants a brick at the level
-asked for or one level finer, and gives a handle that the projection unit
-uses for its updates to that brick.
+asked for, one level finer, or, after an upsample from two levels up, one
+level coarser, and gives a handle that the projection unit uses for its
+updates to that brick.
 
 The fuser looks the brick up in two indirection tables, each of 2048
-entries. A brick at level ``L`` has one possible set, a hash of its key at
-``L`` and ``L``, and may be in either way. The answer depends on what holds
-the region, in this order:
+entries, one for each way. A brick at level ``L`` whose key at that level is
+``(x, y, z)`` may be in either way of one set ``s``:
+
+* ``s[10:7] = z[3:0] ^ x[6:3] ^ y[10:7] ^ {z[11], y[11], x[11], 0}``
+* ``s[6:3] = y[3:0] ^ z[7:4] ^ x[10:7]``
+* ``s[2:0] = x[2:0] ^ y[6:4] ^ z[10:8] ^ {0, L}``
+
+The answer depends on what holds the region, in this order:
 
 1. The brick at ``L`` is resident: granted, bit 11 is 0.
 2. A brick at ``L+1`` or ``L+2`` that covers the key is resident (the finer
@@ -232,27 +240,64 @@ the 12-bit key range.
 Slots, handles and windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the four slices holds 16 slots, 64 in all. A new brick goes into a
-free slot of the next slice in round-robin order that has one, the lowest
-slot number first. When no slot is free, the fuser evicts a resident brick
-that is eligible (below), writing it to the fabric with EVICT. A slot is
-eligible when:
+Each of the four slices holds 16 slots, 64 in all, and a slot is numbered
+by handle bits 8:3. A new brick goes into a free slot of the next slice in
+round-robin order that has one, the lowest slot number first. When no slot
+is free, the fuser evicts an eligible resident brick (below), chosen in the
+same order, and writes it to the fabric with EVICT.
+
+The round-robin order continues from the slice of the last slot reserved
+for a new brick, whether the slot was free or a victim's, and also when that
+brick is not placed after all (a FILL answered COARSER or REFINED, or a
+child planned for a resample that ends in retry). After a core reset it
+starts at slice 0. The children of a resample take their slots in the order
+of their number ``4*cz + 2*cy + cx``. Two bricks of a resample take a
+source's slot instead and do not move the order. The last child of an
+upsample (number 7) takes its parent's slot unless its set calls for an
+eviction, and a downsampled brick takes the slot of its child number 0.
+
+The table entry of a new brick goes into way 0 of its set if that way holds
+no resident brick, and otherwise into way 1. When both ways hold resident
+bricks, one of them is evicted even while other slots are free, and the new
+brick takes its slot. Of two eligible bricks, the one in way 1 is evicted
+when only way 0 is marked as recently used, and the one in way 0 otherwise.
+An entry is marked when it is written and when a request is granted from it
+in step 1, and such a grant clears the mark of the other way. For the
+children of an upsample the entry of their parent counts as free, and the
+children of a downsample never take the way kept for the downsampled brick.
+
+A slot is eligible when:
 
 * its handle window has closed,
 * no update that names it is presented on a ``prj_upd`` lane (valid high),
   held in the crossbar or held in its slice,
 * and no resample or fill holds it.
 
-The handle window of a slot is ``WINDOW`` cycles long and starts again in the
-cycle of each granted response that names the slot. Updates do not extend
-it. An update is within its window when its ``prj_upd_valid`` first rises
-while the window runs. An update within its window is always fused into its
+The handle window of a slot starts again with the transfer of each granted
+response that names the slot, and covers the cycle of that transfer and the
+``WINDOW`` cycles after it. A window keeps the ``WINDOW`` value of the
+request that granted it. Updates do not extend it. An update is within its
+window when its ``prj_upd_valid`` first rises in one of those cycles, the
+last one included. An update within its window is always fused into its
 brick. An update presented after its window is fused if its slot has not
 been chosen for reuse or as a resample source, and dropped and counted in
-``DROP_COUNT`` if it has. A slot's
-generation advances by one each time it is reused, so a handle held across
-exactly a multiple of eight reuses matches again and its updates are fused
-into the new brick. That case is the projection unit's to avoid.
+``DROP_COUNT`` if it has.
+
+A slot's generation advances by one, modulo 8, each time:
+
+* the slot is taken for a new brick, ahead of the FILL or resample that
+  places it, unless it still holds a generation left unused by a FILL
+  answered COARSER or REFINED,
+* the slot is retired as a resample source (the parent of an upsample, or a
+  child of a downsample other than number 0),
+* a brick of a resample takes the slot of one of its sources.
+
+A slot that is only planned for a brick, in a request that ends in retry
+before the brick's FILL or resample, does not advance. Bricks that are
+placed and never granted, such as the coarse brick of a COARSER answer or a
+child filled for a downsample, count like any other. A handle held across
+exactly a multiple of eight advances matches again, and its updates are
+fused into the new brick. That case is the projection unit's to avoid.
 
 A core reset voids every handle. A victim or a resample source is retired
 (its generation advanced and its slot no longer live) before it is read, so
@@ -261,12 +306,11 @@ counted, never lost silently. The generation is checked when an update leaves
 the slice's input FIFO. The window belongs to a grant: a handle of an older
 generation is late even while the slot's new window runs.
 
-A resample waits until each of its source slots is eligible. When a request
+A resample needs each of its source slots to be eligible. When a request
 needs a resample whose source is not yet eligible, needs slots and not
 enough are eligible, or needs a table entry in a set whose two ways both hold
 resident bricks that are not eligible, the response is retry and nothing is
-granted. Bricks
-made resident before the retry stay resident.
+granted. Bricks made resident before the retry stay resident.
 
 A response is sent only once its brick is complete, including the fill,
 clear, resample and restitch that it needed, so an update can never reach a
@@ -304,6 +348,12 @@ slice, and the update before it to the same half-row was not accepted in
 cycle -1 on the same lane. The RTL asserts the bound on each stage of the
 path.
 
+A slice fuses one update per cycle when consecutive updates to it go to
+different banks, as the half-rows of a brick do in order (half-row ``hr``
+lies in bank ``{z[0], y[0], x[2]}``). Updates that all go to one bank are
+fused at one every two cycles, because each bank is single-ported and its
+reads come first.
+
 Fabric link
 ~~~~~~~~~~~
 
@@ -325,31 +375,39 @@ Registers
 ---------
 
 Registers are 32 bits wide. Reads of addresses not listed return 0, and
-writes to them or to read-only registers do nothing. Counters wrap and are
-cleared by a core reset.
+writes to them or to read-only registers do nothing. Bits outside the fields
+named below read 0 and ignore writes. Counters wrap and are cleared by a
+core reset.
 
-======= =============== ==== ============= ==============================================
+======= =============== ==== ============= ===========================================================================
 address name            kind reset         meaning
-======= =============== ==== ============= ==============================================
+======= =============== ==== ============= ===========================================================================
 0x000   ID              RO   0x54504601    identification
-0x004   CTRL            RW   0             bit 0 flush: writing 1 writes every resident brick back; reads 1 until done
+0x004   CTRL            RW   0             bit 0 flush, writing 1 writes every resident brick back, reads 1 until done
 0x008   STATUS          RO   0             bit 0 table sweep done, bit 1 barrier answered, bit 2 request in progress
 0x010   THRESH0         RW   0x100         bits 11:0, distance from which level 1 is asked for
 0x014   THRESH1         RW   0x400         bits 11:0, distance from which level 2 is asked for
 0x018   HYST            RW   0x020         bits 11:0, coarsening margin at level 1
 0x01C   WINDOW          RW   0x400         bits 15:0, handle window in cycles
-0x020   DROP_COUNT      RO   0             updates dropped for a stale generation
-0x024   UPDATE_COUNT    RO   0             updates written back
+0x020   DROP_COUNT      RO   0             updates dropped because their slot is not live or their generation is stale
+0x024   UPDATE_COUNT    RO   0             projection updates written back, restitch merges not counted
 0x028   GRANT_COUNT     RO   0             granted responses
 0x02C   RETRY_COUNT     RO   0             retry responses
 0x030   RESAMPLE_COUNT  RO   0             upsamples and downsamples
 0x034   FILL_COUNT      RO   0             FILL headers sent
 0x038   EVICT_COUNT     RO   0             EVICT headers sent
-======= =============== ==== ============= ==============================================
+======= =============== ==== ============= ===========================================================================
 
 A write to THRESH0, THRESH1, HYST or WINDOW takes effect from the next
-allocation request that starts after its acknowledge. A flush runs between
-allocation requests and writes back the bricks in slot order.
+allocation request that starts after its acknowledge. STATUS bit 2 is 1 from
+the transfer of an allocation request to the transfer of its response.
+
+A flush runs between allocation requests and writes back the resident
+bricks in ascending order of handle bits 8:3, so slice 0's slots come first.
+CTRL bit 0 reads 1 until the last data beat of the flush's last EVICT has
+been transferred on ``fab_out``. Whether a flushed copy holds an update that
+was accepted while the flush ran, or that had not been written back when it
+started, is free.
 
 Register transfers
 ~~~~~~~~~~~~~~~~~~
@@ -384,11 +442,13 @@ A core reset alone (``rst_n``):
 * ends every transfer in progress on ``prj_*`` and ``fab_*``, clears the
   crossbar, the slices' pipelines and all slot state, and returns every
   register to its reset value. Resident bricks are lost without write-back.
-* keeps ``prj_alloc_ready`` and ``prj_upd_ready`` low for 2048 cycles after
-  the release while both tables are invalidated.
+* keeps ``prj_alloc_ready`` and ``prj_upd_ready`` low while both tables are
+  invalidated. Both rise 2051 cycles after the cycle in which ``rst_n`` is
+  released.
 * sends BARRIER first and drops ``fab_in`` beats as described above.
-* ends a register transfer that is open at the register port: ``csr_ack``
-  rises with ``csr_rdata`` 0 and no write is made. A read that the core had
+* ends a register transfer that is open at the register port, or whose
+  request is raised while ``rst_n`` is asserted: ``csr_ack`` rises with
+  ``csr_rdata`` 0 and no write is made. A read that the core had
   already made before the reset may instead be acknowledged with the value
   that it read. Either way every register holds its reset value afterwards. The core then takes no
   request until it has seen ``csr_req`` low. Because the core's reset state
@@ -400,8 +460,13 @@ A core reset alone (``rst_n``):
 
 A register port reset alone (``csr_rst_n``) clears ``csr_ack`` and the
 register side of the crossing. A write whose request the core had already
-taken is made exactly once, and the core waits for ``csr_req`` low before it
-takes another request. The core, the tables and the bricks are untouched.
+taken is made exactly once. From the assertion on, the port takes no request
+until it has seen ``csr_req`` low at a rising edge of ``csr_clk``, and the
+edges while the reset is asserted count. So a request raised at or after the
+first rising edge after the release is served, and one held high through the
+reset is not taken until ``csr_req`` has fallen. No acknowledge comes
+without a request, and no write is made twice. The core, the tables and the
+bricks are untouched.
 
 Both resets together act as both alone.
 

@@ -89,21 +89,44 @@ its write queue. SEAM beats count in neither ``st_retire`` nor
 second port's drop a cycle later when both drop in one cycle, and the order
 between the ports is the order in which they reach stage 4.
 
+For an update that finds its FIFO empty, does not wait at stage 4 and is
+written straight to its bank, the outputs follow the cycle in which
+``upd_valid`` is high at the pins as below. With two lanes, ``st_retire``
+and the end of ``st_pending`` come one cycle later.
+
+=============== ========================================================
+output          cycles after ``upd_valid``
+=============== ========================================================
+``upd_credit``  2
+``st_drop``     2, for an update that is dropped
+``st_pending``  2 to 7 for the update's slot, 2 alone if it is dropped
+``st_retire``   7
+=============== ========================================================
+
 Ops
 ---
 
 An op beat waits (``op_ready`` low) until every stage from 4 to 8 and every
 write queue are empty. While ``op_valid`` is high the FIFO is held and no
-update enters stage 4, so ops take all eight banks. A SEAM beat passes the
-lanes like an update, and its stage 4 reads its bank in the cycle in which a
-beat taken right behind it would use the banks. The slice takes no beat in the
-cycle after it takes a SEAM beat: ``op_ready`` is low from that cycle until
-the SEAM result has left stage 8, so the next beat is taken eight cycles after
-the SEAM beat at the earliest. Otherwise ``op_ready`` stays high for as long as
-``op_valid`` is held, and op beats are taken one per cycle. A READ1 is
-accepted for any slot at any time. The top issues an op on a slot only after
-``st_pending`` shows no update to it in the slice. Read data appears on
-``rd_data`` with ``rd_valid`` exactly four cycles after the beat is taken.
+update enters stage 4, so ops take all eight banks. The hold begins in the
+cycle after ``op_valid`` rises, and the generation check is made as an
+update leaves the FIFO. So an update that arrives (``upd_valid`` high) in or
+after the cycle in which ``op_valid`` rises, with ``op_valid`` then high until
+a GEN beat is taken, is checked against the generation that the beat
+writes. One that arrives earlier is checked against the old generation if it
+leaves the FIFO before the hold, as it does in the next cycle when the FIFO
+is empty and stage 4 is free.
+
+A SEAM beat passes the lanes like an update, and its stage 4 reads its bank in
+the cycle in which a beat taken right behind it would use the banks. The slice
+takes no beat in the cycle after it takes a SEAM beat: ``op_ready`` is low
+from that cycle until the SEAM result has left stage 8, so the next beat is
+taken eight cycles after the SEAM beat at the earliest. Otherwise ``op_ready``
+stays high for as long as ``op_valid`` is held, and op beats are taken one per
+cycle. A READ1 is accepted for any slot at any time. The top issues an op on a
+slot only after ``st_pending`` shows no update to it in the slice, apart from
+GEN beats and the reads of a flush. Read data appears on ``rd_data`` with
+``rd_valid`` exactly four cycles after the beat is taken.
 
 ==== ========= =========================================================================
 code name      action
