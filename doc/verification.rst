@@ -96,8 +96,28 @@ rules hold:
   released may be ended as if the reset had met it. A read that returns 0
   then counts as ended, and a write counts as not made until the register
   has been read back.
+* For a request held through ``csr_rst_n``, the bench drives the register
+  port itself and takes ``csr_ack`` at the falling edge of ``csr_clk``. With
+  no acknowledge, it lowers ``csr_req`` at the third or fourth rising edge
+  after the release, because the port's own reset ends at the second. It
+  raises the next request at the following edge, or 12 edges later, and that
+  request must be acknowledged within 9 edges with its own data. A request
+  raised in a port reset rises at the first, second or third edge after
+  ``csr_req`` fell at the assertion. One that rises before the first edge of
+  the reset is high at every edge, so the port cannot tell it from a held
+  request, and the bench does not send it.
 * An update accepted while no brick has been resident since the last core
   reset is dropped, whatever its handle.
+* A late update with the handle of the brick that the request in progress
+  upsamples is fused or dropped, according to whether it reaches its slice
+  before the source is retired. The bench sends such updates from one lane,
+  reads the counters after the response, and takes the first ones as fused
+  and the rest as dropped. The children are then computed again from the
+  source with the fused updates. After the response, an update with the
+  handle of a resample source or of any child of a downsample must be
+  dropped.
+* While ``fab_out_ready`` is held low with data beats of a flush left, ``CTRL``
+  must read 1. A read raised 20 cycles after the last beat must read 0.
 * No ready or valid output may be high at any ``clk`` edge in core reset, or
   1 ps after ``rst_n`` falls. ``csr_ack`` is held to the same at
   ``csr_clk`` edges and at ``csr_rst_n``. Outputs are judged only after
@@ -131,6 +151,10 @@ run                         what it checks                                      
                             source's window runs, an update held at the port past its window, then
                             a core reset and a downsample from the fabric's record, a COARSER
                             fill and a downsample of eight level-0 children with random contents.
+                            Then a core reset, three children of a level-1 region granted,
+                            downsampled with their windows closed and their handles sent four times
+                            each, and a level-1 brick with 55 other bricks resident upsampled while
+                            one lane sends a late update with its handle every 40 cycles.
 ``+test=seam``              Eight stream bricks at level 0 under full load while three level-1       R10
                             bricks are upsampled against resident neighbours and downsampled,
                             twice. Prints ``FIGURE seam_voxels_per_cycle``.
@@ -152,7 +176,9 @@ run                         what it checks                                      
 ``+test=csr``               Register map, masks and read-only registers. ``rst_n`` at minimum        R8
                             length in each ``clk`` cycle of the first ``csr_clk`` period of a write
                             and of a read and in later cycles of the transfer, the same with
-                            ``csr_rst_n``, and both resets together in mid-transfer.
+                            ``csr_rst_n``, and both resets together in mid-transfer. Then five
+                            flushes of four bricks, with ``fab_out_ready`` held low while 64, 4, 3,
+                            2 and 1 data beats of the last EVICT are left.
 ``+test=queues``            One brick, one lane, each bank in turn: four runs of H, H, four other    R5
                             half-rows and H, back to back, which read H while its older copy waits
                             in each of the four entries of the bank's write queue beside a newer
@@ -170,7 +196,11 @@ run                         what it checks                                      
 ``+test=transfer``          ``rst_n`` and ``csr_rst_n`` at minimum length in each ``clk`` cycle of   R8
                             a register write, from the rise of ``csr_req`` to the fall of
                             ``csr_ack`` (88 cycles on seed 1), and in each ``csr_clk`` cycle of a
-                            read.
+                            read. Then ``csr_req`` held high through ``csr_rst_n``: a CTRL write
+                            of 1 met by the reset once the flush has started, with the flush
+                            held, four HYST writes followed by a pause, eight requests raised in
+                            the reset, and 20 HYST writes followed by an ID read and 20 by a
+                            THRESH1 write, with the reset swept over the first 60 ns.
 =========================== ======================================================================== ==================
 
 Every run also checks the handshake rules of both resets and the counters at

@@ -16,6 +16,7 @@ package tpf_ref_pkg;
   localparam int UPDATE_FUSED   = 0;
   localparam int UPDATE_DROPPED = 1;
   localparam int UPDATE_UNKNOWN = 2;
+  localparam int UPDATE_OPEN    = 3;
 
   // brick identity {level, bz, by, bx}, keys at the brick's own level
   typedef bit [37:0] brick_id_t;
@@ -225,6 +226,13 @@ package tpf_ref_pkg;
     bit        strict_generation = '0;
     bit        resampled = '0;
 
+    // late updates to the source of an upsample in progress, in order, fused or dropped by
+    // whether they reach the slice before the source is retired, which the counters tell
+    bit [63:0] open_updates [$];
+    bit        open_refined = '0;
+    brick_id_t open_parent_id = '0;
+    tpf_brick  open_parent;
+
     // request in progress
     bit        request_active = '0;
     bit [35:0] request_key = '0;
@@ -398,7 +406,7 @@ package tpf_ref_pkg;
       slot_gen[slot] = generation;
     endfunction
 
-    function int update(bit [63:0] word, output brick_id_t target);
+    function int update(bit [63:0] word, output brick_id_t target, input bit may_open = 1'b0);
       int slot;
       slot = int'(word[8:3]);
       target = '0;
@@ -408,6 +416,10 @@ package tpf_ref_pkg;
       if (word[2:0] != slot_gen[slot] || !slot_used[slot])
         return UPDATE_DROPPED;
       target = slot_holder[slot];
+      if (may_open && request_active && request_state == EXPECT_REFINE && target == request_target) begin
+        open_updates.push_back(word);
+        return UPDATE_OPEN;
+      end
       resident[target].fuse_half_row(int'(word[15:9]), word);
       return UPDATE_FUSED;
     endfunction
@@ -521,6 +533,11 @@ package tpf_ref_pkg;
       end
       parent = resident[id];
       resampled = 1'b1;
+      if (open_updates.size() > 0) begin
+        open_refined = 1'b1;
+        open_parent_id = id;
+        open_parent = parent.copy();
+      end
       release_brick(id);
       drop_record(id);
       for (int c = 0; c < 8; c++) begin
@@ -529,6 +546,35 @@ package tpf_ref_pkg;
       end
       for (int c = 0; c < 8; c++)
         restitch(id_child(id, c));
+    endfunction
+
+    // the first fused updates in order were fused into the source, the others dropped
+    function void resolve_open(int fused);
+      if (open_refined) begin
+        int seams;
+        int voxels;
+        int loose;
+        seams = seams_applied;
+        voxels = seam_voxels;
+        loose = loose_made;
+        for (int n = 0; n < fused; n++)
+          open_parent.fuse_half_row(int'(open_updates[n][15:9]), open_updates[n]);
+        for (int c = 0; c < 8; c++)
+          resident[id_child(open_parent_id, c)] = upsample_child(open_parent, c);
+        for (int c = 0; c < 8; c++)
+          restitch(id_child(open_parent_id, c));
+        seams_applied = seams;
+        seam_voxels = voxels;
+        loose_made = loose;
+      end else begin
+        for (int n = 0; n < fused; n++) begin
+          brick_id_t target;
+          target = slot_holder[int'(open_updates[n][8:3])];
+          resident[target].fuse_half_row(int'(open_updates[n][15:9]), open_updates[n]);
+        end
+      end
+      open_updates.delete();
+      open_refined = 1'b0;
     endfunction
 
     function void coarsen(brick_id_t id);
@@ -596,6 +642,8 @@ package tpf_ref_pkg;
       end
       request_active = 1'b0;
       resampled = 1'b0;
+      open_updates.delete();
+      open_refined = 1'b0;
     endfunction
 
     // level selection, followed step by step against what the fuser sends

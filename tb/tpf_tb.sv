@@ -305,6 +305,9 @@ module tpf_tb;
   bit        flush_active = '0;
   bit        flushed [brick_id_t];
   bit        fab_out_pending = '0;
+  int        hold_beats_left = -1;
+  int        hold_bricks = '0;
+  bit        fab_out_held = '0;
   bit        fab_out_last_head = '0;
   bit [127:0] fab_out_last_data = '0;
   bit        resp_pending = '0;
@@ -330,6 +333,7 @@ module tpf_tb;
   longint    csr_reset_allowance = '0;
   bit        csr_ack_seen = '0;
   longint    csr_req_cycle = '0;
+  bit        csr_manual = '0;
 
   localparam int CSR_IDLE     = 0;
   localparam int CSR_WAIT_ACK = 1;
@@ -432,6 +436,10 @@ module tpf_tb;
           window_end[slot] = resp_valid_since + request_window;
         end else begin
           expected_retries++;
+          if (model.open_updates.size() > 0) begin
+            expected_updates += model.open_updates.size();
+            model.resolve_open(model.open_updates.size());
+          end
           if (request_quiet)
             fail("retry response although every slot was eligible when the request was taken");
           else if (request_first_state == model.EXPECT_GRANT)
@@ -493,13 +501,14 @@ module tpf_tb;
     int         result;
     bit [44:0]  owner_key;
     item = lane_item[lane];
-    result = model.update(item.word, target);
+    result = model.update(item.word, target, item.expect_result == UPDATE_OPEN);
     case (result)
       UPDATE_FUSED:   expected_updates++;
       UPDATE_DROPPED: expected_drops++;
+      UPDATE_OPEN:    ;
       default:        fail($sformatf("bench sent update 0x%016x to a slot whose generation it does not know", item.word));
     endcase
-    if (item.expect_result >= 0 && result != item.expect_result)
+    if (item.expect_result >= 0 && item.expect_result != UPDATE_OPEN && result != item.expect_result)
       fail($sformatf("bench expected update 0x%016x to be %s", item.word,
                      item.expect_result == UPDATE_FUSED ? "fused" : "dropped"));
     if (result == UPDATE_FUSED) begin
@@ -711,7 +720,11 @@ module tpf_tb;
       else
         fabric_data(fab_out_data);
     end
-    fab_out_ready <= chance(fab_out_ready_percent);
+    // stop the link with the given number of data beats of the flush's last EVICT left
+    if (hold_beats_left >= 0 && flush_active && flushed.size() == hold_bricks - 1 && evict_active
+        && 64 - evict_beats == hold_beats_left)
+      fab_out_held = 1'b1;
+    fab_out_ready <= !fab_out_held && chance(fab_out_ready_percent);
   endtask
 
   task automatic step_fab_in();
@@ -833,7 +846,8 @@ module tpf_tb;
 
   always @(posedge csr_clk or negedge csr_rst_n) begin
     if (!csr_rst_n) begin
-      csr_req <= 1'b0;
+      if (!csr_manual)
+        csr_req <= 1'b0;
       if (csr_state == CSR_WAIT_ACK) begin
         csr_aborted[csr_finished + 1] = 1'b1;
         csr_result[csr_finished + 1] = '0;
@@ -870,7 +884,7 @@ module tpf_tb;
             csr_write <= chance(50);
             csr_addr <= 12'(random_word());
             csr_wdata <= random_word();
-          end else begin
+          end else if (!csr_manual) begin
             csr_req <= 1'b0;
           end
         end
@@ -1138,8 +1152,6 @@ module tpf_tb;
   // write back every resident brick and compare what the fabric holds
   task automatic flush_and_check(string when);
     bit [31:0] control;
-    int        checked;
-    int        loose;
     quiesce();
     flushed.delete();
     flush_active = 1'b1;
@@ -1155,7 +1167,13 @@ module tpf_tb;
     if (evict_active)
       fail("flush finished with an EVICT still open on fab_out");
     flush_active = 1'b0;
+    check_flushed(when);
+  endtask
 
+  // every resident brick written by the flush, and the fabric's copies as the model has them
+  task automatic check_flushed(string when);
+    int checked;
+    int loose;
     foreach (model.resident[id])
       if (!flushed.exists(id))
         fail($sformatf("%s flush did not write resident brick %s", when, id_name(id)));
@@ -1606,7 +1624,7 @@ module tpf_tb;
     longint    start;
     int        parent_slice;
 
-    cycle_limit = 70000;
+    cycle_limit = 100000;
     start_up(1'b1);
     fill_latency_max = 12;
 
@@ -1775,6 +1793,150 @@ module tpf_tb;
 
     flush_and_check("levels");
     check_counters("end of levels");
+
+    pulse_core_reset(RESET_MIN_NS);
+    wait_sweep();
+    stale_downsample();
+    stale_upsample();
+    flush_and_check("levels after stale source handles");
+    check_counters("end of levels after stale source handles");
+  endtask
+
+  // Counter values and the bench's expected counts, taken together while the lanes are idle,
+  // so that the open updates are judged by what the counters gained since then.
+  int unsigned base_updates [2] = '{default: '0};
+  int unsigned base_drops [2] = '{default: '0};
+
+  task automatic counter_base();
+    bit [31:0] count;
+    bit [31:0] drops;
+    lanes_drain();
+    repeat (32) @(posedge clk);
+    csr_read_register(REG_UPDATE_COUNT, count);
+    csr_read_register(REG_DROP_COUNT, drops);
+    base_updates = '{count, expected_updates};
+    base_drops = '{drops, expected_drops};
+  endtask
+
+  // the counters tell how many of the open updates were fused, the first ones in order
+  task automatic resolve_open_updates(string when);
+    int unsigned count;
+    int unsigned drops;
+    int unsigned known_updates;
+    int unsigned known_drops;
+    int          open;
+    int          fused;
+    lanes_drain();
+    open = model.open_updates.size();
+    known_updates = expected_updates - base_updates[1];
+    known_drops = expected_drops - base_drops[1];
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      bit [31:0] data;
+      csr_read_register(REG_UPDATE_COUNT, data);
+      count = data - base_updates[0];
+      csr_read_register(REG_DROP_COUNT, data);
+      drops = data - base_drops[0];
+      if (count + drops == known_updates + known_drops + open)
+        break;
+      repeat (20) @(posedge clk);
+    end
+    fused = int'(count) - int'(known_updates);
+    if (fused < 0 || fused > open || count + drops != known_updates + known_drops + open) begin
+      fail($sformatf("%s: UPDATE_COUNT gained %0d and DROP_COUNT %0d, expected %0d and %0d with %0d updates either way",
+                     when, count, drops, known_updates, known_drops, open));
+      fused = (fused < 0) ? 0 : (fused > open) ? open : fused;
+    end
+    $display("%s: %0d of %0d late updates to the source fused, the others dropped", when, fused, open);
+    expected_updates += fused;
+    expected_drops += open - fused;
+    model.resolve_open(fused);
+  endtask
+
+  // Three children of a level-1 region are granted, and then the region is downsampled with
+  // their windows closed. Every later update with their handles must be dropped, although
+  // only the first child's slot is taken by the new brick.
+  task automatic stale_downsample();
+    brick_id_t region;
+    bit [8:0]  handles [3];
+    bit [15:0] response;
+
+    region = make_id(170, 170, 170, 1);
+    for (int c = 0; c < 8; c++)
+      model.preload(id_child(region, c), random_brick(63));
+    csr_write_register(REG_WINDOW, 32'd8);
+    for (int c = 0; c < 3; c++) begin
+      brick_id_t child;
+      child = id_child(region, c);
+      allocate(child[35:0], NEAR, response);
+      expect_response(response, 0, 1'b1, "child of the region to downsample");
+      handles[c] = response[8:0];
+    end
+
+    repeat (60) @(posedge clk);
+    allocate(key_of(340, 340, 340), thresh0 + hyst + 1, response);
+    expect_response(response, 1, 1'b1, "downsample of three granted children and five from the fabric");
+    if (response[8:3] != handles[0][8:3])
+      note($sformatf("downsampled brick in slot %0d, first child was in slot %0d", response[8:3], handles[0][8:3]));
+
+    repeat (100) @(posedge clk);
+    for (int n = 0; n < 4; n++)
+      for (int c = 0; c < 3; c++)
+        push_update(c, random_update(handles[c], 4 * random_range(0, 31) + c), 1'b1, UPDATE_DROPPED);
+    quiesce();
+  endtask
+
+  // A level-1 brick with 55 other bricks resident is upsampled with its window closed, while
+  // one lane sends late updates with its handle every 40 cycles. Each falls in the first
+  // child's region, so that one that reaches the slot after that child was read and is not
+  // counted as a drop shows in the child's contents.
+  task automatic stale_upsample();
+    brick_id_t parent;
+    bit [8:0]  handle_p;
+    bit [8:0]  handle;
+    bit [15:0] response;
+    bit        done;
+    int        sent;
+
+    parent = make_id(180, 170, 170, 1);
+    model.preload(parent, random_brick(40));
+    csr_write_register(REG_WINDOW, 32'd64);
+    allocate(key_of(360, 340, 340), MID, response);
+    expect_response(response, 1, 1'b1, "level-1 brick to upsample");
+    handle_p = response[8:0];
+    for (int i = 0; i < 55; i++)
+      allocate_handle(key_of(400 + i % 8, 400 + i / 8, 400), NEAR, handle);
+    while (!all_quiet())
+      @(posedge clk);
+    counter_base();
+
+    csr_write_register(REG_WINDOW, 32'd2048);
+    done = 1'b0;
+    sent = 0;
+    fork
+      begin
+        allocate(key_of(361, 341, 341), NEAR, response);
+        done = 1'b1;
+      end
+      while (!done) begin
+        repeat (40) @(posedge clk);
+        if (response_wait && !done) begin
+          push_update(0, random_update(handle_p, 16 * ((sent / 4) % 4) + 2 * (sent % 4)), 1'b1, UPDATE_OPEN);
+          sent++;
+        end
+      end
+    join
+    expect_response(response, 0, 1'b1, "level-0 request under the upsampled brick");
+    $display("upsample with late updates: %0d cycles from the request to the grant, %0d updates sent",
+             cycle - request_accept_cycle, sent);
+    if (response[8:3] == handle_p[8:3])
+      note($sformatf("granted child took its parent's slot %0d with generation %0d", response[8:3], response[2:0]));
+    resolve_open_updates("upsample with late updates");
+
+    for (int n = 0; n < 4; n++)
+      push_update(n, random_update(handle_p, 4 * random_range(0, 31) + n), 1'b1, UPDATE_DROPPED);
+    for (int n = 0; n < 16; n++)
+      push_update(n % 4, random_update(response[8:0], 4 * n + n % 4), 1'b0, UPDATE_FUSED);
+    quiesce();
   endtask
 
   // throughput with level changes and restitching
@@ -2458,7 +2620,7 @@ module tpf_tb;
     int        length;
     bit [8:0]  handle;
 
-    cycle_limit = 80000;
+    cycle_limit = 120000;
     start_up(1'b0);
 
     fork
@@ -2511,8 +2673,266 @@ module tpf_tb;
     wait_sweep();
     allocate_handle(key_of(33, 30, 30), NEAR, handle);
     push_random_updates(handle, 40);
+    allocate_handle(key_of(34, 30, 30), NEAR, handle);
+    push_random_updates(handle, 40);
+    held_through_port_reset();
     flush_and_check("transfer");
     check_counters("end of transfer");
+  endtask
+
+  // One csr_clk cycle of a requester that drives the port itself. It takes csr_ack and
+  // csr_rdata at the falling edge and returns 1 ns after the rising edge, so that what it
+  // drives next is seen from the following edge on. A task resumed at a rising edge runs
+  // ahead of the clocked blocks, which would see its assignments at that same edge.
+  task automatic port_cycle(output bit ack, output bit [31:0] data);
+    @(negedge csr_clk);
+    ack = csr_ack === 1'b1;
+    data = csr_rdata;
+    @(posedge csr_clk);
+    #1;
+    ack = ack && csr_rst_n;
+  endtask
+
+  task automatic port_edge();
+    @(posedge csr_clk);
+    #1;
+  endtask
+
+  task automatic port_raise(bit write, bit [11:0] address, bit [31:0] value);
+    csr_req = 1'b1;
+    csr_write = write;
+    csr_addr = address;
+    csr_wdata = value;
+  endtask
+
+  // the next request after a port reset, held until its acknowledge, and its four-phase end
+  task automatic port_transfer(bit write, bit [11:0] address, bit [31:0] value, string when,
+                               output bit [31:0] data);
+    bit        ack;
+    bit [31:0] seen;
+    int        edges;
+    port_raise(write, address, value);
+    edges = 0;
+    do begin
+      port_cycle(ack, seen);
+      edges++;
+    end while (!ack && edges < 9);
+    data = seen;
+    if (!ack) begin
+      fail($sformatf("no csr_ack %0d csr_clk cycles after a request raised %s", edges, when));
+      data = 32'hDEAD_0000;
+    end
+    csr_req = 1'b0;
+    edges = 0;
+    do begin
+      port_cycle(ack, seen);
+      edges++;
+    end while (ack && edges < 9);
+    if (ack)
+      fail("csr_ack still high 9 csr_clk cycles after csr_req fell");
+    repeat (4) port_edge();
+  endtask
+
+  // A requester that keeps csr_req high through a register port reset. With no acknowledge
+  // by the given rising edge after the release it lowers csr_req there, and after the pause
+  // it raises the next request. The port's own reset ends two edges after the release, so
+  // the held request is sampled from the third edge on. A negative reset time asserts the
+  // reset once fab_out_valid rises.
+  task automatic held_request(bit [11:0] address, bit [31:0] value, real reset_ns, int low_edge, int pause,
+                              bit next_write, bit [11:0] next_address, bit [31:0] next_value,
+                              output bit [31:0] next_data, output bit answered);
+    bit        seen_reset;
+    bit        ack;
+    bit [31:0] data;
+    int        edges;
+
+    wait (csr_state == CSR_IDLE && csr_queue.size() == 0);
+    csr_manual = 1'b1;
+    port_edge();
+    port_raise(1'b1, address, value);
+    answered = 1'b0;
+    fork
+      begin
+        if (reset_ns >= 0.0) begin
+          #(reset_ns);
+        end else begin
+          @(posedge clk);
+          while (fab_out_valid !== 1'b1 && csr_ack !== 1'b1)
+            @(posedge clk);
+          #(0.3 * period_ns);
+        end
+        csr_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        @(negedge csr_clk);
+        csr_rst_n = 1'b1;
+      end
+    join_none
+
+    // an acknowledge before the reset, or before the held request is lowered, ends it as usual
+    seen_reset = 1'b0;
+    edges = 0;
+    ack = 1'b0;
+    while (edges < low_edge) begin
+      port_cycle(ack, data);
+      if (!csr_rst_n)
+        seen_reset = 1'b1;
+      else if (seen_reset)
+        edges++;
+      if (ack && csr_req === 1'b1)
+        answered = 1'b1;
+      if (answered || edges == low_edge)
+        csr_req = 1'b0;
+    end
+    while (ack)
+      port_cycle(ack, data);
+
+    repeat (pause) port_edge();
+    port_transfer(next_write, next_address, next_value, "after a register port reset", next_data);
+    csr_manual = 1'b0;
+  endtask
+
+  // The first request ends at a register port reset, which lowers csr_req as it is asserted,
+  // and the next one is raised in the reset at the given rising edge and held until its
+  // acknowledge.
+  task automatic raised_in_port_reset(bit [11:0] address, bit [31:0] value, real reset_ns, int edges_in,
+                                      bit next_write, bit [11:0] next_address, bit [31:0] next_value,
+                                      output bit [31:0] next_data);
+    bit        ack;
+    bit [31:0] data;
+
+    wait (csr_state == CSR_IDLE && csr_queue.size() == 0);
+    csr_manual = 1'b1;
+    port_edge();
+    port_raise(1'b1, address, value);
+    fork
+      begin
+        #(reset_ns);
+        csr_rst_n = 1'b0;
+        csr_req = 1'b0;
+        #(RESET_MIN_NS);
+        @(negedge csr_clk);
+        csr_rst_n = 1'b1;
+      end
+    join_none
+    do begin
+      port_cycle(ack, data);
+      if (ack)
+        csr_req = 1'b0;
+    end while (csr_rst_n);
+
+    repeat (edges_in - 1) port_edge();
+    port_raise(next_write, next_address, next_value);
+    @(posedge csr_rst_n);
+    port_transfer(next_write, next_address, next_value, "in a register port reset", next_data);
+    csr_manual = 1'b0;
+  endtask
+
+  // what a HYST write reads back as after a reset that met it, made or not
+  task automatic check_hyst(bit [31:0] value, string when);
+    bit [31:0] data;
+    csr_read_register(REG_HYST, data);
+    if (data[11:0] != hyst[11:0] && data[11:0] != value[11:0])
+      fail($sformatf("HYST 0x%03x after %s, written 0x%03x over 0x%03x", data[11:0], when, value[11:0], hyst[11:0]));
+    hyst = int'(data[11:0]);
+  endtask
+
+  task automatic held_through_port_reset();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit [31:0] next;
+    bit        answered;
+    bit [31:0] control;
+    real       offset;
+    int        wrong [2];
+    string     when;
+
+    // a CTRL write of 1 held through a reset that comes once the flush has started
+    quiesce();
+    flushed.delete();
+    flush_active = 1'b1;
+    fab_out_ready_percent = 0;
+    held_request(REG_CTRL, 32'h1, -1.0, 3, 1, 1'b0, REG_CTRL, '0, data, answered);
+    if (answered || fab_out_valid !== 1'b1)
+      fail("CTRL write held through a register port reset: the reset did not meet the write after the flush started");
+    else if (data[0] !== 1'b1)
+      fail($sformatf("CTRL read 0x%08x after a register port reset, while the flush that the held write started waits",
+                     data));
+    fab_out_ready_percent = 85;
+    control = 32'h1;
+    for (int attempt = 0; attempt < 100 && control[0]; attempt++) begin
+      repeat (32) @(posedge clk);
+      csr_read_register(REG_CTRL, control);
+    end
+    if (control[0])
+      fail("CTRL.flush did not finish after a register port reset");
+    repeat (200) @(posedge clk);
+    flush_active = 1'b0;
+    repeat (200) @(posedge clk);
+    check_flushed("flush held through a register port reset");
+
+    // a longer pause before the next request, so that a stale acknowledge has no request to answer
+    for (int n = 0; n < 4; n++) begin
+      value = 32'h070 + n;
+      offset = 20.0 + 5.0 * (n + random_fraction(0.0, 1.0));
+      when = $sformatf("a HYST write held through a register port reset at %0.1f ns and a pause", offset);
+      held_request(REG_HYST, value, offset, 3, 12, 1'b0, REG_ID, '0, data, answered);
+      if (data != ID_VALUE)
+        fail($sformatf("ID read 0x%08x after %s", data, when));
+      check_hyst(value, when);
+    end
+
+    // a request raised while csr_rst_n is asserted, after the one that the reset ended
+    for (int n = 0; n < 8; n++) begin
+      value = 32'h078 + n;
+      next = 32'h4C0 + n;
+      offset = 5.0 * (n + random_fraction(0.0, 1.0));
+      when = $sformatf("a register port reset at %0.1f ns in a HYST write", offset);
+      raised_in_port_reset(REG_HYST, value, offset, 1 + n % 3, n % 2 == 1, (n % 2 == 1) ? REG_THRESH1 : REG_ID,
+                           next, data);
+      if (n % 2 == 0 && data != ID_VALUE)
+        fail($sformatf("ID read 0x%08x raised in %s", data, when));
+      if (n % 2 == 1) begin
+        bit [31:0] readback;
+        csr_read_register(REG_THRESH1, readback);
+        if (data != 32'd0 || readback[11:0] != next[11:0])
+          fail($sformatf("THRESH1 write of 0x%03x raised in %s acknowledged with 0x%08x, reads 0x%03x",
+                         next[11:0], when, data, readback[11:0]));
+        thresh1 = int'(readback[11:0]);
+      end
+      check_hyst(value, when);
+    end
+
+    // a HYST write held through the reset, which sweeps over the transfer, then an ID read or a THRESH1 write
+    wrong = '{0, 0};
+    for (int kind = 0; kind < 2; kind++)
+      for (int n = 0; n < 20; n++) begin
+        value = 32'h040 + 20 * kind + n;
+        next = 32'h480 + 20 * kind + n;
+        offset = 3.0 * (n + random_fraction(0.0, 1.0));
+        when = $sformatf("a HYST write held through a register port reset at %0.1f ns", offset);
+        held_request(REG_HYST, value, offset, 3 + n % 2, 1, kind == 1, (kind == 1) ? REG_THRESH1 : REG_ID, next,
+                     data, answered);
+        if (kind == 0 && data != ID_VALUE) begin
+          fail($sformatf("ID read 0x%08x after %s", data, when));
+          wrong[0]++;
+        end
+        if (kind == 1) begin
+          bit [31:0] readback;
+          csr_read_register(REG_THRESH1, readback);
+          if (data != 32'd0 || readback[11:0] != next[11:0]) begin
+            fail($sformatf("THRESH1 write of 0x%03x after %s acknowledged with 0x%08x, reads 0x%03x", next[11:0],
+                           when, data, readback[11:0]));
+            wrong[1]++;
+          end
+          thresh1 = int'(readback[11:0]);
+        end
+        check_hyst(value, when);
+      end
+    $display("held through a register port reset: %0d of 20 ID reads and %0d of 20 THRESH1 writes went wrong",
+             wrong[0], wrong[1]);
+
+    csr_write_register(REG_THRESH1, 32'h400);
+    csr_write_register(REG_HYST, 32'h020);
   endtask
 
   task automatic test_csr();
@@ -2614,8 +3034,51 @@ module tpf_tb;
 
     allocate_handle(key_of(32, 30, 30), NEAR, handle);
     push_random_updates(handle, 60);
+    for (int i = 0; i < 3; i++) begin
+      allocate_handle(key_of(34 + i, 30, 30), NEAR, handle);
+      push_random_updates(handle, 30);
+    end
+    flush_held(64);
+    for (int beats = 4; beats >= 1; beats--)
+      flush_held(beats);
     flush_and_check("csr");
     check_counters("end of csr");
+  endtask
+
+  // A flush whose last EVICT is stopped on fab_out with the given number of data beats left.
+  // CTRL must read 1 while they wait and 0 once the last one has gone.
+  task automatic flush_held(int beats_left);
+    int     bricks;
+    longint start;
+    string  when;
+
+    when = $sformatf("flush stopped with %0d data beats of its last EVICT left", beats_left);
+    quiesce();
+    flushed.delete();
+    flush_active = 1'b1;
+    bricks = model.resident.size();
+    hold_bricks = bricks;
+    hold_beats_left = beats_left;
+    fab_out_ready_percent = 100;
+    csr_write_register(REG_CTRL, 32'h1);
+    start = cycle;
+    while (!fab_out_held && cycle < start + 2000)
+      @(posedge clk);
+    if (!fab_out_held)
+      fail($sformatf("%s: the flush of %0d bricks never reached that point", when, bricks));
+    for (int n = 0; n < 2; n++)
+      csr_expect(REG_CTRL, 32'h1, 32'h1, {"CTRL in a ", when});
+
+    hold_beats_left = -1;
+    fab_out_held = 1'b0;
+    start = cycle;
+    while (flushed.size() < bricks && cycle < start + 2000)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    csr_expect(REG_CTRL, 32'h0, 32'h1, {"CTRL 20 cycles after the last beat of a ", when});
+    flush_active = 1'b0;
+    fab_out_ready_percent = 85;
+    check_flushed(when);
   endtask
 
   initial begin
