@@ -138,6 +138,7 @@ module tpf_alloc (
     S_PLAN_SLOT,
     S_PLAN_NEXT,
     S_EXEC,
+    S_EXEC_SOURCE,
     S_EXEC_RENEW,
     S_EXEC_DROP,
     S_EXEC_NEXT,
@@ -573,19 +574,27 @@ module tpf_alloc (
             state <= S_PLAN;
           end else begin
             index <= 3'd0;
-            state <= S_EXEC;
+            state <= flow == FLOW_UP ? S_UP_RETIRE : S_EXEC;
           end
         end
 
         // renew and evict planned slots
         S_EXEC: begin
           target <= plan_slot[index];
-          if ((flow == FLOW_DOWN && plan_resident[index])
-              || (flow == FLOW_UP && index == 3'd7 && plan_slot[index] == source)) begin
+          if (flow == FLOW_DOWN && plan_resident[index]) begin
+            state <= S_EXEC_SOURCE;
+          end else if (flow == FLOW_UP && index == 3'd7 && plan_slot[index] == source) begin
             state <= S_EXEC_NEXT;
           end else begin
             state <= S_EXEC_RENEW;
           end
+        end
+
+        // a resident child is retired, the first one renewed for the parent
+        S_EXEC_SOURCE: begin
+          renew_force <= 1'b1;
+          call_return <= S_EXEC_NEXT;
+          state <= index == 3'd0 ? S_RENEW : S_RETIRE;
         end
 
         S_EXEC_RENEW: begin
@@ -611,7 +620,7 @@ module tpf_alloc (
           end else begin
             index <= 3'd0;
             case (flow)
-              FLOW_UP: state <= S_UP_RETIRE;
+              FLOW_UP: state <= S_UP_COMMAND;
               FLOW_DOWN: state <= S_DOWN_FILL;
               default: state <= S_FILL_HEADER;
             endcase
@@ -667,10 +676,10 @@ module tpf_alloc (
           end
         end
 
-        // the parent is retired before its first read
+        // the parent is retired once the plan stands
         S_UP_RETIRE: begin
           target <= source;
-          call_return <= S_UP_COMMAND;
+          call_return <= S_EXEC;
           state <= S_RETIRE;
         end
 
@@ -738,24 +747,21 @@ module tpf_alloc (
           end
         end
 
-        // every child slot but the first is retired before its first read
+        // filled children but the first are retired too, since their slots are freed
         S_DOWN_RETIRE: begin
           target <= plan_slot[index];
           call_return <= S_DOWN_RETIRE_NEXT;
-          state <= S_RETIRE;
+          state <= plan_resident[index] ? S_DOWN_RETIRE_NEXT : S_RETIRE;
         end
 
-        // the parent takes the first child's slot, with a new generation before any read
+        // the parent takes the first child's slot and its generation
         S_DOWN_RETIRE_NEXT: begin
           if (index != 3'd7) begin
             index <= index + 3'd1;
             state <= S_DOWN_RETIRE;
           end else begin
             index <= 3'd0;
-            target <= plan_slot[0];
-            renew_force <= 1'b1;
-            call_return <= S_DOWN_COMMAND;
-            state <= S_RENEW;
+            state <= S_DOWN_COMMAND;
           end
         end
 

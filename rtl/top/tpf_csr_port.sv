@@ -57,7 +57,8 @@ module tpf_csr_port (
   // A request held across a port reset must not be taken again, so after the
   // reset a request is forwarded only once csr_req has been low at an edge.
   // The reset's own edges count, so that a request raised in the first cycle
-  // after the release is still served.
+  // after the release is still served. In that first cycle request_reg still
+  // holds its reset value, which is no sample of csr_req.
   always_ff @(posedge csr_clk) begin
     in_reset <= !port_rst_n;
   end
@@ -65,7 +66,7 @@ module tpf_csr_port (
   always_ff @(posedge csr_clk) begin
     if (!port_rst_n) begin
       request_low <= (request_low && in_reset) || !csr_req;
-    end else if (!request_reg) begin
+    end else if (!request_reg && !in_reset) begin
       request_low <= 1'b1;
     end
   end
