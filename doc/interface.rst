@@ -290,7 +290,9 @@ A slot's generation advances by one, modulo 8, each time:
   answered COARSER or REFINED,
 * the slot is retired as a resample source (the parent of an upsample, or a
   child of a downsample other than number 0),
-* a brick of a resample takes the slot of one of its sources.
+* a brick of a resample takes the slot of a source that was resident before
+  the request (the last child of an upsample in its parent's slot, or a
+  downsampled brick in the slot of its resident child number 0).
 
 A slot that is only planned for a brick, in a request that ends in retry
 before the brick's FILL or resample, does not advance. Bricks that are
@@ -300,9 +302,11 @@ exactly a multiple of eight advances matches again, and its updates are
 fused into the new brick. That case is the projection unit's to avoid.
 
 A core reset voids every handle. A victim or a resample source is retired
-(its generation advanced and its slot no longer live) before it is read, so
-an update that reaches the slice after the eligibility check is dropped and
-counted, never lost silently. The generation is checked when an update leaves
+before it is read: its generation advances, and its slot is no longer live
+unless a new brick takes it. A source that was resident before the request
+is retired as soon as the request has planned its slots, ahead of the
+evictions and fills that it makes. So an update that reaches the slice after the eligibility check is
+dropped and counted, never lost silently. The generation is checked when an update leaves
 the slice's input FIFO. The window belongs to a grant: a handle of an older
 generation is late even while the slot's new window runs.
 

@@ -227,8 +227,8 @@ What is not checked
 The bench cannot set the design's registers, so its random state is the one
 that random inputs lead to from the simulator's initial values. Random
 initial contents are left to the gate-level runs of sign-off. The fill tag
-is not taken past 255, so its wrap to 1 is not seen. The slot
-order of a flush and the round-robin order of new bricks among slices are
-not observable at the ports and are not checked. The 14-cycle bound is
+is not taken past 255, so its wrap to 1 is not seen. The slot order of a
+flush, which the EVICT headers show, and the round-robin order of new bricks
+among slices, which the handles show, are not checked. The 14-cycle bound is
 checked only as described under Update latency, for updates into an idle
 slice. The scan mode is not run by this bench.
