@@ -45,7 +45,7 @@ include model/model.mk
 
 .PHONY: ci function slice slice-synth slice-floorplan slice-place slice-check slice-place-views slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-early \
         slice-picture top top-synth top-floorplan top-place top-check top-early top-picture \
-        top-cts top-grt top-route top-eco top-swap top-eco-second top-inputs top-hold top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
+        top-cts top-grt top-route top-eco top-swap top-eco-second top-inputs top-skew top-hold top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
 
 ci: function slice-check slice-early top-early
 
@@ -201,13 +201,21 @@ top-inputs: top-eco-second
 	$(call orfs_run,tpf_top,inputs,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) \
 	  flow/tpf_top/route_retry.tcl flow/tpf_top/flat_inputs.tcl,flow/tpf_top/flat_inputs.tcl,5_10_inputs,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
 
-# hold at the fast corner alone, as sign-off times it, on the input stage's
-# extracted result (flow/tpf_top/hold_fix.tcl)
-top-hold: top-inputs
+# the fabric output buffer's registers clocked later, on the input stage's
+# extracted result (flow/tpf_top/port_skew.tcl)
+top-skew: top-inputs
 	$(call keep,tpf_top,inputs_copy,inputs,5_11_inputs.odb)
 	$(call extract,tpf_top,inputs_extract,$(BUILD)/flow/tpf_top/stamps/inputs_copy,5_11_inputs.odb,5_11_inputs.spef,5_11_extract)
-	$(call orfs_run,tpf_top,hold,$(BUILD)/flow/tpf_top/stamps/inputs_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/route_retry.tcl flow/tpf_top/hold_fix.tcl,flow/tpf_top/hold_fix.tcl,5_12_hold,\
-	  $(call eco_env,tpf_top,5_11_inputs.odb,5_11_inputs.spef) CORNERS=fast)
+	$(call orfs_run,tpf_top,skew,$(BUILD)/flow/tpf_top/stamps/inputs_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) \
+	  flow/tpf_top/route_retry.tcl flow/tpf_top/port_skew.tcl,flow/tpf_top/port_skew.tcl,5_12_skew,$(call eco_env,tpf_top,5_11_inputs.odb,5_11_inputs.spef))
+
+# hold at the fast corner alone, as sign-off times it, on the skew stage's
+# extracted result (flow/tpf_top/hold_fix.tcl)
+top-hold: top-skew
+	$(call keep,tpf_top,skew_copy,skew,5_13_skew.odb)
+	$(call extract,tpf_top,skew_extract,$(BUILD)/flow/tpf_top/stamps/skew_copy,5_13_skew.odb,5_13_skew.spef,5_13_extract)
+	$(call orfs_run,tpf_top,hold,$(BUILD)/flow/tpf_top/stamps/skew_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/route_retry.tcl flow/tpf_top/hold_fix.tcl,flow/tpf_top/hold_fix.tcl,5_14_hold,\
+	  $(call eco_env,tpf_top,5_13_skew.odb,5_13_skew.spef) CORNERS=fast)
 
 top-final: top-hold
 	$(call orfs_route,tpf_top,final,$(BUILD)/flow/tpf_top/stamps/hold $(TOP_ROUTE_INPUTS),do-6_final.sdc do-6_report do-gds,\
