@@ -201,13 +201,14 @@ top-inputs: top-eco-second
 	$(call orfs_run,tpf_top,inputs,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) \
 	  flow/tpf_top/route_retry.tcl flow/tpf_top/flat_inputs.tcl,flow/tpf_top/flat_inputs.tcl,5_10_inputs,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
 
-# the fabric output buffer's registers clocked later, on the input stage's
-# extracted result (flow/tpf_top/port_skew.tcl)
-top-skew: top-inputs
-	$(call keep,tpf_top,inputs_copy,inputs,5_11_inputs.odb)
-	$(call extract,tpf_top,inputs_extract,$(BUILD)/flow/tpf_top/stamps/inputs_copy,5_11_inputs.odb,5_11_inputs.spef,5_11_extract)
-	$(call orfs_run,tpf_top,skew,$(BUILD)/flow/tpf_top/stamps/inputs_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) \
-	  flow/tpf_top/route_retry.tcl flow/tpf_top/port_skew.tcl,flow/tpf_top/port_skew.tcl,5_12_skew,$(call eco_env,tpf_top,5_11_inputs.odb,5_11_inputs.spef))
+# the fabric output buffer's registers clocked later, on the second pass's
+# extracted result (flow/tpf_top/port_skew.tcl). It takes the place of the
+# input stage, which is left out of the chain.
+top-skew: top-eco-second
+	$(call keep,tpf_top,eco_second_copy,eco_second,5_9_eco.odb)
+	$(call extract,tpf_top,eco_second_extract,$(BUILD)/flow/tpf_top/stamps/eco_second_copy,5_9_eco.odb,5_9_eco.spef,5_9_extract)
+	$(call orfs_run,tpf_top,skew,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) \
+	  flow/tpf_top/route_retry.tcl flow/tpf_top/port_skew.tcl,flow/tpf_top/port_skew.tcl,5_12_skew,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
 
 # hold at the fast corner alone, as sign-off times it, on the skew stage's
 # extracted result (flow/tpf_top/hold_fix.tcl)

@@ -1,12 +1,12 @@
-# fabric output buffer clocked later, on the input stage's extracted result
+# fabric output buffer clocked later, on the second ECO pass's extracted result
 # In run top_mend_1 the registers of the link's output buffer were clocked
 # about 45 ps ahead of the top registers' mean and missed setup by up to
 # 17 ps at the top alone on the paths from fab_out_ready, all of whose
-# cells were SLVT, while the fabric outputs that they drive kept 17.7 ps
-# through RVT port repeaters. The cells of the output paths take their SLVT
-# twins first, and then each leaf's group of the buffer's registers gets a
-# clock buffer of its own, which moves them about 20 ps later at SS. The
-# hold stage at the fast corner follows.
+# gates were SLVT, while the fabric outputs that they drive kept 17.7 ps
+# through RVT port repeaters. The cells of the output paths and the
+# buffer's registers take their SLVT twins, and then each leaf's group of
+# the registers gets a clock buffer of its own, which moves them about
+# 15 ps later at SS. The hold stage at the fast corner follows.
 source $::env(TPF_ROOT)/flow/common/eco_load.tcl
 source $::env(TPF_ROOT)/flow/tpf_top/route_retry.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -37,12 +37,16 @@ foreach end [find_timing_paths -to [get_ports {fab_out_data* fab_out_head fab_ou
 }
 utl::info FLW 1011 "$swapped cells on the fabric output paths to SLVT"
 
-# a clock buffer for each leaf's group of the buffer's registers
+# the buffer's registers to SLVT, and a clock buffer for each leaf's group
 set groups {}
 foreach inst [$block getInsts] {
   if {![string match u_link.u_out_buffer.out_data* [$inst getName]] &&
       ![string match u_link.u_out_buffer.tail* [$inst getName]]} {
     continue
+  }
+  set twin [tpf_slvt_master [$inst getMaster]]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
   }
   set iterm [$inst findITerm CLK]
   if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
