@@ -132,3 +132,14 @@ top_dev_6,tpf_top,the second ECO pass of clean_signoff_2 again on its swapped to
 clean_signoff_2,both,make signoff of 72c8210 in a clone with an empty build folder beside trial runs: slice views at 1 h 18 min; slice sign-off PASS (slice_signoff_12) with a final netlist equal to release 1.0's; top first ECO pass at 3 h 42 min (-38.18 ps on its global routes; -29.79 ps and TNS -120.8 ps extracted); swaps extracted -5.41 ps; the second ECO pass stopped at 4 h 03 min with DRT-1231 at u_link.u_in_buffer.tail[123]/SI; make stopped at 4 h 07 min before the top's sign-off and the own checks,,,,,,,72c8210
 ci_run_14,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 25 min beside a trial ECO run,,,,,,,298bdb2
 ci_run_15,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 22 min,,,,,,,e206d0c
+bench_mend_1,tpf_top,signoff --only bench on the first mends with the bench before its new cases: 16 of 16 items pass; seam 8.148 voxels per cycle,,,,,,,2e60eac
+function_mend_1,tpf_top,signoff --only lock design bench mutants coverage on the first mends: pass; mutants 29 of 30 and 19 of 20 (survivors 26 and 99 as before),,,,,,,2e60eac
+slice_signoff_13,tpf_slice,sign-off PASS: 28 passed in the first make signoff of clean_signoff_3 (stopped after it); figures of release 1.0 with scan_en timed in shift mode,7.2,0,6.4,,0,4842.3,51f5455
+bench_mend_2,tpf_top,signoff --only bench on the final mends with the bench's new cases in levels csr and transfer: 16 of 16 items pass; seam 8.415 voxels per cycle; the same cases fail on 7cc22bb,,,,,,,85dc958
+function_mend_2,tpf_top,signoff --only lock design bench mutants coverage on the final mends: pass; lines 99.73% and branches 99.59%; mutants 29 of 30 and 19 of 20,,,,,,,85dc958
+slice_signoff_14,tpf_slice,sign-off PASS: 28 passed; figures written to runs/signoff.csv (--record): exceptions 3 to 2 and timed endpoints 18146 to 22330 with scan_en timed in shift mode (setup +6.42 ns SS),7.2,0,6.4,,0,4842.3,85dc958
+ci_run_16,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 30 min beside the top's flow,,,,,,,8c2f781
+own_mend_1,tpf_slice,own checks of the rebuilt slice: scan shift and four-state pass; clock trunk rule 19 segments (14.2 um) as release 1.0; banks 32.5 to 81.2 ps ahead at SS,,,,,,,8c2f781
+top_mend_1,tpf_top,rebuild with the mended RTL: tree -69.73 ps and global route -40.9 ps after their repairs; first ECO pass -20.60 ps on its global routes; extracted -31.91 ps after the swaps and the second pass (flow's flat view) and -17.0 ps at the top alone at out_data[2]; input stage stopped after DRT-1231 at u_link.u_in_buffer.out_data[121]/SI; skew stage -8.32 ps by estimate and DRT-1231 at the same pin,-31.91,-3205.3,7.58,,,,0362d46
+top_dev_7,tpf_top,the skew stage without the registers' SLVT twins on a copy of top_mend_1's second pass on four threads: -28.90 ps before and -13.71 ps after by estimate (TNS -2742 to -275 ps); stopped in its detailed route,-13.71,-275.0,-2.23,,,,b404e61
+clean_signoff_3,both,rebuild from an empty build folder in makes of their own: slice views at 49 min; slice sign-off PASS (slice_signoff_14); top not signed off (top_mend_1 in its skew stage when the record was written),,,,,,,85dc958

@@ -11,136 +11,156 @@ partitions, 32 `fakeram_256x64` banks in the slices and two
 
 ![tpf_top after routing](runs/tpf_top_route.png)
 
-Release 1.0. The routed top of the release run (top_release_4, commit
-4a786bd) with the routed slice of slice_release_2 in each slice, drawn by
-`scripts/picture` with each cell shaded by the unit in its instance name: the
-four mirrored slices around the spine with their eight banks each, the two
-lookup ways, the port rows on the side edges and the repeater columns in the
-channels.
+The routed top of release 1.0 (run top_release_4, commit 4a786bd) with the
+routed slice of slice_release_2 in each slice, drawn by `scripts/picture`
+with each cell shaded by the unit in its instance name: the four mirrored
+slices around the spine with their eight banks each, the two lookup ways,
+the port rows on the side edges and the repeater columns in the channels.
 
 ## Targets and measured results
 
-Figures of the release run: `make signoff` at commit 4a786bd (sign-off runs
-slice_signoff_11 and top_signoff_13, own checks own_release_2). See Release
-1.0 for how it ran.
+The function figures come from CI on the mended RTL (run ci_run_16) and the
+slice's from run clean_signoff_3, which rebuilt the slice from an empty build
+folder and signed it off with the mended RTL and constraints (sign-off run
+slice_signoff_14, own checks own_mend_1; `runs/tpf_mend.rst`). The mended
+top has not reached sign-off, so the top's layout figures are still release
+1.0's, marked so, on the RTL before the mends (see Status).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_13 | 4a786bd |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_13 | 4a786bd |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.474 | top_signoff_13 | 4a786bd |
-| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_13 | 4a786bd |
-| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | top_signoff_13 | 4a786bd |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | top_signoff_13 | 4a786bd |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | slice_signoff_11 | 4a786bd |
-| cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 35,551 routed | slice_signoff_11 | 4a786bd |
-| top's own cells | about 15,000 (estimate) | 30,349 synthesized, 40,016 routed | top_signoff_13 | 4a786bd |
-| cells in all | about 103,000 (estimate) | 153,221 synthesized, 182,220 routed | slice_signoff_11, top_signoff_13 | 4a786bd |
-| slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_11 | 4a786bd |
-| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_13 | 4a786bd |
-| slice sign-off | SIGNOFF PASS | PASS, 29 passed | slice_signoff_11 | 4a786bd |
-| top sign-off | SIGNOFF PASS | PASS, 30 passed | top_signoff_13 | 4a786bd |
-| slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func) | slice_signoff_11 | 4a786bd |
-| slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF | slice_signoff_11 | 4a786bd |
-| slice insertion delay | 350 ps | 278.2 ps at SS, 178.8 ps at FF | own_release_2 | 4a786bd |
-| slice skew | 80 ps | 59.2 ps at SS, 45.8 ps at FF over the registers | own_release_2 | 4a786bd |
-| banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps at SS, 21.3 to 47.5 ps at FF (open) | own_release_2 | 4a786bd |
-| slice utilization | 56% | 55.8% routed, padded 39.4% | own_release_2 | 4a786bd |
-| SLVT share | at most 35% | slice 13.5%, top 13.6% | own_release_2 | 4a786bd |
-| hold buffers | under 10% of cell area | slice 5.26%; top 7.72%, 6,291 buffers | own_release_2 | 4a786bd |
-| IR drop | 1.5% a level, 3.0% in all | slice 0.65% VDD, 0.74% VSS; top 1.23% VDD, 0.92% VSS; in all 1.88% and 1.67% | slice_signoff_11, top_signoff_13 | 4a786bd |
-| DRC, LVS | clean | pass at both levels, 0 violations | slice_signoff_11, top_signoff_13 | 4a786bd |
-| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 19 (14.2 um), top 246 (357.1 um) (open) | own_release_2 | 4a786bd |
+| testbench on the RTL | every run passes | 16 of 16 bench items pass | ci_run_16 | 8c2f781 |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | ci_run_16 | 8c2f781 |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.415 | ci_run_16 | 8c2f781 |
+| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | ci_run_16 | 8c2f781 |
+| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | ci_run_16 | 8c2f781 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | ci_run_16 | 8c2f781 |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | slice_signoff_14 | 85dc958 |
+| cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 35,551 routed | slice_signoff_14 | 85dc958 |
+| top's own cells | about 15,000 (estimate) | release 1.0: 30,349 synthesized, 40,016 routed | top_signoff_13 | 4a786bd |
+| cells in all | about 103,000 (estimate) | release 1.0: 153,221 synthesized, 182,220 routed | slice_signoff_11, top_signoff_13 | 4a786bd |
+| slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_14 | 85dc958 |
+| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um), release 1.0's floorplan | top_signoff_13 | 4a786bd |
+| slice sign-off | SIGNOFF PASS | PASS, 28 passed | slice_signoff_14 | 85dc958 |
+| top sign-off | SIGNOFF PASS | not run on the mended RTL's layout (open); release 1.0: PASS, 30 passed | top_signoff_13 | 4a786bd |
+| slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func); +6.42 ns SS from `scan_en` (shift) | slice_signoff_14 | 85dc958 |
+| slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF, both modes | slice_signoff_14 | 85dc958 |
+| slice insertion delay | 350 ps | 278.2 ps at SS, 178.8 ps at FF | own_mend_1 | 8c2f781 |
+| slice skew | 80 ps | 59.2 ps at SS, 45.8 ps at FF over the registers | own_mend_1 | 8c2f781 |
+| banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps at SS, 21.3 to 47.5 ps at FF (open) | own_mend_1 | 8c2f781 |
+| slice utilization | 56% | 55.8% routed, padded 39.4% | own_mend_1 | 8c2f781 |
+| SLVT share | at most 35% | slice 13.5%; top, release 1.0: 13.6% | own_mend_1, own_release_2 | 8c2f781, 4a786bd |
+| hold buffers | under 10% of cell area | slice 5.26%; top, release 1.0: 7.72%, 6,291 buffers | own_mend_1, own_release_2 | 8c2f781, 4a786bd |
+| IR drop | 1.5% a level, 3.0% in all | slice 0.74%; release 1.0: top 1.23% VDD, 0.92% VSS, in all 1.88% and 1.67% | slice_signoff_14, own_release_2 | 85dc958, 4a786bd |
+| DRC, LVS | clean | slice: pass, 0 violations; top, release 1.0: pass | slice_signoff_14, top_signoff_13 | 85dc958, 4a786bd |
+| rules report | 0 each | reserved tracks 0 and padding 0; clock trunk segments off their layers: slice 19 (14.2 um), top, release 1.0: 246 (357.1 um) (open) | own_mend_1, own_release_2 | 8c2f781, 4a786bd |
 | channel widths | at most 10 um | 9.192 um | own_release_2 | 4a786bd |
-| scan shift and four-state | pass | pass on both routed levels (top: 21 chains, 23,988 flops) | own_release_2 | 4a786bd |
-| top setup, routed | at least 0 | +10.3 ps SS, +101.1 ps TT, +136.3 ps FF (func); output setup +19.0 ps SS | top_signoff_13 | 4a786bd |
-| top port register skew | 45.5 ps | 32.6 ps SS | top_signoff_13 | 4a786bd |
-| top hold, routed | at least 0 | +8.9 ps SS, +9.1 ps TT, +4.7 ps FF | top_signoff_13 | 4a786bd |
-| top clock slew | 60 ps | 34.9 ps at TT | top_signoff_13 | 4a786bd |
-| flat timing through the hierarchy | at least 0 | setup +3.0 ps SS, +127.0 ps FF; hold +8.9 ps SS, +4.7 ps FF | own_release_2 | 4a786bd |
-| flat clock skew and insertion | 100 ps, 595 ps | skew 91.8 ps SS, 62.2 ps FF; insertion 455.5 ps SS | own_release_2 | 4a786bd |
+| scan shift and four-state | pass | slice: pass (4 chains, 4,144 flops); top, release 1.0: pass (21 chains, 23,988 flops) | own_mend_1, own_release_2 | 8c2f781, 4a786bd |
+| top setup, routed | at least 0 | release 1.0: +10.3 ps SS, +101.1 ps TT, +136.3 ps FF (func); output setup +19.0 ps SS | top_signoff_13 | 4a786bd |
+| top port register skew | 45.5 ps | release 1.0: 32.6 ps SS | top_signoff_13 | 4a786bd |
+| top hold, routed | at least 0 | release 1.0: +8.9 ps SS, +9.1 ps TT, +4.7 ps FF | top_signoff_13 | 4a786bd |
+| top clock slew | 60 ps | release 1.0: 34.9 ps at TT | top_signoff_13 | 4a786bd |
+| flat timing through the hierarchy | at least 0 | release 1.0: setup +3.0 ps SS, +127.0 ps FF; hold +8.9 ps SS, +4.7 ps FF | own_release_2 | 4a786bd |
+| flat clock skew and insertion | 100 ps, 595 ps | release 1.0: skew 91.8 ps SS, 62.2 ps FF; insertion 455.5 ps SS | own_release_2 | 4a786bd |
 
-The own checks are in `runs/own_checks.txt`, the sign-off excerpts in
-`runs/tpf_slice_signoff_release.txt` and `runs/tpf_top_signoff_release.txt`,
-and the release run's record in `runs/tpf_release.rst`.
-Routed cell counts are standard cells without taps, fill and decap. A count
-in all is four slices and the top's own cells.
+The own checks of the slice are in `runs/own_checks_mend_1.txt` and release
+1.0's in `runs/own_checks.txt`, the sign-off excerpts in
+`runs/tpf_slice_signoff_14.txt` and `runs/tpf_top_signoff_release.txt`, and
+the records in `runs/tpf_mend.rst` and `runs/tpf_release.rst`. Routed cell
+counts are standard cells without taps, fill and decap. A count in all is
+four slices and the top's own cells.
 
 ## Status
 
-Both levels pass the sign-off command in one `make signoff` of the release
-commit's design (slice_signoff_11 and top_signoff_13, each SIGNOFF PASS).
-Every project check passes there except the clock trunk rule, which stays
-open with the slice's bank lead after three attempts each. The fuser is therefore signed off by the sign-off command at
-both levels, with two of the product's targets open.
-The flow on main does not yet rebuild the top to its end: release 1.1's
-first run stopped in the top's second ECO pass (run clean_signoff_2, see
-Toward release 1.1), so release 1.0 stays the signed-off release.
+The RTL and the shift constraints are mended for four port faults of
+release 1.0 (Port faults mended, below). With them the slice passes the
+sign-off command (slice_signoff_14, SIGNOFF PASS, with release 1.0's figures
+and `scan_en` now timed), and the testbench, coverage and mutants pass on
+the top's RTL (ci_run_16). The top has not yet been signed off with them:
+its rebuild (run top_mend_1) was still in the skew stage's detailed route,
+which stops on DRT-1231 at the scan input of
+`u_link.u_in_buffer.out_data[121]` after each ECO pass since the second and
+then routes every signal net again, when this commit was made. Release 1.0
+therefore stays the signed-off release, and it has the port faults. The
+clock trunk rule and the slice's bank lead stay open as before.
+
+## Port faults mended
+
+Four faults of release 1.0 are mended in the RTL and the constraints
+(`runs/tpf_mend.rst`):
+
+- A resample source that was resident before the request is retired by a
+  GEN beat, which advances its generation and clears its live bit, as soon
+  as the request's plan stands. Late updates with the handles of a
+  downsample's children, or of an upsample's parent, are dropped and
+  counted in `DROP_COUNT`, where release 1.0 wrote them into freed slots or
+  into the parent after its copy.
+- `CTRL.flush` reads 1 until the last data beat of the flush's last EVICT
+  has left on `fab_out`, where release 1.0 could read 0 with two beats still
+  in the link's output buffer.
+- After a register port reset the port takes a request only once `csr_req`
+  has been low at a `csr_clk` edge, so a request held through the reset is
+  not made and acknowledged a second time.
+- The shift constraints leave `scan_en` free, so sign-off times its paths
+  to every scan enable for setup and hold at the shift period, at both
+  levels. Release 1.0 held it by case analysis in both modes.
+
+The testbench's `levels`, `csr` and `transfer` runs check each fault. Each
+case failed on the RTL before the mends (commit 7cc22bb) and passes now. The
+seam run's throughput went from 8.474 to 8.415 voxels a cycle for the added
+GEN beats.
+
+The slice's RTL did not change, and its rebuild from an empty build folder
+gave the figures of release 1.0's routed slice. The top's rebuild needed two
+changes to the flow on the way:
+
+- `flow/tpf_top/port_skew.tcl`, a stage after the second ECO pass, swaps the
+  cells of the fabric output paths and the registers of the link's output
+  buffer to SLVT and clocks those registers about 15 ps later, since they
+  sat about 45 ps ahead of the registers' mean and missed setup on the
+  paths from `fab_out_ready` by up to 17 ps at the top alone. It takes the
+  place of the input stage (`flow/tpf_top/flat_inputs.tcl`, `make
+  top-inputs`), which is left in the tree outside the chain. It is part of
+  the chain up to commit b404e61.
+- The top's ECO passes route again when `detailed_route` stops on DRT-1231
+  (`flow/tpf_top/route_retry.tcl`). The input stage and the skew stage of
+  this run both met it at the scan input of
+  `u_link.u_in_buffer.out_data[121]`. The retry should first take the wires
+  off the nets beside that pin alone, but it looks the cell up without the
+  escapes that the log's name carries, finds none, and routes every signal
+  net again, which costs about half an hour at the top (open).
 
 ## Toward release 1.1
 
-The table above and the release notes below are those of release 1.0
-(commit 4a786bd). Commits after it change the flow for release 1.1, which is
-made by one `make signoff` from an empty build folder. Its first attempt
-(run clean_signoff_2, commit 72c8210, `runs/tpf_release_1_1.rst`) did not
-reach the top's sign-off: the top's second ECO pass stopped in its detailed
-route with DRT-1231, no access point at the scan input of
-`u_link.u_in_buffer.tail[123]`, which the ECO procedures do not handle, and
-neither a retry of the route nor rerouting the neighbours' nets cleared it
-(runs top_dev_5 and top_dev_6). No figure in the table comes from the
-current flow yet.
+Release 1.1 is one `make signoff` of the release commit from an empty build
+folder, in one piece. Its first attempt (run clean_signoff_2, commit
+72c8210, `runs/tpf_release_1_1.rst`) stopped in the top's second ECO pass on
+DRT-1231. Run clean_signoff_3 is not that make: it built the slice, the
+top's synthesis and the rest in makes of their own, and its top changed
+stage on the way (`runs/tpf_mend.rst`). The flow changes made for release
+1.1 since release 1.0 are in it:
 
-- The slice of that run is release 1.0's: the same final netlist, the same
-  parasitics but for their date, the same views, and SIGNOFF PASS with
-  release 1.0's figures (run slice_signoff_12, 28 passed).
-- At the top, the flow's constraints now count the input budgets from the
-  flat clock mean once the tree is built, taken from the slice's views
-  (`doc/plan.rst`, Input budgets through the hierarchy), in place of the
-  second ECO pass's fixed 10 ps. On the run's routed top the first ECO
-  pass read -38.18 ps on its own global routes (release 1.0: +1.33 ps), but
-  its extracted result read -5.41 ps after the swaps (release 1.0:
-  +4.11 ps, counted from the top's own registers), on the input paths from
-  `fab_out_ready` to the link's output buffer. On a trial top the later
-  stages left those paths at +0.84 ps at the top alone and -6.43 ps in flat
-  timing (run top_dev_2). This is the second fault that release 1.1 waits
-  on: the inputs cross from the east edge to the spine, and the
-  multiplexers' gates stand up to 46 um from the gates beside the
-  registers.
-- The input stage's moves of those gates had no timing feedback: moving a
-  cell leaves its nets on their extracted parasitics. Timing each move with
-  placement estimates (run top_dev_3), or making the moves in the first ECO
-  pass (run top_dev_4), read better before routing and worse after it, so
-  neither is in the flow.
-- The hold stage at the fast corner alone added no buffer on the trial top
-  (run top_dev_2); it stays until a release run shows the same.
-- A fourth attempt on the clock trunk rule routed the trunk nets first and
-  alone. The slice then had 11 trunk segments off M5 and M6 after its
-  detailed route (run slice_dev_2), against 19 in release 1.0, but its final
-  netlist read setup -2.57 ps at SS on two bank write paths, and the top had
-  401 segments after its detailed route, against 363 (run top_dev_1). Both
-  levels therefore route as in release 1.0, and the rule stays open
-  (`runs/tpf_trunk.rst`, `signoff/pending`).
-- The ECO passes read hold from extraction again after `repair_timing`,
-  which leaves a placement estimate on each net where it tried a hold buffer
-  and took it out; that, not the two corners in one session, made the passes
-  read a scan input 5 ps better than sign-off.
+- The flow's constraints count the top's input budgets from the flat clock
+  mean once the tree is built, taken from the slice's views (`doc/plan.rst`,
+  Input budgets through the hierarchy).
+- The ECO passes read hold from extraction again after `repair_timing`, and
+  the hold stage runs at the fast corner alone.
 - `tpf_slvt_master`, the gate balancing, the slice latency read and the
-  clock summary each have one definition, `hold_fix.tcl` loads through
-  `eco_load.tcl`, and the unused variable and the stale comment are gone.
+  clock summary each have one definition, and `hold_fix.tcl` loads through
+  `eco_load.tcl`.
+- A fourth attempt on the clock trunk rule, which routed the trunk nets
+  first and alone, is not in the flow (`runs/tpf_trunk.rst`), and the rule
+  stays open (`signoff/pending`).
 - The fourth review of the plan and these scripts is in
-  `doc/design_review.rst`. Its finding U6 stays open: after the repair,
-  the ECO's second read of the extraction leaves the old wire on a net whose
+  `doc/design_review.rst`. Its finding U6 stays open: after the repair, the
+  ECO's second read of the extraction leaves the old wire on a net whose
   loads moved behind a kept buffer (10.1 ps at one driver of the release
   slice).
-- With trial runs beside it, this attempt reached the top's first ECO pass
-  at 2 h 48 min; release 1.0's run from an empty build folder took
-  183 minutes in all.
 
 ## Release 1.0
 
-This README is release 1.0. The release changes only documentation and
-records against commit 4a786bd, so the stages and sign-off inputs are those
-of the release run.
+Release 1.0 is commit a7e64f7, whose stages and sign-off inputs are those of
+commit 4a786bd. It carries the port faults mended above. The sections below
+are its record.
 
 ### Release run
 
