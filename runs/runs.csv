@@ -140,6 +140,9 @@ function_mend_2,tpf_top,signoff --only lock design bench mutants coverage on the
 slice_signoff_14,tpf_slice,sign-off PASS: 28 passed; figures written to runs/signoff.csv (--record): exceptions 3 to 2 and timed endpoints 18146 to 22330 with scan_en timed in shift mode (setup +6.42 ns SS),7.2,0,6.4,,0,4842.3,85dc958
 ci_run_16,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 30 min beside the top's flow,,,,,,,8c2f781
 own_mend_1,tpf_slice,own checks of the rebuilt slice: scan shift and four-state pass; clock trunk rule 19 segments (14.2 um) as release 1.0; banks 32.5 to 81.2 ps ahead at SS,,,,,,,8c2f781
-top_mend_1,tpf_top,rebuild with the mended RTL: tree -69.73 ps and global route -40.9 ps after their repairs; first ECO pass -20.60 ps on its global routes; extracted -31.91 ps after the swaps and the second pass (flow's flat view) and -17.0 ps at the top alone at out_data[2]; input stage stopped after DRT-1231 at u_link.u_in_buffer.out_data[121]/SI; skew stage -8.32 ps by estimate and DRT-1231 at the same pin,-31.91,-3205.3,7.58,,,,0362d46
+top_mend_1,tpf_top,rebuild with the mended RTL: tree -69.73 ps and global route -40.9 ps after their repairs; first ECO pass -20.60 ps on its global routes; extracted -31.91 ps after the swaps and the second pass (flow's flat view) and -17.0 ps at the top alone at out_data[2]; input stage stopped after DRT-1231 at u_link.u_in_buffer.out_data[121]/SI; skew stage -8.32 ps by estimate then DRT-1231 at the same pin and a route of every net leaving 26 violations; hold stage 19 buffers and 0 violations; final 39309 cells,2.0,0,3.2,,0,,0362d46
 top_dev_7,tpf_top,the skew stage without the registers' SLVT twins on a copy of top_mend_1's second pass on four threads: -28.90 ps before and -13.71 ps after by estimate (TNS -2742 to -275 ps); stopped in its detailed route,-13.71,-275.0,-2.23,,,,b404e61
-clean_signoff_3,both,rebuild from an empty build folder in makes of their own: slice views at 49 min; slice sign-off PASS (slice_signoff_14); top not signed off (top_mend_1 in its skew stage when the record was written),,,,,,,85dc958
+clean_signoff_3,both,rebuild from an empty build folder in makes of their own: slice views at 49 min; slice sign-off PASS (slice_signoff_14); top final at 03:05 after 5 h 13 min from the start; top sign-off not ended when the records were written,,,,,,,0362d46
+ci_run_17,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 31 min beside the top's flow,,,,,,,35c084c
+own_mend_1,tpf_top,own checks of the rebuilt top: four-state pass; clock trunk 239 segments (363.4 um); SLVT 14.1%; hold buffers 6.93%; skew 83.9 ps SS; flat setup -11.3 ps SS (miss) and +121.1 ps FF; flat hold +7.7 ps SS and +3.2 ps FF; scan shift not ended,-11.3,-130.5,3.2,,,,0362d46
+top_signoff_14,tpf_top,sign-off of top_mend_1 on eight jobs: lock design placement size structure grid equiv parasitics electrical slack (39 of 39) corners crossings lvs passed; the rest had not ended when the records were written,2.0,,3.2,,,,0362d46

@@ -5,7 +5,7 @@ Three faults of the RTL lost or corrupted data at the ports, and the shift
 constraints left ``scan_en`` untimed. The RTL and the constraints were
 mended together, and both levels are being laid out again (run
 clean_signoff_3) rather than patched as an ECO on release 1.0's databases.
-The slice is signed off with the mends. The top had not reached sign-off
+The slice is signed off with the mends. The top's sign-off had not ended
 when this record was written.
 
 Late updates after a resample
@@ -146,7 +146,9 @@ first ECO pass                  01:20      -20.60 ps on its global routes
 swaps, extracted                01:23      -31.91 ps, 327 cells to SLVT
 second ECO pass                 01:38      -31.91 ps, 63 nets routed again
 input stage                     stopped    -28.90 ps before it
-skew stage                      running    -8.32 ps by estimate
+skew stage                      02:50      -8.32 ps by estimate before its route
+hold stage, fast corner alone   03:03      19 hold buffers, hold +3.16 ps at FF
+final                           03:05
 =============================== ========== =====================================
 
 Every path under -10 ps after the swaps ran from ``fab_out_ready`` to the
@@ -167,21 +169,62 @@ route. The skew stage (``port_skew.tcl``) took its place on the second
 pass's result: 251 cells on the fabric output paths and every register of
 the output buffer to SLVT, and 35 leaf groups of those registers behind
 clock buffers of their own. It met DRT-1231 at the same pin, and its retry again
-routes every signal net.
+routed every signal net, in 24 minutes on eight threads, and left 26
+violations of the router's rules after 60 iterations: spacing on M3 beside
+the supply rails, 7 shorts on M2 and M3, end-of-line keep-outs on M2 and one
+cut spacing on V5 (``5_eco_drc.rpt``). On its extraction, an sta session with
+the sign-off mode's constraints at SS read setup +2.36 ps at the top alone,
+at ``u_link.u_out_buffer.out_data[2]``, and no endpoint below 0.
 
 Trial run top_dev_7 ran the skew stage without the registers' SLVT twins on
 a copy of the second pass's result, on four threads in a folder of its own:
 -28.90 ps before and -13.71 ps after, by estimate, with TNS from -2,742 to
 -275 ps. It was stopped in its detailed route.
 
+The hold stage's detailed route started from the skew stage's 26
+violations and ended with none, without DRT-1231. The final top holds
+39,309 standard cells (own_mend_1).
+
+Its sign-off (run top_signoff_14, eight jobs) had passed these checks when
+this record was written: lock, design, placement, size, structure, grid,
+equiv, parasitics, electrical, slack (39 of 39), corners, crossings and lvs.
+Its timing reports read:
+
+====== ================================ ================================
+corner setup, func                      hold, func
+====== ================================ ================================
+SS     +2.0 ps                          +13.0 ps
+TT     +92.1 ps                         +9.1 ps
+FF     +134.5 ps                        +3.2 ps
+====== ================================ ================================
+
+Drc, bench, coverage, mutants, gate-level runs, power, drop, clocks and the
+constraint checks were still running. The top's own checks (own_mend_1):
+
+* four-state passes; scan shift was still running;
+* rules: reserved tracks and padding 0, clock trunk 239 of 6,550 segments
+  (363.4 um) off M6 and M7 (release 1.0: 246, 357.1 um), SLVT 14.1%, hold
+  buffers 6.93% of cell area (5,597), channels 9.192 um;
+* clocks: insertion 468.9 ps and skew 83.9 ps at SS, 295.0 ps and 62.3 ps at
+  FF;
+* flat timing: setup -11.3 ps at SS (TNS -130.5 ps), +121.1 ps at FF, hold
+  +7.7 ps at SS and +3.2 ps at FF. The misses are the paths from
+  ``fab_out_ready`` into the output buffer, ``out_data[2]`` the worst, which
+  read +2.0 ps at the top alone: flat, the slices' flops move the mean clock
+  arrival 13.7 ps later.
+
 What is open
 ------------
 
-* The top's sign-off with the mended RTL, its own checks, and the hand-off
-  views from its databases. The table in the README keeps release 1.0's top
-  figures until then.
+* The end of the top's sign-off, the top's scan shift run, the drop shares,
+  and the hand-off views from the new databases.
+* Flat setup at SS, -11.3 ps on the paths from ``fab_out_ready``.
 * The retry's lookup of the cell that DRT-1231 names, so that it takes the
   wires off the nets beside the pin alone before it routes every net.
 * Why the scan input of ``u_link.u_in_buffer.out_data[121]`` loses its
   access point in every detailed route after the second ECO pass, which
   routed it without error.
+* The 26 violations that the skew stage's full route left, which the
+  detailed routes after it must clear before DRC can pass.
+* ``port_skew.tcl`` repeats the legalization and rerouting lines of
+  ``flat_inputs.tcl``, which is now outside the chain.

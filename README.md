@@ -11,20 +11,21 @@ partitions, 32 `fakeram_256x64` banks in the slices and two
 
 ![tpf_top after routing](runs/tpf_top_route.png)
 
-The routed top of release 1.0 (run top_release_4, commit 4a786bd) with the
-routed slice of slice_release_2 in each slice, drawn by `scripts/picture`
+The routed top with the mended RTL (run top_mend_1, commit 0362d46) with
+the routed slice of the same run in each slice, drawn by `scripts/picture`
 with each cell shaded by the unit in its instance name: the four mirrored
 slices around the spine with their eight banks each, the two lookup ways,
 the port rows on the side edges and the repeater columns in the channels.
 
 ## Targets and measured results
 
-The function figures come from CI on the mended RTL (run ci_run_16) and the
-slice's from run clean_signoff_3, which rebuilt the slice from an empty build
-folder and signed it off with the mended RTL and constraints (sign-off run
-slice_signoff_14, own checks own_mend_1; `runs/tpf_mend.rst`). The mended
-top has not reached sign-off, so the top's layout figures are still release
-1.0's, marked so, on the RTL before the mends (see Status).
+The function figures come from CI on the mended RTL (run ci_run_16). The
+layout figures come from run clean_signoff_3, which rebuilt both levels from
+an empty build folder with the mended RTL and constraints (sign-off runs
+slice_signoff_14 and top_signoff_14, own checks own_mend_1;
+`runs/tpf_mend.rst`). The top's sign-off had not finished when this commit
+was made, so the rows that need its end keep release 1.0's top figures,
+marked so.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -36,31 +37,31 @@ top has not reached sign-off, so the top's layout figures are still release
 | mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | ci_run_16 | 8c2f781 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | slice_signoff_14 | 85dc958 |
 | cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 35,551 routed | slice_signoff_14 | 85dc958 |
-| top's own cells | about 15,000 (estimate) | release 1.0: 30,349 synthesized, 40,016 routed | top_signoff_13 | 4a786bd |
-| cells in all | about 103,000 (estimate) | release 1.0: 153,221 synthesized, 182,220 routed | slice_signoff_11, top_signoff_13 | 4a786bd |
+| top's own cells | about 15,000 (estimate) | 39,309 routed; release 1.0: 30,349 synthesized | own_mend_1, top_signoff_13 | 0362d46, 4a786bd |
+| cells in all | about 103,000 (estimate) | 181,513 routed; release 1.0: 153,221 synthesized | own_mend_1, top_signoff_13 | 0362d46, 4a786bd |
 | slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_14 | 85dc958 |
 | top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um), release 1.0's floorplan | top_signoff_13 | 4a786bd |
 | slice sign-off | SIGNOFF PASS | PASS, 28 passed | slice_signoff_14 | 85dc958 |
-| top sign-off | SIGNOFF PASS | not run on the mended RTL's layout (open); release 1.0: PASS, 30 passed | top_signoff_13 | 4a786bd |
+| top sign-off | SIGNOFF PASS | not finished when this commit was made: lock, design, placement, size, structure, grid, equiv, parasitics, electrical, slack (39 of 39), corners, crossings and lvs passed; drc, the bench, mutants, gate-level runs, power, drop, clocks and constraints were still running (open) | top_signoff_14 | 0362d46 |
 | slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func); +6.42 ns SS from `scan_en` (shift) | slice_signoff_14 | 85dc958 |
 | slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF, both modes | slice_signoff_14 | 85dc958 |
 | slice insertion delay | 350 ps | 278.2 ps at SS, 178.8 ps at FF | own_mend_1 | 8c2f781 |
 | slice skew | 80 ps | 59.2 ps at SS, 45.8 ps at FF over the registers | own_mend_1 | 8c2f781 |
 | banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps at SS, 21.3 to 47.5 ps at FF (open) | own_mend_1 | 8c2f781 |
 | slice utilization | 56% | 55.8% routed, padded 39.4% | own_mend_1 | 8c2f781 |
-| SLVT share | at most 35% | slice 13.5%; top, release 1.0: 13.6% | own_mend_1, own_release_2 | 8c2f781, 4a786bd |
-| hold buffers | under 10% of cell area | slice 5.26%; top, release 1.0: 7.72%, 6,291 buffers | own_mend_1, own_release_2 | 8c2f781, 4a786bd |
+| SLVT share | at most 35% | slice 13.5%, top 14.1% | own_mend_1 | 8c2f781, 0362d46 |
+| hold buffers | under 10% of cell area | slice 5.26%; top 6.93%, 5,597 buffers | own_mend_1 | 8c2f781, 0362d46 |
 | IR drop | 1.5% a level, 3.0% in all | slice 0.74%; release 1.0: top 1.23% VDD, 0.92% VSS, in all 1.88% and 1.67% | slice_signoff_14, own_release_2 | 85dc958, 4a786bd |
-| DRC, LVS | clean | slice: pass, 0 violations; top, release 1.0: pass | slice_signoff_14, top_signoff_13 | 85dc958, 4a786bd |
-| rules report | 0 each | reserved tracks 0 and padding 0; clock trunk segments off their layers: slice 19 (14.2 um), top, release 1.0: 246 (357.1 um) (open) | own_mend_1, own_release_2 | 8c2f781, 4a786bd |
-| channel widths | at most 10 um | 9.192 um | own_release_2 | 4a786bd |
-| scan shift and four-state | pass | slice: pass (4 chains, 4,144 flops); top, release 1.0: pass (21 chains, 23,988 flops) | own_mend_1, own_release_2 | 8c2f781, 4a786bd |
-| top setup, routed | at least 0 | release 1.0: +10.3 ps SS, +101.1 ps TT, +136.3 ps FF (func); output setup +19.0 ps SS | top_signoff_13 | 4a786bd |
+| DRC, LVS | clean | slice: pass, 0 violations; top: LVS pass, DRC still running, with 0 violations left by the router | slice_signoff_14, top_signoff_14 | 85dc958, 0362d46 |
+| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 19 (14.2 um), top 239 of 6,550 (363.4 um) (open) | own_mend_1 | 8c2f781, 0362d46 |
+| channel widths | at most 10 um | 9.192 um | own_mend_1 | 0362d46 |
+| scan shift and four-state | pass | slice: pass (4 chains, 4,144 flops); top: four-state pass, scan shift @@SCAN@@ | own_mend_1 | 8c2f781, 0362d46 |
+| top setup, routed | at least 0 | +2.0 ps SS, +92.1 ps TT, +134.5 ps FF (func) | top_signoff_14 | 0362d46 |
 | top port register skew | 45.5 ps | release 1.0: 32.6 ps SS | top_signoff_13 | 4a786bd |
-| top hold, routed | at least 0 | release 1.0: +8.9 ps SS, +9.1 ps TT, +4.7 ps FF | top_signoff_13 | 4a786bd |
+| top hold, routed | at least 0 | +13.0 ps SS, +9.1 ps TT, +3.2 ps FF | top_signoff_14 | 0362d46 |
 | top clock slew | 60 ps | release 1.0: 34.9 ps at TT | top_signoff_13 | 4a786bd |
-| flat timing through the hierarchy | at least 0 | release 1.0: setup +3.0 ps SS, +127.0 ps FF; hold +8.9 ps SS, +4.7 ps FF | own_release_2 | 4a786bd |
-| flat clock skew and insertion | 100 ps, 595 ps | release 1.0: skew 91.8 ps SS, 62.2 ps FF; insertion 455.5 ps SS | own_release_2 | 4a786bd |
+| flat timing through the hierarchy | at least 0 | setup -11.3 ps SS (miss, TNS -130.5 ps), +121.1 ps FF; hold +7.7 ps SS, +3.2 ps FF | own_mend_1 | 0362d46 |
+| flat clock skew and insertion | 100 ps, 595 ps | skew 83.9 ps SS, 62.3 ps FF; insertion 468.9 ps SS | own_mend_1 | 0362d46 |
 
 The own checks of the slice are in `runs/own_checks_mend_1.txt` and release
 1.0's in `runs/own_checks.txt`, the sign-off excerpts in
@@ -72,16 +73,19 @@ four slices and the top's own cells.
 ## Status
 
 The RTL and the shift constraints are mended for four port faults of
-release 1.0 (Port faults mended, below). With them the slice passes the
-sign-off command (slice_signoff_14, SIGNOFF PASS, with release 1.0's figures
-and `scan_en` now timed), and the testbench, coverage and mutants pass on
-the top's RTL (ci_run_16). The top has not yet been signed off with them:
-its rebuild (run top_mend_1) was still in the skew stage's detailed route,
-which stops on DRT-1231 at the scan input of
-`u_link.u_in_buffer.out_data[121]` after each ECO pass since the second and
-then routes every signal net again, when this commit was made. Release 1.0
-therefore stays the signed-off release, and it has the port faults. The
-clock trunk rule and the slice's bank lead stay open as before.
+release 1.0 (Port faults mended, below), and both levels were laid out
+again with them. The slice passes the sign-off command (slice_signoff_14,
+SIGNOFF PASS, with release 1.0's figures and `scan_en` now timed). The
+rebuilt top's sign-off (top_signoff_14) had passed every check that had
+ended when this commit was made, setup and hold at every corner in both
+modes among them, but drc, the bench, mutants, gate-level runs, power,
+drop, clocks and the constraint checks had not ended, so the top is not yet
+signed off. Flat timing through the hierarchy misses by 11.3 ps at SS, on
+the paths from `fab_out_ready` into the link's output buffer, which pass at
+the top alone (+2.0 ps). Release 1.0 therefore stays the signed-off
+release, and it has the port faults. The clock trunk rule and the slice's
+bank lead stay open as before, and the hand-off views have not been written
+from the new databases.
 
 ## Port faults mended
 
@@ -127,7 +131,9 @@ changes to the flow on the way:
   `u_link.u_in_buffer.out_data[121]`. The retry should first take the wires
   off the nets beside that pin alone, but it looks the cell up without the
   escapes that the log's name carries, finds none, and routes every signal
-  net again, which costs about half an hour at the top (open).
+  net again, which costs about half an hour at the top and left 26 rule
+  violations in the skew stage (open). The hold stage's route after it
+  cleared them.
 
 ## Toward release 1.1
 
