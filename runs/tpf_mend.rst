@@ -201,7 +201,8 @@ FF     +134.5 ps                        +3.2 ps
 Drc, bench, coverage, mutants, gate-level runs, power, drop, clocks and the
 constraint checks were still running. The top's own checks (own_mend_1):
 
-* four-state passes; scan shift was still running;
+* four-state passes, and scan shift passes through 21 chains of 23,993
+  flops;
 * rules: reserved tracks and padding 0, clock trunk 239 of 6,550 segments
   (363.4 um) off M6 and M7 (release 1.0: 246, 357.1 um), SLVT 14.1%, hold
   buffers 6.93% of cell area (5,597), channels 9.192 um;
@@ -216,8 +217,8 @@ constraint checks were still running. The top's own checks (own_mend_1):
 What is open
 ------------
 
-* The end of the top's sign-off, the top's scan shift run, the drop shares,
-  and the hand-off views from the new databases.
+* The end of the top's sign-off, the drop shares, and the hand-off views
+  from the new databases.
 * Flat setup at SS, -11.3 ps on the paths from ``fab_out_ready``.
 * The retry's lookup of the cell that DRT-1231 names, so that it takes the
   wires off the nets beside the pin alone before it routes every net.

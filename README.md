@@ -55,7 +55,7 @@ marked so.
 | DRC, LVS | clean | slice: pass, 0 violations; top: LVS pass, DRC still running, with 0 violations left by the router | slice_signoff_14, top_signoff_14 | 85dc958, 0362d46 |
 | rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 19 (14.2 um), top 239 of 6,550 (363.4 um) (open) | own_mend_1 | 8c2f781, 0362d46 |
 | channel widths | at most 10 um | 9.192 um | own_mend_1 | 0362d46 |
-| scan shift and four-state | pass | slice: pass (4 chains, 4,144 flops); top: four-state pass, scan shift not ended | own_mend_1 | 8c2f781, 0362d46 |
+| scan shift and four-state | pass | slice: pass (4 chains, 4,144 flops); top: pass (21 chains, 23,993 flops) | own_mend_1 | 8c2f781, 0362d46 |
 | top setup, routed | at least 0 | +2.0 ps SS, +92.1 ps TT, +134.5 ps FF (func) | top_signoff_14 | 0362d46 |
 | top port register skew | 45.5 ps | release 1.0: 32.6 ps SS | top_signoff_13 | 4a786bd |
 | top hold, routed | at least 0 | +13.0 ps SS, +9.1 ps TT, +3.2 ps FF | top_signoff_14 | 0362d46 |
