@@ -145,4 +145,4 @@ top_dev_7,tpf_top,the skew stage without the registers' SLVT twins on a copy of 
 clean_signoff_3,both,rebuild from an empty build folder in makes of their own: slice views at 49 min; slice sign-off PASS (slice_signoff_14); top final at 03:05 after 5 h 13 min from the start; top sign-off not ended when the records were written,,,,,,,0362d46
 ci_run_17,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 31 min beside the top's flow,,,,,,,35c084c
 own_mend_1,tpf_top,own checks of the rebuilt top: four-state pass; clock trunk 239 segments (363.4 um); SLVT 14.1%; hold buffers 6.93%; skew 83.9 ps SS; flat setup -11.3 ps SS (miss) and +121.1 ps FF; flat hold +7.7 ps SS and +3.2 ps FF; scan shift pass (21 chains; 23993 flops),-11.3,-130.5,3.2,,,,0362d46
-top_signoff_14,tpf_top,sign-off of top_mend_1 on eight jobs: lock design placement size structure grid equiv parasitics electrical slack (39 of 39) corners crossings lvs passed; the rest had not ended when the records were written,2.0,,3.2,,,,0362d46
+top_signoff_14,tpf_top,sign-off of top_mend_1 on eight jobs: lock design placement size structure grid equiv parasitics electrical slack (39 of 39) corners crossings lvs macros power bench passed; the rest had not ended when the records were written,2.0,,3.2,,,,0362d46

@@ -187,8 +187,8 @@ violations and ended with none, without DRT-1231. The final top holds
 
 Its sign-off (run top_signoff_14, eight jobs) had passed these checks when
 this record was written: lock, design, placement, size, structure, grid,
-equiv, parasitics, electrical, slack (39 of 39), corners, crossings and lvs.
-Its timing reports read:
+equiv, parasitics, electrical, slack (39 of 39), corners, crossings, lvs,
+macros, power and bench (16 of 16). Its timing reports read:
 
 ====== ================================ ================================
 corner setup, func                      hold, func
@@ -198,8 +198,8 @@ TT     +92.1 ps                         +9.1 ps
 FF     +134.5 ps                        +3.2 ps
 ====== ================================ ================================
 
-Drc, bench, coverage, mutants, gate-level runs, power, drop, clocks and the
-constraint checks were still running. The top's own checks (own_mend_1):
+Drc, coverage, mutants, gate-level runs, drop, clocks and the constraint
+checks were still running. The top's own checks (own_mend_1):
 
 * four-state passes, and scan shift passes through 21 chains of 23,993
   flops;

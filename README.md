@@ -42,7 +42,7 @@ marked so.
 | slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_14 | 85dc958 |
 | top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um), release 1.0's floorplan | top_signoff_13 | 4a786bd |
 | slice sign-off | SIGNOFF PASS | PASS, 28 passed | slice_signoff_14 | 85dc958 |
-| top sign-off | SIGNOFF PASS | not finished when this commit was made: lock, design, placement, size, structure, grid, equiv, parasitics, electrical, slack (39 of 39), corners, crossings and lvs passed; drc, the bench, mutants, gate-level runs, power, drop, clocks and constraints were still running (open) | top_signoff_14 | 0362d46 |
+| top sign-off | SIGNOFF PASS | not finished when this commit was made: lock, design, placement, size, structure, grid, equiv, parasitics, electrical, slack (39 of 39), corners, crossings, lvs, macros, power and bench (16 of 16) passed; drc, coverage, mutants, gate-level runs, drop, clocks and constraints were still running (open) | top_signoff_14 | 0362d46 |
 | slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func); +6.42 ns SS from `scan_en` (shift) | slice_signoff_14 | 85dc958 |
 | slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF, both modes | slice_signoff_14 | 85dc958 |
 | slice insertion delay | 350 ps | 278.2 ps at SS, 178.8 ps at FF | own_mend_1 | 8c2f781 |
@@ -78,8 +78,8 @@ again with them. The slice passes the sign-off command (slice_signoff_14,
 SIGNOFF PASS, with release 1.0's figures and `scan_en` now timed). The
 rebuilt top's sign-off (top_signoff_14) had passed every check that had
 ended when this commit was made, setup and hold at every corner in both
-modes among them, but drc, the bench, mutants, gate-level runs, power,
-drop, clocks and the constraint checks had not ended, so the top is not yet
+modes among them, but drc, coverage, mutants, gate-level runs, drop,
+clocks and the constraint checks had not ended, so the top is not yet
 signed off. Flat timing through the hierarchy misses by 11.3 ps at SS, on
 the paths from `fab_out_ready` into the link's output buffer, which pass at
 the top alone (+2.0 ps). Release 1.0 therefore stays the signed-off
