@@ -82,7 +82,7 @@ modes among them, but drc, coverage, mutants, gate-level runs, drop,
 clocks and the constraint checks had not ended, so the top is not yet
 signed off. Flat timing through the hierarchy misses by 11.3 ps at SS, on
 the paths from `fab_out_ready` into the link's output buffer, which pass at
-the top alone (+2.0 ps). Release 1.0 therefore stays the signed-off
+the top alone (+2.0 ps), and `signoff/pending` lists it. Release 1.0 therefore stays the signed-off
 release, and it has the port faults. The clock trunk rule and the slice's
 bank lead stay open as before, and the hand-off views have not been written
 from the new databases.
