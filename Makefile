@@ -174,7 +174,7 @@ top-route: top-grt
 # ECO on the routed top, which is then routed again from new guides
 top-eco: top-route
 	$(call extract,tpf_top,extract,$(BUILD)/flow/tpf_top/stamps/route,5_route.odb,5_route.spef,5_4_extract)
-	$(call orfs_run,tpf_top,eco,$(BUILD)/flow/tpf_top/stamps/extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/port_procs.tcl flow/tpf_top/route_retry.tcl flow/tpf_top/eco.tcl,flow/tpf_top/eco.tcl,5_5_eco,\
+	$(call orfs_run,tpf_top,eco,$(BUILD)/flow/tpf_top/stamps/extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/port_procs.tcl flow/tpf_top/eco_top_procs.tcl flow/tpf_top/eco.tcl,flow/tpf_top/eco.tcl,5_5_eco,\
 	  $(call eco_env,tpf_top,5_route.odb,5_route.spef))
 
 # SLVT swaps on the ECO's routed top, which need no new wire. The ECO's
@@ -191,7 +191,7 @@ top-eco-second: top-swap
 	$(call keep,tpf_top,swap_copy,swap,5_7_swap.odb)
 	$(call extract,tpf_top,swap_extract,$(BUILD)/flow/tpf_top/stamps/swap_copy,5_7_swap.odb,5_7_swap.spef,5_7_extract)
 	$(call orfs_run,tpf_top,eco_second,$(BUILD)/flow/tpf_top/stamps/swap_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/common/eco.tcl \
-	  flow/tpf_top/route_retry.tcl flow/tpf_top/eco_second.tcl,flow/tpf_top/eco_second.tcl,5_8_eco,$(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef))
+	  flow/tpf_top/eco_top_procs.tcl flow/tpf_top/eco_second.tcl,flow/tpf_top/eco_second.tcl,5_8_eco,$(call eco_env,tpf_top,5_7_swap.odb,5_7_swap.spef))
 
 # input-port paths against the flat clock arrival, on the second pass's
 # extracted result (flow/tpf_top/flat_inputs.tcl)
@@ -199,7 +199,7 @@ top-inputs: top-eco-second
 	$(call keep,tpf_top,eco_second_copy,eco_second,5_9_eco.odb)
 	$(call extract,tpf_top,eco_second_extract,$(BUILD)/flow/tpf_top/stamps/eco_second_copy,5_9_eco.odb,5_9_eco.spef,5_9_extract)
 	$(call orfs_run,tpf_top,inputs,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) \
-	  flow/tpf_top/route_retry.tcl flow/tpf_top/flat_inputs.tcl,flow/tpf_top/flat_inputs.tcl,5_10_inputs,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
+	  flow/tpf_top/eco_top_procs.tcl flow/tpf_top/input_paths.tcl flow/tpf_top/flat_inputs.tcl,flow/tpf_top/flat_inputs.tcl,5_10_inputs,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
 
 # the fabric output buffer's registers clocked later, on the second pass's
 # extracted result (flow/tpf_top/port_skew.tcl). It takes the place of the
@@ -208,14 +208,14 @@ top-skew: top-eco-second
 	$(call keep,tpf_top,eco_second_copy,eco_second,5_9_eco.odb)
 	$(call extract,tpf_top,eco_second_extract,$(BUILD)/flow/tpf_top/stamps/eco_second_copy,5_9_eco.odb,5_9_eco.spef,5_9_extract)
 	$(call orfs_run,tpf_top,skew,$(BUILD)/flow/tpf_top/stamps/eco_second_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) \
-	  flow/tpf_top/route_retry.tcl flow/tpf_top/port_skew.tcl,flow/tpf_top/port_skew.tcl,5_12_skew,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
+	  flow/tpf_top/eco_top_procs.tcl flow/tpf_top/input_paths.tcl flow/tpf_top/port_skew.tcl,flow/tpf_top/port_skew.tcl,5_12_skew,$(call eco_env,tpf_top,5_9_eco.odb,5_9_eco.spef))
 
 # hold at the fast corner alone, as sign-off times it, on the skew stage's
 # extracted result (flow/tpf_top/hold_fix.tcl)
 top-hold: top-skew
 	$(call keep,tpf_top,skew_copy,skew,5_13_skew.odb)
 	$(call extract,tpf_top,skew_extract,$(BUILD)/flow/tpf_top/stamps/skew_copy,5_13_skew.odb,5_13_skew.spef,5_13_extract)
-	$(call orfs_run,tpf_top,hold,$(BUILD)/flow/tpf_top/stamps/skew_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/route_retry.tcl flow/tpf_top/hold_fix.tcl,flow/tpf_top/hold_fix.tcl,5_14_hold,\
+	$(call orfs_run,tpf_top,hold,$(BUILD)/flow/tpf_top/stamps/skew_extract $(TOP_ROUTE_INPUTS) $(ECO_TCL) flow/tpf_top/eco_top_procs.tcl flow/tpf_top/hold_fix.tcl,flow/tpf_top/hold_fix.tcl,5_14_hold,\
 	  $(call eco_env,tpf_top,5_13_skew.odb,5_13_skew.spef) CORNERS=fast)
 
 top-final: top-hold

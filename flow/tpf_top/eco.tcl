@@ -1,6 +1,6 @@
 source $::env(TPF_ROOT)/flow/common/eco_load.tcl
 source $::env(TPF_ROOT)/flow/tpf_top/port_procs.tcl
-source $::env(TPF_ROOT)/flow/tpf_top/route_retry.tcl
+source $::env(TPF_ROOT)/flow/tpf_top/eco_top_procs.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 tpf_eco_report "before the ECO"
 
@@ -162,27 +162,7 @@ tpf_split_clock_loads $block $::env(TPF_MACRO_CLOCK_BUFFER) 50 60 20
 # run top_signoff_6, while the paths from them kept 37.2 ps. Each leaf's
 # group of them gets a clock buffer of its own, which moves them about
 # 20 ps later at SS, within the port register skew of 45.5 ps.
-proc tpf_delay_clock_pins {block buffer pattern} {
-  set groups {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      dict lappend groups [[$iterm getNet] getName] $iterm
-    }
-  }
-  set count 0
-  dict for {net iterms} $groups {
-    set inst [tpf_centroid_buffer $net $iterms $buffer tpf_clock_skew_$count]
-    [[$inst findITerm Y] getNet] setSigType CLOCK
-    utl::info FLW 988 "net $net: [llength $iterms] clock pins moved to [$inst getName]"
-    incr count
-  }
-  return $count
-}
-tpf_delay_clock_pins $block $::env(TPF_MACRO_CLOCK_BUFFER) {u_link.u_in_buffer.out_data*}
+tpf_delay_clock_pins $block $::env(TPF_MACRO_CLOCK_BUFFER) {u_link.u_in_buffer.out_data*} tpf_clock_skew_
 
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose

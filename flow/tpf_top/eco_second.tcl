@@ -11,5 +11,5 @@ rename repair_timing tpf_stock_repair_timing
 proc repair_timing {args} {
   tpf_stock_repair_timing -skip_buffer_removal {*}$args
 }
-source $::env(TPF_ROOT)/flow/tpf_top/route_retry.tcl
+source $::env(TPF_ROOT)/flow/tpf_top/eco_top_procs.tcl
 source $::env(TPF_ROOT)/flow/common/eco.tcl

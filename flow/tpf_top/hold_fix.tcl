@@ -4,7 +4,7 @@
 # not judged at the slow corner here, so the stage stops on an endpoint
 # with under 150 ps of setup slack at FF, and on any hold miss left.
 source $::env(TPF_ROOT)/flow/common/eco_load.tcl
-source $::env(TPF_ROOT)/flow/tpf_top/route_retry.tcl
+source $::env(TPF_ROOT)/flow/tpf_top/eco_top_procs.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 tpf_eco_report "fast corner alone, before the hold repair"
 
@@ -25,13 +25,6 @@ if {$hold < 0} {
 }
 
 tpf_legalize_changed $block $masters $clock_cells
-foreach buffer $buffers {
-  foreach iterm [$buffer getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+tpf_reroute_insts $buffers
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_hold.rpt
 tpf_eco_finish
