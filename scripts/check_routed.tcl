@@ -92,7 +92,9 @@ judge vt/slvt [expr {$typed > 0 && [llength $untyped] == 0 && $share <= $slvt_ma
     $share $typed $slvt_max [llength $untyped] [some [lsort -unique $untyped]]]
 
 # hold buffers
-# the hold repair names each buffer it inserts hold<N>
+# the flow's hold repair names each buffer it inserts hold<N>, and the ECO
+# passes' and the top's hold stage's buffers beside their pins are
+# tpf_eco_hold_<N> and tpf_hold_fast_<N> (tpf_hold_buffers)
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -100,7 +102,7 @@ foreach inst $cells {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold|tpf_eco_hold_|tpf_hold_fast_)[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
