@@ -171,7 +171,9 @@ proc apply_command {command} {
     }
     return
   }
-  if {[regexp {^(\s*\S+)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+(.*)$} $command -> head name side value rest]} {
+  # the budget is one word or one bracketed command, such as the flow's
+  # [expr {365 + $input_lag}]
+  if {[regexp {^(\s*\S+)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\[[^]]*\]|\S+)\s+(.*)$} $command -> head name side value rest]} {
     if {![dict exists $arrivals $name]} {
       stop "no arrival recorded for \$$name in: $command"
     }
