@@ -146,3 +146,11 @@ clean_signoff_3,both,rebuild from an empty build folder in makes of their own: s
 ci_run_17,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 31 min beside the top's flow,,,,,,,35c084c
 own_mend_1,tpf_top,own checks of the rebuilt top: four-state pass; clock trunk 239 segments (363.4 um); SLVT 14.1%; hold buffers 6.93%; skew 83.9 ps SS; flat setup -11.3 ps SS (miss) and +121.1 ps FF; flat hold +7.7 ps SS and +3.2 ps FF; scan shift pass (21 chains; 23993 flops),-11.3,-130.5,3.2,,,,0362d46
 top_signoff_14,tpf_top,sign-off of top_mend_1 on eight jobs: lock design placement size structure grid equiv parasitics electrical slack (39 of 39) corners crossings lvs macros power bench passed; the rest had not ended when the records were written,2.0,,3.2,,,,0362d46
+so_clocks_1,tpf_top,signoff run --only clocks on top_mend_1's final database: pass; port register skew 26.1 ps at SS at u_link.u_in_buffer.out_data[27] (limit 45.45 ps),,,,,,,0362d46
+top_dev_8,tpf_top,trial of the skew stage (port_skew.tcl of 2d42ea1 with chains of three clock buffers and without the input repairs) on a copy of top_mend_1's second pass on six threads: +13.15 ps by estimate; routed and extracted at the top alone +31.8 ps at out_data[2] and +13.0 ps at the fabric outputs; DRT-1231 retry on 164 nets and 26 violations left,31.8,,,,26,,2d42ea1
+so_clocks_2,tpf_top,signoff run --only clocks on top_dev_8's database: fail; port register skew 52.4 ps at SS at u_link.u_out_buffer.out_data[34] with 138 of 1156 port registers over,,,,,,,2d42ea1
+ci_run_18,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 35 min beside the top's flow,,,,,,,2d42ea1
+top_mend_2,tpf_top,the top's stages from the first ECO pass again: second pass identical to top_mend_1's; skew stage +4.42 ps by estimate with chains of two and 3 gates moved then DRT-1231 retry on 164 nets and 38 violations left; hold stage 107 buffers and 0 violations; final 39463 cells,9.8,0,3.1,,0,,2d42ea1
+own_mend_2,tpf_top,own checks of top_mend_2: four-state pass; scan shift pass (21 chains; 23993 flops); clock trunk 245 segments (371.5 um); SLVT 14.3%; hold buffers 7.04%; skew 83.3 ps SS; flat setup +2.8 ps SS and +129.2 ps FF; flat hold +7.1 ps SS and +2.8 ps FF,2.8,0,2.8,,,,2d42ea1
+top_signoff_15,tpf_top,sign-off of top_mend_2 on eight jobs with --record: SIGNOFF PASS (29 passed); setup +9.8 ps SS +99.8 ps TT +142.8 ps FF; hold +16.4 ps SS +8.1 ps TT +2.8 ps FF; port register skew 40.1 ps SS; clock slew 36.3 ps TT; IR 1.23% VDD 0.92% VSS; DRC 0 violations,9.8,,2.8,,0,,2d42ea1
+handoff_7,both,make handoff and make handoff-check on clean_signoff_3's slice and top_mend_2's top: PASS (0 failed),,,,,,,870d43a

@@ -11,62 +11,62 @@ partitions, 32 `fakeram_256x64` banks in the slices and two
 
 ![tpf_top after routing](runs/tpf_top_route.png)
 
-The routed top with the mended RTL (run top_mend_1, commit 0362d46) with
-the routed slice of the same run in each slice, drawn by `scripts/picture`
+The routed top with the mended RTL (run top_mend_2, commit 2d42ea1) with
+the routed slice of run clean_signoff_3 in each slice, drawn by `scripts/picture`
 with each cell shaded by the unit in its instance name: the four mirrored
 slices around the spine with their eight banks each, the two lookup ways,
 the port rows on the side edges and the repeater columns in the channels.
 
 ## Targets and measured results
 
-The function figures come from CI on the mended RTL (run ci_run_16). The
-layout figures come from run clean_signoff_3, which rebuilt both levels from
-an empty build folder with the mended RTL and constraints (sign-off runs
-slice_signoff_14 and top_signoff_14, own checks own_mend_1;
-`runs/tpf_mend.rst`). The top's sign-off had not finished when this commit
-was made, so the rows that need its end keep release 1.0's top figures,
-marked so.
+The figures come from the mended RTL and constraints. The slice was rebuilt
+from an empty build folder in run clean_signoff_3 (sign-off run
+slice_signoff_14, own checks own_mend_1; `runs/tpf_mend.rst`). The top's
+stages from its first ECO pass on were run again with the mended flow in
+run top_mend_2 (sign-off run top_signoff_15, own checks own_mend_2;
+`runs/tpf_mend_2.rst`).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| testbench on the RTL | every run passes | 16 of 16 bench items pass | ci_run_16 | 8c2f781 |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | ci_run_16 | 8c2f781 |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.415 | ci_run_16 | 8c2f781 |
-| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | ci_run_16 | 8c2f781 |
-| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | ci_run_16 | 8c2f781 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | ci_run_16 | 8c2f781 |
+| testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_15, ci_run_18 | 2d42ea1 |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_15 | 2d42ea1 |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.415 | top_signoff_15 | 2d42ea1 |
+| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_15 | 2d42ea1 |
+| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | top_signoff_15 | 2d42ea1 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | top_signoff_15 | 2d42ea1 |
 | mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | slice_signoff_14 | 85dc958 |
 | cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 35,551 routed | slice_signoff_14 | 85dc958 |
-| top's own cells | about 15,000 (estimate) | 39,309 routed; release 1.0: 30,349 synthesized | own_mend_1, top_signoff_13 | 0362d46, 4a786bd |
-| cells in all | about 103,000 (estimate) | 181,513 routed; release 1.0: 153,221 synthesized | own_mend_1, top_signoff_13 | 0362d46, 4a786bd |
+| top's own cells | about 15,000 (estimate) | 30,281 synthesized, 39,463 routed | top_signoff_15 | 2d42ea1 |
+| cells in all | about 103,000 (estimate) | 153,153 synthesized, 181,667 routed | top_signoff_15, slice_signoff_14 | 2d42ea1, 85dc958 |
 | slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_14 | 85dc958 |
-| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um), release 1.0's floorplan | top_signoff_13 | 4a786bd |
+| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_15 | 2d42ea1 |
 | slice sign-off | SIGNOFF PASS | PASS, 28 passed | slice_signoff_14 | 85dc958 |
-| top sign-off | SIGNOFF PASS | not finished when this commit was made: lock, design, placement, size, structure, grid, equiv, parasitics, electrical, slack (39 of 39), corners, crossings, lvs, macros, power and bench (16 of 16) passed; drc, coverage, mutants, gate-level runs, drop, clocks and constraints were still running (open) | top_signoff_14 | 0362d46 |
+| top sign-off | SIGNOFF PASS | PASS, 29 passed | top_signoff_15 | 2d42ea1 |
 | slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func); +6.42 ns SS from `scan_en` (shift) | slice_signoff_14 | 85dc958 |
 | slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF, both modes | slice_signoff_14 | 85dc958 |
 | slice insertion delay | 350 ps | 278.2 ps at SS, 178.8 ps at FF | own_mend_1 | 8c2f781 |
 | slice skew | 80 ps | 59.2 ps at SS, 45.8 ps at FF over the registers | own_mend_1 | 8c2f781 |
 | banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps at SS, 21.3 to 47.5 ps at FF (open) | own_mend_1 | 8c2f781 |
 | slice utilization | 56% | 55.8% routed, padded 39.4% | own_mend_1 | 8c2f781 |
-| SLVT share | at most 35% | slice 13.5%, top 14.1% | own_mend_1 | 8c2f781, 0362d46 |
-| hold buffers | under 10% of cell area | slice 5.26%; top 6.93%, 5,597 buffers | own_mend_1 | 8c2f781, 0362d46 |
-| IR drop | 1.5% a level, 3.0% in all | slice 0.74%; release 1.0: top 1.23% VDD, 0.92% VSS, in all 1.88% and 1.67% | slice_signoff_14, own_release_2 | 85dc958, 4a786bd |
-| DRC, LVS | clean | slice: pass, 0 violations; top: LVS pass, DRC still running, with 0 violations left by the router | slice_signoff_14, top_signoff_14 | 85dc958, 0362d46 |
-| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 19 (14.2 um), top 239 of 6,550 (363.4 um) (open) | own_mend_1 | 8c2f781, 0362d46 |
-| channel widths | at most 10 um | 9.192 um | own_mend_1 | 0362d46 |
-| scan shift and four-state | pass | slice: pass (4 chains, 4,144 flops); top: pass (21 chains, 23,993 flops) | own_mend_1 | 8c2f781, 0362d46 |
-| top setup, routed | at least 0 | +2.0 ps SS, +92.1 ps TT, +134.5 ps FF (func) | top_signoff_14 | 0362d46 |
-| top port register skew | 45.5 ps | release 1.0: 32.6 ps SS | top_signoff_13 | 4a786bd |
-| top hold, routed | at least 0 | +13.0 ps SS, +9.1 ps TT, +3.2 ps FF | top_signoff_14 | 0362d46 |
-| top clock slew | 60 ps | release 1.0: 34.9 ps at TT | top_signoff_13 | 4a786bd |
-| flat timing through the hierarchy | at least 0 | setup -11.3 ps SS (miss, TNS -130.5 ps), +121.1 ps FF; hold +7.7 ps SS, +3.2 ps FF | own_mend_1 | 0362d46 |
-| flat clock skew and insertion | 100 ps, 595 ps | skew 83.9 ps SS, 62.3 ps FF; insertion 468.9 ps SS | own_mend_1 | 0362d46 |
+| SLVT share | at most 35% | slice 13.5%, top 14.3% | own_mend_1, own_mend_2 | 8c2f781, 2d42ea1 |
+| hold buffers | under 10% of cell area | slice 5.26%; top 7.04%, 5,704 buffers | own_mend_1, own_mend_2 | 8c2f781, 2d42ea1 (count of 3f56156) |
+| IR drop | 1.5% a level, 3.0% in all | slice 0.74%; top 1.23% VDD, 0.92% VSS; in all 1.88% and 1.67% | slice_signoff_14, top_signoff_15, own_mend_2 | 85dc958, 2d42ea1 |
+| DRC, LVS | clean | pass at both levels, 0 violations | slice_signoff_14, top_signoff_15 | 85dc958, 2d42ea1 |
+| rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 19 (14.2 um), top 245 of 6,781 (371.5 um) (open) | own_mend_1, own_mend_2 | 8c2f781, 2d42ea1 |
+| channel widths | at most 10 um | 9.192 um | own_mend_2 | 2d42ea1 |
+| scan shift and four-state | pass | slice: pass (4 chains, 4,144 flops); top: pass (21 chains, 23,993 flops) | own_mend_1, own_mend_2 | 8c2f781, 2d42ea1 |
+| top setup, routed | at least 0 | +9.8 ps SS, +99.8 ps TT, +142.8 ps FF (func); +301.4 ps SS (shift) | top_signoff_15 | 2d42ea1 |
+| top port register skew | 45.5 ps | 40.1 ps SS, 31.9 ps TT, 28.0 ps FF | top_signoff_15 | 2d42ea1 |
+| top hold, routed | at least 0 | +16.4 ps SS, +8.1 ps TT, +2.8 ps FF | top_signoff_15 | 2d42ea1 |
+| top clock slew | 60 ps | 36.3 ps at TT | top_signoff_15 | 2d42ea1 |
+| flat timing through the hierarchy | at least 0 | setup +2.8 ps SS, +129.2 ps FF; hold +7.1 ps SS, +2.8 ps FF | own_mend_2 | 2d42ea1 |
+| flat clock skew and insertion | 100 ps, 595 ps | skew 83.3 ps SS, 61.9 ps FF; insertion 468.9 ps SS | own_mend_2 | 2d42ea1 |
 
-The own checks of both levels are in `runs/own_checks_mend_1.txt` and release
-1.0's in `runs/own_checks.txt`, the sign-off excerpts in
-`runs/tpf_slice_signoff_14.txt` and `runs/tpf_top_signoff_release.txt`, and
-the records in `runs/tpf_mend.rst` and `runs/tpf_release.rst`. Routed cell
+The own checks are in `runs/own_checks_mend_1.txt` (slice) and
+`runs/own_checks_mend_2.txt` (top), release 1.0's in `runs/own_checks.txt`,
+the sign-off excerpts in `runs/tpf_slice_signoff_14.txt` and
+`runs/tpf_top_signoff_15.txt`, and the records in `runs/tpf_mend.rst`,
+`runs/tpf_mend_2.rst` and `runs/tpf_release.rst`. Routed cell
 counts are standard cells without taps, fill and decap. A count in all is
 four slices and the top's own cells.
 
@@ -74,18 +74,21 @@ four slices and the top's own cells.
 
 The RTL and the shift constraints are mended for four port faults of
 release 1.0 (Port faults mended, below), and both levels were laid out
-again with them. The slice passes the sign-off command (slice_signoff_14,
-SIGNOFF PASS, with release 1.0's figures and `scan_en` now timed). The
-rebuilt top's sign-off (top_signoff_14) had passed every check that had
-ended when this commit was made, setup and hold at every corner in both
-modes among them, but drc, coverage, mutants, gate-level runs, drop,
-clocks and the constraint checks had not ended, so the top is not yet
-signed off. Flat timing through the hierarchy misses by 11.3 ps at SS, on
-the paths from `fab_out_ready` into the link's output buffer, which pass at
-the top alone (+2.0 ps), and `signoff/pending` lists it. Release 1.0 therefore stays the signed-off
-release, and it has the port faults. The clock trunk rule and the slice's
-bank lead stay open as before, and the hand-off views have not been written
-from the new databases.
+again with them. Both pass the sign-off command: the slice in
+slice_signoff_14 (SIGNOFF PASS, 28 passed, release 1.0's figures with
+`scan_en` now timed) and the top in top_signoff_15 (SIGNOFF PASS, 29
+passed). The own checks pass as before but for the clock trunk rule, and
+flat timing through the hierarchy passes at both corners, by 2.8 ps at SS
+on two paths from `fab_out_ready` into the link's output buffer
+(own_mend_2). The hand-off views come from these databases and pass their
+acceptance check (handoff_7). The top was not built in one make from an
+empty build folder: its stages up to its detailed route are those of run
+clean_signoff_3, and its stages from the first ECO pass on are those of run
+top_mend_2 with the mended flow, whose second ECO pass gave a database
+identical to clean_signoff_3's. The clock trunk rule and the slice's bank
+lead stay open (`signoff/pending`). Release 1.0 stays the released state
+until release 1.1, one `make signoff` of its commit from an empty build
+folder (Toward release 1.1, below).
 
 ## Port faults mended
 
@@ -114,26 +117,28 @@ seam run's throughput went from 8.474 to 8.415 voxels a cycle for the added
 GEN beats.
 
 The slice's RTL did not change, and its rebuild from an empty build folder
-gave the figures of release 1.0's routed slice. The top's rebuild needed two
-changes to the flow on the way:
+gave the figures of release 1.0's routed slice. The top's rebuild needed
+these changes to the flow:
 
 - `flow/tpf_top/port_skew.tcl`, a stage after the second ECO pass, swaps the
   cells of the fabric output paths and the registers of the link's output
-  buffer to SLVT and clocks those registers about 15 ps later, since they
-  sat about 45 ps ahead of the registers' mean and missed setup on the
-  paths from `fab_out_ready` by up to 17 ps at the top alone. It takes the
-  place of the input stage (`flow/tpf_top/flat_inputs.tcl`, `make
-  top-inputs`), which is left in the tree outside the chain. It is part of
-  the chain up to commit b404e61.
+  buffer to SLVT. It clocks those registers two clock buffers later and the
+  input buffer's data registers one more, and moves gates beside their
+  loads on the input paths still under 10 ps. The first top with the mends
+  (run top_mend_1) missed flat timing by 11.3 ps on the paths from
+  `fab_out_ready` with one buffer, and a trial with three failed the port
+  register skew (`runs/tpf_mend_2.rst`). The stage takes the place of the
+  input stage (`flow/tpf_top/flat_inputs.tcl`, `make top-inputs`), which is
+  left in the tree outside the chain and shares its repairs
+  (`flow/tpf_top/input_paths.tcl`). The input stage is part of the chain up
+  to commit b404e61.
 - The top's ECO passes route again when `detailed_route` stops on DRT-1231
-  (`flow/tpf_top/route_retry.tcl`). The input stage and the skew stage of
-  this run both met it at the scan input of
-  `u_link.u_in_buffer.out_data[121]`. The retry should first take the wires
-  off the nets beside that pin alone, but it looks the cell up without the
-  escapes that the log's name carries, finds none, and routes every signal
-  net again, which costs about half an hour at the top and left 26 rule
-  violations in the skew stage (open). The hold stage's route after it
-  cleared them.
+  (`flow/tpf_top/eco_top_procs.tcl`): first the nets on the cells within
+  2 um of the named pin, then every signal net. Every route after the second
+  ECO pass meets it at the scan input of `u_link.u_in_buffer.out_data[121]`.
+  In run top_mend_2 the skew stage's retry took the wires off 164 nets and
+  its route left 38 violations of the router's rules, which the hold
+  stage's route cleared (open: the cause of the lost access point).
 
 ## Toward release 1.1
 
@@ -142,8 +147,10 @@ folder, in one piece. Its first attempt (run clean_signoff_2, commit
 72c8210, `runs/tpf_release_1_1.rst`) stopped in the top's second ECO pass on
 DRT-1231. Run clean_signoff_3 is not that make: it built the slice, the
 top's synthesis and the rest in makes of their own, and its top changed
-stage on the way (`runs/tpf_mend.rst`). The flow changes made for release
-1.1 since release 1.0 are in it:
+stage on the way (`runs/tpf_mend.rst`); the top's stages from the first ECO
+pass on were run again with the mended flow in run top_mend_2
+(`runs/tpf_mend_2.rst`). The flow changes made for release 1.1 since
+release 1.0 are in those runs and in the hand-off run handoff_7:
 
 - The flow's constraints count the top's input budgets from the flat clock
   mean once the tree is built, taken from the slice's views (`doc/plan.rst`,
@@ -153,6 +160,9 @@ stage on the way (`runs/tpf_mend.rst`). The flow changes made for release
 - `tpf_slvt_master`, the gate balancing, the slice latency read and the
   clock summary each have one definition, and `hold_fix.tcl` loads through
   `eco_load.tcl`.
+- `scripts/handoff_sdc.tcl` reads a budget written as a bracketed command,
+  such as the flow's `[expr {365 + $input_lag}]`, on which `make handoff`
+  had stopped since the flat input budgets came in.
 - A fourth attempt on the clock trunk rule, which routed the trunk nets
   first and alone, is not in the flow (`runs/tpf_trunk.rst`), and the rule
   stays open (`signoff/pending`).
