@@ -154,3 +154,4 @@ top_mend_2,tpf_top,the top's stages from the first ECO pass again: second pass i
 own_mend_2,tpf_top,own checks of top_mend_2: four-state pass; scan shift pass (21 chains; 23993 flops); clock trunk 245 segments (371.5 um); SLVT 14.3%; hold buffers 7.04%; skew 83.3 ps SS; flat setup +2.8 ps SS and +129.2 ps FF; flat hold +7.1 ps SS and +2.8 ps FF,2.8,0,2.8,,,,2d42ea1
 top_signoff_15,tpf_top,sign-off of top_mend_2 on eight jobs with --record: SIGNOFF PASS (29 passed); setup +9.8 ps SS +99.8 ps TT +142.8 ps FF; hold +16.4 ps SS +8.1 ps TT +2.8 ps FF; port register skew 40.1 ps SS; clock slew 36.3 ps TT; IR 1.23% VDD 0.92% VSS; DRC 0 violations,9.8,,2.8,,0,,2d42ea1
 handoff_7,both,make handoff and make handoff-check on clean_signoff_3's slice and top_mend_2's top: PASS (0 failed),,,,,,,870d43a
+ci_run_19,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 26 min,,,,,,,8b8cb28
