@@ -62,7 +62,8 @@ S1   serious  After an upsample the coarse entry marks the region refined.     T
 S2   serious  Updates with a live handle reach a slot after its contents were  Only responses start a handle window. A resample needs its       levels, slot lifecycle model
               copied by a resample, and are lost. Updates that renew the       source slots eligible and answers retry until then. A source
               window can postpone the level change forever.                    resident before the request is retired by a GEN beat that
-                                                                               clears its live bit as soon as the plan stands.
+                                                                               clears its live bit, before the request's fills and before its
+                                                                               first read.
 S3   serious  An update accepted before its brick's fill arrives is            The response is sent only when the brick is complete.            levels, slot lifecycle model
               overwritten by the fill, or deadlocks against the fill op.
 S4   serious  A still camera at a distance threshold upsamples and             Coarsening needs the distance to pass the threshold by a         levels, slot lifecycle model

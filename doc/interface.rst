@@ -279,9 +279,9 @@ response that names the slot, and covers the cycle of that transfer and the
 request that granted it. Updates do not extend it. An update is within its
 window when its ``prj_upd_valid`` first rises in one of those cycles, the
 last one included. An update within its window is always fused into its
-brick. An update presented after its window is fused if its slot has not
-been chosen for reuse or as a resample source, and dropped and counted in
-``DROP_COUNT`` if it has.
+brick. An update presented after its window is fused if it leaves its slice's
+input FIFO before its slot is retired, and dropped and counted in
+``DROP_COUNT`` if it leaves later.
 
 A slot's generation advances by one, modulo 8, each time:
 
@@ -304,11 +304,14 @@ fused into the new brick. That case is the projection unit's to avoid.
 A core reset voids every handle. A victim or a resample source is retired
 before it is read: its generation advances, and its slot is no longer live
 unless a new brick takes it. A source that was resident before the request
-is retired as soon as the request has planned its slots, ahead of the
-evictions and fills that it makes. So an update that reaches the slice after the eligibility check is
-dropped and counted, never lost silently. The generation is checked when an update leaves
-the slice's input FIFO. The window belongs to a grant: a handle of an older
-generation is late even while the slot's new window runs.
+is retired before the request's fills and before its first read. Against the
+request's evictions, an upsample's parent is retired first, and a
+downsample's resident children are retired in the order of their number
+among the evictions for the other children. So an update is either fused
+before its brick is read or dropped and counted, never lost silently. The
+generation is checked when an update leaves the slice's input FIFO. The
+window belongs to a grant: a handle of an older generation is late even
+while the slot's new window runs.
 
 A resample needs each of its source slots to be eligible. When a request
 needs a resample whose source is not yet eligible, needs slots and not

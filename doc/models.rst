@@ -89,9 +89,9 @@ Decisions
 The model fixes these points that the specification leaves open:
 
 * A slot that is about to be read for an eviction or a resample is retired
-  first (``GEN`` with live bit 0). A late update that arrives between the
-  eligibility check and the read is then dropped and counted, rather than
-  fused into data that has already been read.
+  first (``GEN`` with live bit 0). A late update that is checked after the
+  retire is then dropped and counted, and one checked before it is fused
+  ahead of the read, so none is fused into data that has already been read.
 * The generation check is made when an update leaves the slice's input FIFO,
   so an update held behind a ``GEN`` op is checked against the new
   generation.

@@ -20,14 +20,24 @@ were written into a slot that no longer held a brick, or into the parent
 after its half-row had been copied.
 
 ``tpf_alloc`` now retires every source that was resident before the request
-as soon as the request's plan stands, ahead of its evictions and fills:
-a GEN beat with the next generation and the live bit cleared (slot command
+before the request's fills and before its first read: an upsample's parent
+once the plan stands, ahead of the evictions, and a downsample's resident
+children in the order of their number among the evictions for the other
+children (``S_EXEC``). A retire is a GEN beat with the next generation and the live bit cleared (slot command
 ``SLOT_RETIRE``), except for a downsample's first child, whose slot takes
 the parent's generation and stays live. Children filled for a downsample
 are retired the same way after their fills, since their slots are freed.
 When the last child of an upsample takes its parent's slot, that slot gets
 a GEN of its own after the parent's retire. ``seq_cmd_live`` is now a real
 control, so the ``[[retimed]]`` entry that took it as a constant 1 is gone.
+
+This record first said that every such source was retired as soon as the
+plan stood, ahead of all evictions. For a downsample that was not so: a
+late update with the handle of a resident child that leaves its slice's
+input FIFO before the child's turn in ``S_EXEC`` is fused into the child
+before the child is read, so it is part of the downsampled brick and counted
+in ``UPDATE_COUNT``. Nothing is lost. The text was corrected on 2026-12-27,
+with no change to the RTL or the runs.
 
 Flush reported done early
 -------------------------

@@ -96,8 +96,8 @@ Four faults of release 1.0 are mended in the RTL and the constraints
 (`runs/tpf_mend.rst`):
 
 - A resample source that was resident before the request is retired by a
-  GEN beat, which advances its generation and clears its live bit, as soon
-  as the request's plan stands. Late updates with the handles of a
+  GEN beat, which advances its generation and clears its live bit, before
+  the request's fills and before its first read. Late updates with the handles of a
   downsample's children, or of an upsample's parent, are dropped and
   counted in `DROP_COUNT`, where release 1.0 wrote them into freed slots or
   into the parent after its copy.
