@@ -155,3 +155,8 @@ own_mend_2,tpf_top,own checks of top_mend_2: four-state pass; scan shift pass (2
 top_signoff_15,tpf_top,sign-off of top_mend_2 on eight jobs with --record: SIGNOFF PASS (29 passed); setup +9.8 ps SS +99.8 ps TT +142.8 ps FF; hold +16.4 ps SS +8.1 ps TT +2.8 ps FF; port register skew 40.1 ps SS; clock slew 36.3 ps TT; IR 1.23% VDD 0.92% VSS; DRC 0 violations,9.8,,2.8,,0,,2d42ea1
 handoff_7,both,make handoff and make handoff-check on clean_signoff_3's slice and top_mend_2's top: PASS (0 failed),,,,,,,870d43a
 ci_run_19,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 26 min,,,,,,,8b8cb28
+ci_run_20,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in about 27.5 min beside clean_signoff_4,,,,,,,3e7bd8f
+drt1231_probe,tpf_top,detailed route of copies of top_mend_2's 5_9_eco.odb for four iterations at three threads with a short planted east of the gcell line x 224.58 um (runs/drt1231/dr_probe.tcl): stopped with DRT-1231 at u_link.u_in_buffer.out_data[121]/SI in the third iteration; with the four wires that end without extension on a gcell line inside a pin of their net destroyed first (runs/drt1231/boundary_nets.tcl) it ended with the planted short alone (runs/tpf_drt1231.rst),,,,,,,2d42ea1
+slice_signoff_15,tpf_slice,sign-off in the make of clean_signoff_4 on four jobs: SIGNOFF PASS (29 passed; lock and record pass); figures equal slice_signoff_14's; final database and netlist equal clean_signoff_3's byte for byte,7.2,0,6.4,,0,4842.3,3e7bd8f
+top_signoff_16,tpf_top,sign-off in the make of clean_signoff_4 on four jobs: SIGNOFF PASS (30 passed; lock and record pass); setup +9.8 ps SS +99.8 ps TT +142.8 ps FF; hold +16.4 ps SS +8.1 ps TT +2.8 ps FF; port register skew 40.1 ps SS; clock slew 36.3 ps TT; IR 1.23% VDD 0.92% VSS; DRC 0 violations,9.8,,2.8,,0,,3e7bd8f
+clean_signoff_4,both,release 1.1: make signoff of 3e7bd8f in a clone with an empty build folder in one piece on the Makefile's thread counts: slice views at 58 min; slice sign-off PASS (slice_signoff_15) at 2 h 12 min; top final at 3 h 39 min; top sign-off PASS (top_signoff_16) at 5 h 28 min; slice databases and views equal clean_signoff_3's byte for byte; top databases equal top_mend_2's up to the second ECO pass and as DEF and netlist at the end; own checks not ended when the records were written (runs/tpf_release_1_1.rst),9.8,,2.8,,0,,3e7bd8f

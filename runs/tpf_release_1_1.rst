@@ -1,13 +1,86 @@
-Release 1.1 run, first attempt
-==============================
+Release 1.1 run
+===============
 
 Release 1.1 is one ``make signoff`` of the release commit in a clone of the
 repository whose build folder starts empty, so that no stage is reused from
-another make. This record is the first attempt at it (run clean_signoff_2).
-It did not reach the top's sign-off, and release 1.1 is not made.
+another make. Run clean_signoff_4 made it at commit 3e7bd8f. Both levels
+were built from the empty folder in one piece and passed the sign-off
+command. The own checks had not ended when this record was written.
 
 How it ran
 ----------
+
+* Commit 3e7bd8f, cloned into a folder of its own with an empty build
+  folder and the locked limits beside it. ``make signoff`` with the
+  Makefile's thread counts (four threads up to placement, eight from the
+  clock tree on, four sign-off jobs), started at 09:06:57 UTC. CI ran
+  beside it for its first 28 minutes (ci_run_20), and a probe of the
+  router at three threads for about two hours (``runs/tpf_drt1231.rst``).
+* Stage ends, counted from the start:
+
+  =================================== ==========
+  slice views                          58 min
+  slice sign-off (beside the top)      2 h 12 min
+  top detailed route                   1 h 57 min
+  top first ECO pass                   2 h 35 min
+  top second ECO pass                  2 h 52 min
+  top skew stage                       3 h 20 min
+  top hold stage                       3 h 34 min
+  top final                            3 h 39 min
+  top sign-off                         5 h 28 min
+  =================================== ==========
+
+* The skew stage's route stopped on DRT-1231 at the scan input of
+  ``u_link.u_in_buffer.out_data[121]``, and the retry took the wires off
+  164 nets and routed again, as in run top_mend_2. The hold stage's route
+  ended with 0 violations.
+
+Results
+-------
+
+Every database matches the earlier builds:
+
+* The slice's final database and netlist equal clean_signoff_3's byte for
+  byte, and so do its views for the top.
+* The top's databases up to its second ECO pass (``5_route.odb``,
+  ``5_5_eco.odb``, ``5_7_swap.odb``, ``5_9_eco.odb``) equal top_mend_2's
+  byte for byte. From the skew stage on the binary databases differ, but
+  the final database written as DEF equals top_mend_2's line for line, and
+  the final netlist is the same.
+
+=================== ============================================== ===============
+level               sign-off                                        run
+=================== ============================================== ===============
+``tpf_slice``       SIGNOFF PASS, 29 passed                         slice_signoff_15
+``tpf_top``         SIGNOFF PASS, 30 passed                         top_signoff_16
+=================== ============================================== ===============
+
+The lock check passed at both levels, and the ``record`` check found every
+main figure within its tolerance of ``runs/signoff.csv``. The figures are
+those of slice_signoff_14 and top_signoff_15 (``runs/tpf_slice_signoff_15.txt``,
+``runs/tpf_top_signoff_16.txt``): top setup +9.8, +99.8 and +142.8 ps at
+SS, TT and FF, hold +16.4, +8.1 and +2.8 ps, port register skew 40.1 ps at
+SS, DRC 0.
+
+Not done
+--------
+
+* The own checks, which the make runs after the top's sign-off, had not
+  ended when this record was written. Since the final netlists and the
+  routed DEF are those of run top_mend_2, they are expected to give
+  own_mend_2's results, with the clock trunk rule failing as before, but
+  that is not shown by this run.
+* ``make handoff`` was not run in the clone. The hand-off views of run
+  handoff_7 come from databases whose netlists and DEF equal this run's.
+
+First attempt (run clean_signoff_2)
+-----------------------------------
+
+The first attempt (run clean_signoff_2, commit 72c8210) did not reach the
+top's sign-off.
+
+How it ran
+~~~~~~~~~~
 
 * Commit 72c8210, cloned into a folder of its own, with ``build`` a link to
   an empty folder. ``make signoff`` with the Makefile's thread counts (four
@@ -39,7 +112,7 @@ How it ran
   06:02 UTC, 4 h 07 min after its start, before any own check had run.
 
 Slice
------
+~~~~~
 
 The slice's final netlist equals release 1.0's (slice_release_2), byte for
 byte, and its parasitics differ only in their date line. Its views for the
@@ -61,7 +134,7 @@ run of the lock check alone in the same clone, with the locked copies
 beside it, passed (run slice_lock_1, 2 of 2 items).
 
 Top: clock tree and routing
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree (``4_1_cts.log``) moved no port register and ended at
 -35.47 ps after its repair (release 1.0: -38.52 ps), as in the scratch run
@@ -74,7 +147,7 @@ arrival 445.74 ps at SS), read by an sta session with the flow's
 constraints on ``5_route.odb`` and ``5_route.spef``.
 
 Top: first ECO pass
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 =============================== ===================== =====================
 report in ``5_5_eco.log``        release 1.0            this run
@@ -116,7 +189,7 @@ changed, and the top read -29.79 ps at the output ``fab_out_data[73]``,
 -5.41 ps at ``out_data[14]``, and -120.8 ps of total negative slack.
 
 Top: swaps
-----------
+~~~~~~~~~~
 
 The swap stage moved 228 cells to SLVT, one of them for the slew at a row
 clock gate's enable. Its own report after the swaps read -554.30 ps as the
@@ -127,7 +200,7 @@ constraints (lag 2.88 ps). Release 1.0 read +4.11 ps after its swaps, with
 the input budgets counted from the top's own registers.
 
 Top: second ECO pass
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 On the swapped top's extraction the pass read -5.41 ps before its repair
 and -5.38 ps after it (RSZ-0062 again on the input paths), and hold went
@@ -156,7 +229,7 @@ was not read, since the pass writes no database before its route; the
 next step is to write one there and look. Neither change is in the flow.
 
 Trial runs of the top's input stage and first pass
---------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These ran on four threads in folders of their own, beside the release run.
 
@@ -198,7 +271,7 @@ them (this run: -38.18 ps), at ``out_data[26]``, ``[17]``, ``[18]`` and
 detailed route, and the moves are not in the repository.
 
 What this leaves
-----------------
+~~~~~~~~~~~~~~~~
 
 Release 1.1 waits on two faults. First, the top's second ECO pass stops on
 DRT-1231 at the scan input of ``u_link.u_in_buffer.tail[123]``, and neither

@@ -19,53 +19,55 @@ the port rows on the side edges and the repeater columns in the channels.
 
 ## Targets and measured results
 
-The figures come from the mended RTL and constraints. The slice was rebuilt
-from an empty build folder in run clean_signoff_3 (sign-off run
-slice_signoff_14, own checks own_mend_1; `runs/tpf_mend.rst`). The top's
-stages from its first ECO pass on were run again with the mended flow in
-run top_mend_2 (sign-off run top_signoff_15, own checks own_mend_2;
-`runs/tpf_mend_2.rst`).
+The figures come from the mended RTL and constraints. Release 1.1's run
+clean_signoff_4 built both levels of commit 3e7bd8f from an empty build
+folder in one `make signoff` and passed the sign-off command at both
+(slice_signoff_15, top_signoff_16; `runs/tpf_release_1_1.rst`). Its
+databases equal those of the earlier runs behind the own checks: the slice
+of run clean_signoff_3 (own checks own_mend_1, `runs/tpf_mend.rst`) and the
+top of run top_mend_2 (own checks own_mend_2, `runs/tpf_mend_2.rst`), whose
+final netlists and routed DEF are the same.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_15, ci_run_18 | 2d42ea1 |
-| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_15 | 2d42ea1 |
-| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.415 | top_signoff_15 | 2d42ea1 |
-| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_15 | 2d42ea1 |
-| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | top_signoff_15 | 2d42ea1 |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | top_signoff_15 | 2d42ea1 |
-| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | slice_signoff_14 | 85dc958 |
-| cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 35,551 routed | slice_signoff_14 | 85dc958 |
-| top's own cells | about 15,000 (estimate) | 30,281 synthesized, 39,463 routed | top_signoff_15 | 2d42ea1 |
-| cells in all | about 103,000 (estimate) | 153,153 synthesized, 181,667 routed | top_signoff_15, slice_signoff_14 | 2d42ea1, 85dc958 |
-| slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_14 | 85dc958 |
-| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_15 | 2d42ea1 |
-| slice sign-off | SIGNOFF PASS | PASS, 28 passed | slice_signoff_14 | 85dc958 |
-| top sign-off | SIGNOFF PASS | PASS, 29 passed | top_signoff_15 | 2d42ea1 |
-| slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func); +6.42 ns SS from `scan_en` (shift) | slice_signoff_14 | 85dc958 |
-| slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF, both modes | slice_signoff_14 | 85dc958 |
+| testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_16, ci_run_20 | 3e7bd8f |
+| sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_16 | 3e7bd8f |
+| throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.415 | top_signoff_16 | 3e7bd8f |
+| update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_16 | 3e7bd8f |
+| line and branch coverage, top | at least 90% | 99.7% of lines, 99.6% of branches | top_signoff_16 | 3e7bd8f |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | top_signoff_16 | 3e7bd8f |
+| mutants caught, slice | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | slice_signoff_15 | 3e7bd8f |
+| cells per slice | about 22,000 (estimate) | 30,718 synthesized (LANES 4), 35,551 routed | slice_signoff_15 | 3e7bd8f |
+| top's own cells | about 15,000 (estimate) | 30,281 synthesized, 39,463 routed | top_signoff_16 | 3e7bd8f |
+| cells in all | about 103,000 (estimate) | 153,153 synthesized, 181,667 routed | top_signoff_16, slice_signoff_15 | 3e7bd8f |
+| slice die area | at most 19,550 um2 | 19,496.5 um2 (139.644 x 139.616 um) | slice_signoff_15 | 3e7bd8f |
+| top die area | at most 112,400 um2 | 112,056 um2 (375.246 x 298.62 um) | top_signoff_16 | 3e7bd8f |
+| slice sign-off | SIGNOFF PASS | PASS, 29 passed | slice_signoff_15 | 3e7bd8f |
+| top sign-off | SIGNOFF PASS | PASS, 30 passed | top_signoff_16 | 3e7bd8f |
+| slice setup, routed | at least 0 | +7.2 ps SS, +229.9 ps TT, +341.4 ps FF (func); +6.42 ns SS from `scan_en` (shift) | slice_signoff_15 | 3e7bd8f |
+| slice hold, routed | at least 0 | +26.5 ps SS, +14.1 ps TT, +6.4 ps FF, both modes | slice_signoff_15 | 3e7bd8f |
 | slice insertion delay | 350 ps | 278.2 ps at SS, 178.8 ps at FF | own_mend_1 | 8c2f781 |
 | slice skew | 80 ps | 59.2 ps at SS, 45.8 ps at FF over the registers | own_mend_1 | 8c2f781 |
 | banks clocked ahead of their registers | 30 to 50 ps | 32.5 to 81.2 ps at SS, 21.3 to 47.5 ps at FF (open) | own_mend_1 | 8c2f781 |
 | slice utilization | 56% | 55.8% routed, padded 39.4% | own_mend_1 | 8c2f781 |
 | SLVT share | at most 35% | slice 13.5%, top 14.3% | own_mend_1, own_mend_2 | 8c2f781, 2d42ea1 |
 | hold buffers | under 10% of cell area | slice 5.26%; top 7.04%, 5,704 buffers | own_mend_1, own_mend_2 | 8c2f781, 2d42ea1 (count of 3f56156) |
-| IR drop | 1.5% a level, 3.0% in all | slice 0.74%; top 1.23% VDD, 0.92% VSS; in all 1.88% and 1.67% | slice_signoff_14, top_signoff_15, own_mend_2 | 85dc958, 2d42ea1 |
-| DRC, LVS | clean | pass at both levels, 0 violations | slice_signoff_14, top_signoff_15 | 85dc958, 2d42ea1 |
+| IR drop | 1.5% a level, 3.0% in all | slice 0.74%; top 1.23% VDD, 0.92% VSS; in all 1.88% and 1.67% | slice_signoff_15, top_signoff_16, own_mend_2 | 3e7bd8f, 2d42ea1 |
+| DRC, LVS | clean | pass at both levels, 0 violations | slice_signoff_15, top_signoff_16 | 3e7bd8f |
 | rules report | 0 each | reserved tracks 0 and padding 0 at both levels; clock trunk segments off their layers: slice 19 (14.2 um), top 245 of 6,781 (371.5 um) (open) | own_mend_1, own_mend_2 | 8c2f781, 2d42ea1 |
 | channel widths | at most 10 um | 9.192 um | own_mend_2 | 2d42ea1 |
 | scan shift and four-state | pass | slice: pass (4 chains, 4,144 flops); top: pass (21 chains, 23,993 flops) | own_mend_1, own_mend_2 | 8c2f781, 2d42ea1 |
-| top setup, routed | at least 0 | +9.8 ps SS, +99.8 ps TT, +142.8 ps FF (func); +301.4 ps SS (shift) | top_signoff_15 | 2d42ea1 |
-| top port register skew | 45.5 ps | 40.1 ps SS, 31.9 ps TT, 28.0 ps FF | top_signoff_15 | 2d42ea1 |
-| top hold, routed | at least 0 | +16.4 ps SS, +8.1 ps TT, +2.8 ps FF | top_signoff_15 | 2d42ea1 |
-| top clock slew | 60 ps | 36.3 ps at TT | top_signoff_15 | 2d42ea1 |
+| top setup, routed | at least 0 | +9.8 ps SS, +99.8 ps TT, +142.8 ps FF (func); +301.4 ps SS (shift) | top_signoff_16 | 3e7bd8f |
+| top port register skew | 45.5 ps | 40.1 ps SS, 31.9 ps TT, 28.0 ps FF | top_signoff_16 | 3e7bd8f |
+| top hold, routed | at least 0 | +16.4 ps SS, +8.1 ps TT, +2.8 ps FF | top_signoff_16 | 3e7bd8f |
+| top clock slew | 60 ps | 36.3 ps at TT | top_signoff_16 | 3e7bd8f |
 | flat timing through the hierarchy | at least 0 | setup +2.8 ps SS, +129.2 ps FF; hold +7.1 ps SS, +2.8 ps FF | own_mend_2 | 2d42ea1 |
 | flat clock skew and insertion | 100 ps, 595 ps | skew 83.3 ps SS, 61.9 ps FF; insertion 468.9 ps SS | own_mend_2 | 2d42ea1 |
 
 The own checks are in `runs/own_checks_mend_1.txt` (slice) and
 `runs/own_checks_mend_2.txt` (top), release 1.0's in `runs/own_checks.txt`,
-the sign-off excerpts in `runs/tpf_slice_signoff_14.txt` and
-`runs/tpf_top_signoff_15.txt`, and the records in `runs/tpf_mend.rst`,
+the sign-off excerpts in `runs/tpf_slice_signoff_15.txt` and
+`runs/tpf_top_signoff_16.txt`, and the records in `runs/tpf_mend.rst`,
 `runs/tpf_mend_2.rst` and `runs/tpf_release.rst`. Routed cell
 counts are standard cells without taps, fill and decap. A count in all is
 four slices and the top's own cells.
@@ -74,21 +76,19 @@ four slices and the top's own cells.
 
 The RTL and the shift constraints are mended for four port faults of
 release 1.0 (Port faults mended, below), and both levels were laid out
-again with them. Both pass the sign-off command: the slice in
-slice_signoff_14 (SIGNOFF PASS, 28 passed, release 1.0's figures with
-`scan_en` now timed) and the top in top_signoff_15 (SIGNOFF PASS, 29
-passed). The own checks pass as before but for the clock trunk rule, and
-flat timing through the hierarchy passes at both corners, by 2.8 ps at SS
-on two paths from `fab_out_ready` into the link's output buffer
-(own_mend_2). The hand-off views come from these databases and pass their
-acceptance check (handoff_7). The top was not built in one make from an
-empty build folder: its stages up to its detailed route are those of run
-clean_signoff_3, and its stages from the first ECO pass on are those of run
-top_mend_2 with the mended flow, whose second ECO pass gave a database
-identical to clean_signoff_3's. The clock trunk rule and the slice's bank
-lead stay open (`signoff/pending`). Release 1.0 stays the released state
-until release 1.1, one `make signoff` of its commit from an empty build
-folder (Toward release 1.1, below).
+again with them. Release 1.1's run (clean_signoff_4, commit 3e7bd8f) built
+both levels from an empty build folder in one `make signoff`, and both pass
+the sign-off command: the slice in slice_signoff_15 (SIGNOFF PASS, 29
+passed) and the top in top_signoff_16 (SIGNOFF PASS, 30 passed). Its
+databases equal those of runs clean_signoff_3 and top_mend_2. Its own
+checks had not ended when the records were written. On the same databases
+(own_mend_1, own_mend_2) the own checks pass but for the clock trunk rule,
+and flat timing through the hierarchy passes at both corners, by 2.8 ps at
+SS on two paths from `fab_out_ready` into the link's output buffer. The
+hand-off views come from these databases and pass their acceptance check
+(handoff_7). The clock trunk rule and the slice's bank lead stay open
+(`signoff/pending`), so the make of release 1.1 still ends in a failure of
+`own-rules-slice` and `own-rules-top`, as release 1.0's did.
 
 ## Port faults mended
 
@@ -138,19 +138,25 @@ these changes to the flow:
   ECO pass meets it at the scan input of `u_link.u_in_buffer.out_data[121]`.
   In run top_mend_2 the skew stage's retry took the wires off 164 nets and
   its route left 38 violations of the router's rules, which the hold
-  stage's route cleared (open: the cause of the lost access point).
+  stage's route cleared. The pin keeps its access points. Its net's wire
+  ends without extension on a gcell line inside the pin, so a worker whose
+  edge is that line takes the pin without any of its access points
+  (`runs/tpf_drt1231.rst`). Destroying such wires before the route removed
+  the stop in a probe on the second pass's database; the flow does not do
+  it yet (open).
 
-## Toward release 1.1
+## Release 1.1
 
 Release 1.1 is one `make signoff` of the release commit from an empty build
-folder, in one piece. Its first attempt (run clean_signoff_2, commit
-72c8210, `runs/tpf_release_1_1.rst`) stopped in the top's second ECO pass on
-DRT-1231. Run clean_signoff_3 is not that make: it built the slice, the
-top's synthesis and the rest in makes of their own, and its top changed
-stage on the way (`runs/tpf_mend.rst`); the top's stages from the first ECO
-pass on were run again with the mended flow in run top_mend_2
-(`runs/tpf_mend_2.rst`). The flow changes made for release 1.1 since
-release 1.0 are in those runs and in the hand-off run handoff_7:
+folder, in one piece. Run clean_signoff_4 made it at commit 3e7bd8f in
+3 h 39 min to the top's final database and 5 h 28 min to the end of the
+top's sign-off, and both levels pass the sign-off command
+(`runs/tpf_release_1_1.rst`). The make's own checks had not ended when
+this was written. The first attempt (run clean_signoff_2, commit 72c8210)
+stopped in the top's second ECO pass on DRT-1231. The flow changes made for
+release 1.1 since release 1.0 are in runs clean_signoff_3 and top_mend_2
+(`runs/tpf_mend.rst`, `runs/tpf_mend_2.rst`) and in the hand-off run
+handoff_7:
 
 - The flow's constraints count the top's input budgets from the flat clock
   mean once the tree is built, taken from the slice's views (`doc/plan.rst`,
@@ -236,7 +242,7 @@ extracted top as the release run; its top sign-off had not run. The release run'
 - The lookup ways and the banks have only a typical timing view, so every
   timing figure through them is an estimate with 5% extra derate.
 - Known weaknesses of this release (all but the mutant survivors are
-  mended on main since, as "Toward release 1.1" says): the ECO passes
+  mended since, as "Release 1.1" says): the ECO passes
   load both corners in one session, and
   there read hold at one scan input 5 ps better than sign-off did, so the
   top needs its hold stage at the fast corner alone; the input stage
