@@ -5,7 +5,9 @@ Release 1.1 is one ``make signoff`` of the release commit in a clone of the
 repository whose build folder starts empty, so that no stage is reused from
 another make. Run clean_signoff_4 made it at commit 3e7bd8f. Both levels
 were built from the empty folder in one piece and passed the sign-off
-command. The own checks had not ended when this record was written.
+command. Of the own checks, scan shift, four-state and the rules check had
+run when this record was written, the last failing on the clock trunk rule
+alone as before.
 
 How it ran
 ----------
@@ -66,10 +68,13 @@ Not done
 --------
 
 * The own checks, which the make runs after the top's sign-off, had not
-  ended when this record was written. Since the final netlists and the
-  routed DEF are those of run top_mend_2, they are expected to give
-  own_mend_2's results, with the clock trunk rule failing as before, but
-  that is not shown by this run.
+  ended when this record was written. Scan shift passed at both levels (4
+  chains and 4,144 flops in the slice, 21 chains and 23,993 flops at the
+  top), four-state passed at both, and the rules check failed at both on
+  the clock trunk rule alone, as before: 19 of 2,751 segments (14.2 um) in
+  the slice and 245 of 6,781 (371.5 um) at the top, with hold buffers at
+  5.26% and 7.04%. The clock tree, flat timing and IR checks had not
+  ended.
 * ``make handoff`` was not run in the clone. The hand-off views of run
   handoff_7 come from databases whose netlists and DEF equal this run's.
 

@@ -80,7 +80,9 @@ again with them. Release 1.1's run (clean_signoff_4, commit 3e7bd8f) built
 both levels from an empty build folder in one `make signoff`, and both pass
 the sign-off command: the slice in slice_signoff_15 (SIGNOFF PASS, 29
 passed) and the top in top_signoff_16 (SIGNOFF PASS, 30 passed). Its
-databases equal those of runs clean_signoff_3 and top_mend_2. Its own
+databases equal those of runs clean_signoff_3 and top_mend_2. Of its own
+checks, scan shift and four-state passed at both levels and the rules check
+failed on the clock trunk rule alone; the clock tree, flat timing and IR
 checks had not ended when the records were written. On the same databases
 (own_mend_1, own_mend_2) the own checks pass but for the clock trunk rule,
 and flat timing through the hierarchy passes at both corners, by 2.8 ps at
@@ -151,8 +153,8 @@ Release 1.1 is one `make signoff` of the release commit from an empty build
 folder, in one piece. Run clean_signoff_4 made it at commit 3e7bd8f in
 3 h 39 min to the top's final database and 5 h 28 min to the end of the
 top's sign-off, and both levels pass the sign-off command
-(`runs/tpf_release_1_1.rst`). The make's own checks had not ended when
-this was written. The first attempt (run clean_signoff_2, commit 72c8210)
+(`runs/tpf_release_1_1.rst`). Its own checks gave the same results as before where they
+had ended (`runs/tpf_release_1_1.rst`). The first attempt (run clean_signoff_2, commit 72c8210)
 stopped in the top's second ECO pass on DRT-1231. The flow changes made for
 release 1.1 since release 1.0 are in runs clean_signoff_3 and top_mend_2
 (`runs/tpf_mend.rst`, `runs/tpf_mend_2.rst`) and in the hand-off run
