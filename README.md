@@ -89,8 +89,8 @@ and flat timing through the hierarchy passes at both corners, by 2.8 ps at
 SS on two paths from `fab_out_ready` into the link's output buffer. The
 hand-off views come from these databases and pass their acceptance check
 (handoff_7). The clock trunk rule and the slice's bank lead stay open
-(`signoff/pending`), so the make of release 1.1 still ends in a failure of
-`own-rules-slice` and `own-rules-top`, as release 1.0's did.
+(`signoff/pending`), so the make fails at `own-rules-slice` and
+`own-rules-top`, as release 1.0's did.
 
 ## Port faults mended
 
@@ -152,10 +152,10 @@ these changes to the flow:
 Release 1.1 is one `make signoff` of the release commit from an empty build
 folder, in one piece. Run clean_signoff_4 made it at commit 3e7bd8f in
 3 h 39 min to the top's final database and 5 h 28 min to the end of the
-top's sign-off, and both levels pass the sign-off command
-(`runs/tpf_release_1_1.rst`). Its own checks gave the same results as before where they
-had ended (`runs/tpf_release_1_1.rst`). The first attempt (run clean_signoff_2, commit 72c8210)
-stopped in the top's second ECO pass on DRT-1231. The flow changes made for
+top's sign-off, and both levels pass the sign-off command. Its own checks
+that had ended gave the earlier results (`runs/tpf_release_1_1.rst`). The
+first attempt (run clean_signoff_2, commit 72c8210) stopped in the top's
+second ECO pass on DRT-1231. The flow changes made for
 release 1.1 since release 1.0 are in runs clean_signoff_3 and top_mend_2
 (`runs/tpf_mend.rst`, `runs/tpf_mend_2.rst`) and in the hand-off run
 handoff_7:
