@@ -45,12 +45,26 @@ include model/model.mk
 
 .PHONY: ci function slice slice-synth slice-floorplan slice-place slice-check slice-place-views slice-cts slice-grt slice-route slice-eco slice-final slice-views slice-early \
         slice-picture top top-synth top-floorplan top-place top-check top-early top-picture \
-        top-cts top-grt top-route top-eco top-swap top-eco-second top-inputs top-skew top-hold top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean
+        top-cts top-grt top-route top-eco top-swap top-eco-second top-inputs top-skew top-hold top-final handoff handoff-check signoff signoff-slice signoff-top own-checks trial clean \
+        slice-bench slice-faults
 
-ci: function slice-check slice-early top-early
+ci: function slice-bench slice-faults slice-check slice-early top-early
 
 function:
 	$(SIGNOFF) run signoff/tpf_top.toml --only lock,design,bench,mutants,coverage
+
+# the sign-off bench sees the slice only at LANES 4, inside the top, so the
+# slice's own bench runs it at each lane count and must catch the listed faults
+BENCH_LANES := 2 4 8
+
+slice-bench:
+	status=0; for lanes in $(BENCH_LANES); do \
+	  echo "slice bench, LANES $$lanes"; \
+	  scripts/slice_bench --lanes $$lanes --rtl $(RTL) --out $(BUILD)/slice_bench/lanes$$lanes || status=1; \
+	done; exit $$status
+
+slice-faults:
+	scripts/slice_faults tb/slice/faults.tsv $(BUILD)/slice_bench/faults
 
 # slice
 slice: slice-check slice-picture

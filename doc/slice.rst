@@ -44,7 +44,7 @@ port                dir   width            meaning
 ``rd_valid``        out   1                read data valid
 ``rd_data``         out   128              read data
 ``st_pending``      out   16               slot ``s`` has an update in the FIFO, pipeline or a write queue
-``st_drop``         out   1                an update was dropped for its generation this cycle
+``st_drop``         out   1                an update was dropped this cycle (slot not live, or generation differs)
 ``st_retire``       out   UPD_PORTS        an update was written back this cycle
 =================== ===== ================ ===========================================================
 
@@ -121,9 +121,17 @@ A SEAM beat passes the lanes like an update, and its stage 4 reads its bank in
 the cycle in which a beat taken right behind it would use the banks. The slice
 takes no beat in the cycle after it takes a SEAM beat: ``op_ready`` is low
 from that cycle until the SEAM result has left stage 8, so the next beat is
-taken eight cycles after the SEAM beat at the earliest. Otherwise ``op_ready``
-stays high for as long as ``op_valid`` is held, and op beats are taken one per
-cycle. A READ1 is accepted for any slot at any time. The top issues an op on a
+taken eight cycles after the SEAM beat at the earliest.
+
+``op_ready`` is a register. Apart from the SEAM rule, it is high in a cycle
+when ``op_valid`` was high two cycles earlier and stages 4 to 8 and the write
+queues were empty in the cycle before. On an idle slice it rises two cycles
+after ``op_valid`` rises and falls two cycles after ``op_valid`` falls. While
+``op_valid`` stays high, op beats are taken one per cycle. When ``op_valid``
+is low for a single cycle, the next beat is taken at once on the ``op_ready``
+of the earlier beats, and ``op_ready`` is low in the cycle after it.
+
+A READ1 is accepted for any slot at any time. The top issues an op on a
 slot only after ``st_pending`` shows no update to it in the slice, apart from
 GEN beats and the reads of a flush. Read data appears on ``rd_data`` with
 ``rd_valid`` exactly four cycles after the beat is taken.

@@ -232,3 +232,89 @@ flush, which the EVICT headers show, and the round-robin order of new bricks
 among slices, which the handles show, are not checked. The 14-cycle bound is
 checked only as described under Update latency, for updates into an idle
 slice. The scan mode is not run by this bench.
+
+Slice testbench
+---------------
+
+The bench above sees the slice only at ``LANES`` 4 and only through the top.
+The slice testbench ``tpf_slice_tb`` (``tb/slice/tpf_slice_tb.sv``) drives one
+``tpf_slice`` through its ports at the ``LANES`` value it is built with (2, 4
+or 8) and checks every output against a model written from "Interface of
+tpf_slice" and from "Interface of tpf_top", sections Bricks and voxels and
+Updates. It plays the top's side of the slice. It holds four credits per
+update port, issues ops by the rules of section Ops and reads the slots back.
+The model keeps each slot's live bit and generation and the values that each
+half-row has taken, in order. The bank model starts with random contents and
+gives random data on a cycle without a read, so every run first makes the 16
+slots live with GEN and writes all their half-rows with WRITE2.
+
+``scripts/slice_bench --lanes N [--rtl DIR] --out DIR`` builds the bench with
+Verilator (``--binary --timing --assert -O0``), with the models of
+``fakeram_256x64`` and ``ICGx1_ASAP7_75t_R`` in ``tb/slice``, runs the runs
+below with ``+verilator+seed+`` set to their seed, and writes one log per run.
+``+trace`` prints the ports in every cycle. ``make slice-bench`` runs it at
+each lane count. The sign-off command cannot run this bench, because its
+benches may not override a parameter, so its runs count in neither the
+sign-off coverage nor the mutants.
+
+Every run checks ``upd_credit``, ``st_drop`` and ``st_retire`` pulse by pulse
+against the updates sent, ``st_pending`` from 2 cycles after each update until
+its write-back, the latency table for a lone update, ``rd_valid`` exactly 4
+cycles after each read beat, ``rd_data`` bit for bit, and the ``op_ready``
+rules of section Ops. ``op_ready`` is checked against ``op_valid`` two cycles
+earlier in every cycle, and its rise and fall on an idle slice are checked to
+the cycle. These rules fill what the specification leaves open:
+
+* Each half-row is updated from one port only in a phase, so the order between
+  the ports never decides a result.
+* An op other than READ1 and READ2 waits until ``st_pending`` has shown its
+  slot clear for 2 cycles, and no update goes to that slot until the beat is
+  taken. An update sent to a slot from the cycle in which the ``op_valid`` of
+  a GEN beat rises is checked against the generation that the beat writes.
+* A read taken while updates to its half-row are in flight may return the
+  value after any of them, but none older than the last op that wrote it, the
+  value that an earlier read returned, or an update whose credit came back
+  before the beat.
+* No ``upd_credit`` may come when ``op_valid`` was high in both cycles before.
+* The n-th ``upd_credit`` or ``st_retire`` pulse of a port belongs to the n-th
+  update, or fused update, sent on it. ``st_retire`` may come no earlier than
+  the latency table gives.
+* Of two updates dropped in one cycle, one credit and the slot's
+  ``st_pending`` may come a cycle later. At 2 lanes a dropped update's
+  ``st_pending`` may last 2 cycles.
+* A beat must be taken within 100 cycles, ``st_pending`` must clear within
+  16 cycles once traffic has drained, and traffic must drain within 2,000
+  cycles.
+* Fields that an op does not name, and ``upd_data`` while ``upd_valid`` is low,
+  carry random values.
+
+=========================== ==================================================================
+run                         what it checks
+=========================== ==================================================================
+``+test=latency +seed=1``   Lone updates into an idle slice on every port against the latency
+                            table: fused, with a stale generation and to a slot that is not
+                            live. At 8 lanes also pairs in two banks, pairs dropped together
+                            and pairs in one bank. Back-to-back ops on one half-row, SEAM
+                            followed at once by a beat, UP then DOWN, and a full read-back.
+``+test=traffic +seed=1``   Seven phases of random traffic with GEN between them: gaps of 0
+                            to 70%, stale and old generations, a half-row again in the next
+                            cycle, one bank only, and H, H, four other half-rows, H on every
+                            port into every bank. Reads during traffic, and a read-back after
+                            each phase.
+``+test=traffic +seed=2``   As seed 1.
+``+test=ops +seed=1``       SEAM at a weight sum of 126 and at saturation, then 1,000 bursts
+                            of random ops of all eight kinds beside traffic on every port,
+                            with one cycle of ``op_valid`` low before 10% of the beats, GEN
+                            beats raced by updates to their slot, and a full read-back.
+``+test=ops +seed=2``       As seed 1.
+``+test=sustained +seed=1`` Every port sends in every cycle in which it has a credit, for
+                            4,000 cycles, then a full read-back. Prints
+                            ``FIGURE slice_updates_per_cycle``.
+=========================== ==================================================================
+
+``tb/slice/faults.tsv`` lists one-line faults of the RTL that only this bench
+can show, each with the lane count at which it shows. ``make slice-faults``
+(``scripts/slice_faults``) applies each to a copy of the RTL and fails unless
+the copy builds and at least one run fails. The scan mode, the slot state
+after a reset and the occupancy of the write queues are not checked by this
+bench.

@@ -319,7 +319,9 @@ is on these outlines.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs `signoff run
---only lock,design,bench,mutants,coverage` on the top, synthesizes and places
+--only lock,design,bench,mutants,coverage` on the top, runs the slice's own
+testbench at `LANES` 2, 4 and 8 and checks that it catches each fault in
+`tb/slice/faults.tsv`, synthesizes and places
 `tpf_slice` and checks the placed design against the floorplan and scan
 targets, runs `signoff run --early` on both levels, and fails on any
 unconstrained endpoint, unmatched constraint, illegal macro or unconnected
@@ -328,6 +330,7 @@ supply.
 | target | result |
 |---|---|
 | `make ci` | the checks above, as CI runs them |
+| `make slice-bench`, `make slice-faults` | the slice testbench at each lane count, and the faults that it must catch (`doc/verification.rst`, Slice testbench) |
 | `make slice`, `make top` | each level through placement, its floorplan check and its picture |
 | `make slice-picture`, `make top-picture` | `runs/tpf_slice_place.png`, `runs/tpf_top_place.png` from the placed databases |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and the project's own checks |
