@@ -31,6 +31,7 @@ final netlists and routed DEF are the same.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_16, ci_run_20 | 3e7bd8f |
+| slice testbench at LANES 2, 4 and 8 | every run passes, every listed fault caught | 18 of 18 runs pass; the one listed fault fails 6 of 6 runs at LANES 8 | slice_bench_1 (`runs/tpf_slice_bench.rst`), ci_run_21 | 413aa21 |
 | sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_16 | 3e7bd8f |
 | throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.415 | top_signoff_16 | 3e7bd8f |
 | update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_16 | 3e7bd8f |
