@@ -6,7 +6,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "tpf_tb",
-    "files": ["rtl/top/*.sv", "tb/tpf_ref_pkg.sv", "tb/tpf_tb.sv"],
+    "files": ["rtl/top/*.sv", "tb/tpf_voxel_pkg.sv", "tb/tpf_ref_pkg.sv", "tb/tpf_tb.sv"],
     "inc": [],
     "instance": "dut.u_slice_nw",
     "plusargs": ["+test=workload", "+test=lanes", "+test=levels", "+test=seam", "+test=churn", "+test=resets +seed=1", "+test=resets +seed=2", "+test=csr", "+test=queues", "+test=faces", "+test=restart", "+test=transfer"]

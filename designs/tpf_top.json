@@ -33,6 +33,7 @@
   "bench": {
     "top": "tpf_tb",
     "files": [
+      "tb/tpf_voxel_pkg.sv",
       "tb/tpf_ref_pkg.sv",
       "tb/tpf_tb.sv"
     ],

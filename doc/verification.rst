@@ -4,18 +4,18 @@ Verification
 The top-level testbench ``tpf_tb`` (``tb/tpf_tb.sv``) drives one ``tpf_top``
 through its ports only. It plays the projection unit, the memory fabric and
 the register requester, and it checks every transfer against the reference
-model in ``tb/tpf_ref_pkg.sv``, which is written from "Interface of
-tpf_top". The model keeps the expected contents of every resident brick and
-of every brick that the fabric holds, the fabric's level record, the handle
-of each slot, and the counters. At the end of each run the bench writes
-``CTRL.flush``, waits until it reads 0, and compares every brick that the
-fabric holds with the model, bit for bit.
+model in ``tb/tpf_ref_pkg.sv`` and ``tb/tpf_voxel_pkg.sv`` (the voxel
+arithmetic), written from "Interface of tpf_top". The model keeps the expected
+contents of every resident brick and of every brick that the fabric holds, the
+fabric's level record, the handle of each slot, and the counters. At the end
+of each run the bench writes ``CTRL.flush``, waits until it reads 0, and
+compares every brick that the fabric holds with the model, bit for bit.
 
 Running the bench
 -----------------
 
 The bench is built with Verilator (``--binary --timing``) from the RTL, the
-two files above and models of ``fakeram_256x64``, ``fakeram7_2048x39`` and
+three files above and models of ``fakeram_256x64``, ``fakeram7_2048x39`` and
 ``ICGx1_ASAP7_75t_R``, which sign-off supplies. Each run takes its plusargs
 from the list below, and sign-off adds ``+period_ns=`` last. ``csr_clk`` runs
 at 10 ns with a random phase. A run prints ``BENCH PASS`` as its last line
@@ -244,9 +244,11 @@ tpf_slice" and from "Interface of tpf_top", sections Bricks and voxels and
 Updates. It plays the top's side of the slice. It holds four credits per
 update port, issues ops by the rules of section Ops and reads the slots back.
 The model keeps each slot's live bit and generation and the values that each
-half-row has taken, in order. The bank model starts with random contents and
-gives random data on a cycle without a read, so every run first makes the 16
-slots live with GEN and writes all their half-rows with WRITE2.
+half-row has taken, in order, and takes its voxel arithmetic from
+``tb/tpf_voxel_pkg.sv``, as the top's bench does. The bank model starts with
+random contents and gives random data on a cycle without a read, so every run
+first makes the 16 slots live with GEN and writes all their half-rows with
+WRITE2.
 
 ``scripts/slice_bench --lanes N [--rtl DIR] --out DIR`` builds the bench with
 Verilator (``--binary --timing --assert -O0``), with the models of

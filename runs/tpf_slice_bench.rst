@@ -85,7 +85,8 @@ Not checked
 The bench does not run the scan mode, does not check the slot state after a
 reset, and does not see how full a write queue is. Of two updates dropped in
 one cycle, it accepts one credit a cycle later, which the specification does
-not fix. Its runs count in neither the sign-off coverage nor the mutants. Its
-voxel arithmetic repeats that of ``tb/tpf_ref_pkg.sv`` in a few functions,
-because importing that package, with its brick class, added about three
-minutes of Verilator build at each lane count.
+not fix. Its runs count in neither the sign-off coverage nor the mutants.
+The bench shares the voxel arithmetic of the top's bench, which
+``tb/tpf_voxel_pkg.sv`` holds apart from the rest of the reference model.
+Importing the whole model, with its brick class, added about three minutes
+of Verilator build at each lane count.

@@ -2,6 +2,7 @@
 
 module tpf_tb;
 
+  import tpf_voxel_pkg::*;
   import tpf_ref_pkg::*;
 
   localparam bit [11:0] REG_ID             = 12'h000;

@@ -4,6 +4,8 @@ module tpf_slice_tb #(
   parameter int LANES = 4
 );
 
+  import tpf_voxel_pkg::*;
+
   localparam int PORTS = (LANES == 8) ? 2 : 1;
   localparam int CREDITS = 4;
   localparam int CREDIT_CYCLES = 2;
@@ -222,45 +224,6 @@ module tpf_slice_tb #(
     // half-row of block j = {z[2:1], y[2:1]} at z[0], y[0], x[2]
     function int block_half_row(int block, int z0, int y0, int x2);
       return 32 * block[3:2] + 16 * z0 + 4 * block[1:0] + 2 * y0 + x2;
-    endfunction
-
-    function bit [15:0] make_voxel(int tsdf, int weight);
-      return {weight[5:0], tsdf[9:0]};
-    endfunction
-
-    // R[k] = round(2^15 / k), halves up
-    function int reciprocal(int k);
-      return (65536 + k) / (2 * k);
-    endfunction
-
-    int unsigned zero_sums = 0;
-    int unsigned full_sums = 0;
-    int unsigned saturations = 0;
-
-    function bit [15:0] fuse_voxel(bit [15:0] voxel, int sample, int weight);
-      int     tsdf;
-      int     old_weight;
-      int     sum;
-      longint numerator;
-      longint scaled;
-      tsdf = $signed(voxel[9:0]);
-      old_weight = int'(voxel[15:10]);
-      sum = old_weight + weight;
-      if (sum == 0) begin
-        zero_sums++;
-        return voxel;
-      end
-      if (sum == 126)
-        full_sums++;
-      numerator = longint'(tsdf) * old_weight + longint'(sample) * weight;
-      scaled = (numerator * reciprocal(sum) + 16384) >>> 15;
-      if (scaled > 511 || scaled < -512)
-        saturations++;
-      if (scaled > 511)
-        scaled = 511;
-      if (scaled < -512)
-        scaled = -512;
-      return make_voxel(int'(scaled), (sum > 63) ? 63 : sum);
     endfunction
 
     function bit [63:0] fuse_update(bit [63:0] value, bit [61:0] word);

@@ -366,7 +366,7 @@ and Rumur (Debian package `rumur`) for the models.
 - `doc/slice.rst`: ports and ops of `tpf_slice`
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/models.rst`: the protocol models
-- `doc/verification.rst`: the testbench and its runs
+- `doc/verification.rst`: the testbenches of the top and the slice, and their runs
 - `doc/netlist_checks.rst`: scan shift and four-state runs on the netlists
 - `doc/own_checks.rst`: the project's checks on the routed databases
 - `doc/integration.rst`: hand-off views and chip-level rules
