@@ -162,3 +162,4 @@ top_signoff_16,tpf_top,sign-off in the make of clean_signoff_4 on four jobs: SIG
 clean_signoff_4,both,release 1.1: make signoff of 3e7bd8f in a clone with an empty build folder in one piece on the Makefile's thread counts: slice views at 58 min; slice sign-off PASS (slice_signoff_15) at 2 h 12 min; top final at 3 h 39 min; top sign-off PASS (top_signoff_16) at 5 h 28 min; slice databases and views equal clean_signoff_3's byte for byte; top databases equal top_mend_2's up to the second ECO pass and as DEF and netlist at the end; own checks not ended when the records were written (runs/tpf_release_1_1.rst),9.8,,2.8,,0,,3e7bd8f
 slice_bench_1,tpf_slice,make slice-bench slice-faults in 93 s on four threads: the slice testbench passes its six runs at each of LANES 2 4 and 8 (18 of 18); the listed fault of tpf_slice_front.sv fails all six runs at LANES 8; sustained 0.501 0.904 1.713 fused updates per cycle (runs/tpf_slice_bench.rst),,,,,,,413aa21
 ci_run_21,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in 29.8 min: sign-off lock design bench coverage mutants on the top; slice testbench 18 of 18 runs at LANES 2 4 and 8; the listed fault caught; slice placement and checks; early checks at both levels,,,,,,,413aa21
+ci_run_22,both,.ci/run on a clean clone with an empty HOME passed (exit 0) in 26.8 min: top bench 16 of 16 with the voxel arithmetic in tb/tpf_voxel_pkg.sv; coverage and mutants pass; slice testbench 18 of 18 runs at LANES 2 4 and 8; the listed fault caught; slice placement and early checks at both levels,,,,,,,b552afb

@@ -30,7 +30,9 @@ The RTL is unchanged.
 Run slice_bench_1, ``make slice-bench slice-faults`` on the files of commit
 413aa21, took 93 s on four threads. Every run passes on the RTL, as it did
 again in ``.ci/run`` on a clean clone of that commit (run ci_run_21, 29.8 min
-in all):
+in all), and in ``.ci/run`` of commit b552afb, where the bench takes its voxel
+arithmetic from the package that the top's bench uses (run ci_run_22, 26.8
+min):
 
 ============ ========= ========= ========= ========= ========= =========
 LANES        latency   traffic_1 traffic_2 ops_1     ops_2     sustained

@@ -30,8 +30,8 @@ final netlists and routed DEF are the same.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_16, ci_run_20 | 3e7bd8f |
-| slice testbench at LANES 2, 4 and 8 | every run passes, every listed fault caught | 18 of 18 runs pass; the one listed fault fails 6 of 6 runs at LANES 8 | slice_bench_1 (`runs/tpf_slice_bench.rst`), ci_run_21 | 413aa21 |
+| testbench on the RTL | every run passes | 16 of 16 bench items pass | top_signoff_16, ci_run_20; ci_run_22 with the voxel arithmetic in its own package | 3e7bd8f; b552afb |
+| slice testbench at LANES 2, 4 and 8 | every run passes, every listed fault caught | 18 of 18 runs pass; the one listed fault fails 6 of 6 runs at LANES 8 | slice_bench_1 (`runs/tpf_slice_bench.rst`), ci_run_21; ci_run_22 | 413aa21; b552afb |
 | sustained throughput (`bench_voxels_per_cycle`) | at least 15.5 voxels per cycle | 16.0 | top_signoff_16 | 3e7bd8f |
 | throughput with level changes (`bench_seam_voxels_per_cycle`) | recorded | 8.415 | top_signoff_16 | 3e7bd8f |
 | update write-back latency | at most 14 cycles | 9 cycles, measured at the ports | top_signoff_16 | 3e7bd8f |
@@ -92,6 +92,13 @@ hand-off views come from these databases and pass their acceptance check
 (handoff_7). The clock trunk rule and the slice's bank lead stay open
 (`signoff/pending`), so the make fails at `own-rules-slice` and
 `own-rules-top`, as release 1.0's did.
+
+Since release 1.1, a testbench of the slice alone runs in CI at `LANES` 2, 4
+and 8 and passes all 18 of its runs (slice_bench_1, commit 413aa21;
+`runs/tpf_slice_bench.rst`). The RTL is unchanged, so the layout and
+sign-off figures above still stand. The bench's first runs showed that
+"Interface of tpf_slice" (`doc/slice.rst`, Ops) gave the `op_ready` timing
+wrong, and the section now states the timing of the register.
 
 ## Port faults mended
 
